@@ -1,0 +1,45 @@
+// Davenport-VSC shared parameters
+
+package vsc_pkg;
+
+  // sizing
+  localparam int ENTRIES = 32;
+  localparam int BANKS = 8;
+  localparam int COLUMNS = 4;
+
+  // addresses and beats
+  localparam int ADDR_W = 40;
+  localparam int TAG_W = 31;
+  localparam int BEAT_BYTES = 32;
+  localparam int BEAT_W = 256;
+
+  // credits and counters
+  localparam int QUEUE_DEPTH = 5;
+  localparam int L2_CREDIT_W = 8;
+  localparam int READY_COUNT_W = 7;
+
+  // scan
+  localparam int BANK_SCAN_CHAINS = 2;
+  localparam int TOP_SCAN_CHAINS = 20;
+
+  // identification register
+  localparam logic [31:0] ID_VALUE = 32'h5653_0001;
+
+  // configuration image, AHB to core
+  typedef struct packed {
+    logic flush_toggle;
+    logic [3:0] age_limit;
+    logic [3:0] age_shift;
+    logic [5:0] free_threshold;
+  } cfg_image_t;
+
+  // status image, core to AHB
+  typedef struct packed {
+    logic busy;
+    logic [31:0] desc_count;
+    logic [31:0] beat_count;
+    logic [31:0] line_count;
+    logic [31:0] error_count;
+  } stat_image_t;
+
+endpackage
