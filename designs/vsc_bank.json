@@ -1,0 +1,77 @@
+{
+  "top": "vsc_bank",
+  "files": [
+    "rtl/vsc_pkg.sv",
+    "rtl/vsc_clock_gate.sv",
+    "rtl/vsc_sram_64x64.sv",
+    "rtl/vsc_bank*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vsc_tb",
+    "files": [
+      "rtl/vsc_sync.sv",
+      "rtl/vsc_reset_sync.sv",
+      "rtl/vsc_lane_queue.sv",
+      "rtl/vsc_desc_queue.sv",
+      "rtl/vsc_unstripe.sv",
+      "rtl/vsc_rotate.sv",
+      "rtl/vsc_pack.sv",
+      "rtl/vsc_distributor.sv",
+      "rtl/vsc_column_reg.sv",
+      "rtl/vsc_drain_arbiter.sv",
+      "rtl/vsc_gather_stage.sv",
+      "rtl/vsc_l2_port.sv",
+      "rtl/vsc_counters.sv",
+      "rtl/vsc_ahb_slave.sv",
+      "rtl/vsc_cfg_cdc.sv",
+      "rtl/vsc_stat_cdc.sv",
+      "rtl/vsc_top.sv",
+      "tb/fakeregfile_64x64.sv",
+      "tb/vsc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vsc_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bank.mk",
+    "sdc": [
+      "constraints/vsc_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_in_beats_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Vector Extension proposal slides"
+    ]
+  }
+}
