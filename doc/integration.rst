@@ -1,0 +1,278 @@
+Davenport-VSC integration notes
+===============================
+
+The SoC carries four collectors, one beside each vector processor. Each is one
+instance of the hardened top ``vsc_top``, about 502 x 236 um with about 210,000
+cells and 32 SRAMs. Its lane and descriptor ports face the processor on the
+west, its L2 port is on the east and its AHB-Lite port on the south. Inside it
+the bank ``vsc_bank`` is hardened once and placed eight times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Instance
+     - Cell
+     - Placement
+   * - ``vsc_top``
+     - top
+     - one for each vector processor
+   * - ``u_bank0`` to ``u_bank3``
+     - ``vsc_bank``
+     - north row, R0, pins facing the spine
+   * - ``u_bank4`` to ``u_bank7``
+     - ``vsc_bank``
+     - south row, MX, pins facing the spine
+   * - ``u_bank<b>/u_sram0`` to ``u_sram3``
+     - ``vsc_sram_64x64``
+     - wrapper, one macro ``u_macro`` (``fakeregfile_64x64``) each
+
+The ports, registers and reset behaviour are specified in the interface
+specification. The floorplan, clock tree and power grid are derived in the
+specification.
+
+
+Views handed over
+-----------------
+
+``make views`` builds the hand-off views from a clean checkout. The routed
+databases of the bank and the top go with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - View
+     - Corners
+     - Contents
+   * - GDS
+     -
+     - The top merged with the banks, the SRAMs and the kit's cells.
+   * - LEF
+     -
+     - Abstract of the top: signal pins on the die edges, supply pins on M9,
+       obstructions on M1 to M9 over the whole outline.
+   * - Liberty
+     - SS, TT, FF
+     - Timing model of the top for each corner. The SS view includes the
+       long-life grade.
+   * - netlist
+     -
+     - Verilog of the top and of the bank, scan stitched.
+   * - SPEF
+     - one RC set
+     - Parasitics of the top and of the bank. The kit has one set of
+       extraction rules.
+   * - SDC
+     - ``func``, ``shift``
+     - Clocks, port budgets and crossing bounds at the block's boundary.
+
+The grade script, the trunk-layer report and the idle-power figure are handed
+over with the views.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Port
+     - What the SoC must provide
+   * - ``clk``
+     - 1.0 GHz core clock, the clock of the lane, descriptor and L2 ports.
+       The L2 and the processor's lane registers must launch and capture on
+       this clock.
+   * - ``hclk``
+     - 250 MHz AHB-Lite clock, asynchronous to ``clk``. It must be the clock
+       of the AHB fabric that drives the port. If the SoC divides it from a
+       faster clock, the divided clock goes to this pin.
+   * - ``rst_n``
+     - Core reset, active low, at least 4 ``clk`` edges long with ``clk``
+       running. Its release is synchronized inside and may come at any time.
+       Assert it in step with ``clk``, or while the L2 is in reset too,
+       because ``l2_valid`` falls with it without waiting for an edge.
+   * - ``hresetn``
+     - AHB-Lite reset, active low, asserted and released in step with
+       ``hclk``, at least one edge long with ``hclk`` running.
+   * - ``test_mode``, ``scan_en``
+     - Held at 0 in functional operation, at 1 while shifting.
+
+The two resets are independent and may be released in either order. No port
+takes a transfer while the logic behind it is in reset. ``rst_n`` reaches
+``lane_ready``, ``desc_ready``, ``l2_valid`` and ``l2_active`` within 1 ns,
+without a clock edge.
+
+
+Port timing
+-----------
+
+The budgets are external delays at the pins, counted from the mean arrival of
+the clock at the block's registers. That arrival is expected about 550 ps after
+the clock pin (an estimate from the plan, which the routed top will give), and
+the Liberty views carry it. The budgets assume a BUFx4 cell driving each input
+and a 5 fF load on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 32
+
+   * - Ports
+     - Clock
+     - Outside (max)
+     - Inside
+     - Notes
+   * - ``lane_*``, ``desc_*``
+     - ``clk``
+     - 400 ps
+     - 570 ps
+     - Inputs go straight to registers. Ready outputs are a register ANDed
+       with the reset.
+   * - ``l2_*``
+     - ``clk``
+     - 500 ps
+     - 470 ps
+     - ``l2_credit`` goes straight to a register. Outputs come from the L2
+       output register.
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 1.8 ns
+     - 2.08 ns
+     - ``ahb_rdata`` is decoded from registers in the data phase.
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, ``hclk``
+     - 2.0 ns
+     - 7.97 ns
+     - ``shift`` mode, 10 ns period. Chain 19 is timed on ``hclk`` and has
+       7.88 ns inside.
+
+The inside figure is the period less the outside delay and the setup
+uncertainty (30 ps on ``clk``, 120 ps on ``hclk``). The hold budget is 0 ps
+outside. Signals between ``clk`` and ``hclk`` cross only inside the block,
+through synchronizers and held handshakes bounded to 1 ns.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 16 28
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers
+   * - west
+     - ``lane_*``, ``desc_*``
+     - 382
+     - M4, M6
+   * - east
+     - ``l2_*``
+     - 331
+     - M4, M6
+   * - south
+     - ``ahb_*``, ``hclk``, ``hresetn`` under the west column, ``clk`` at the
+       centre, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_*``
+     - 159
+     - M5, M7
+
+The pin order and positions are fixed by the floorplan script and read from the
+LEF.
+
+
+Power
+-----
+
+The block has one supply, VDD and VSS, at the kit's voltage (0.70 V typical,
+0.63 V at SS). Its supply pins are the M9 straps of its top grid. The grid is
+fed at bumps in a checkerboard on a 50 um pitch, at ``(25 + 50i, 25 + 50j)`` um
+from the die's lower-left corner, VDD where ``i + j`` is even and VSS where it
+is odd. That gives 25 bumps of each net on a 502 x 236 um die. The SoC's bump
+array, or the SoC's grid above the block, must feed these points.
+
+The block's static IR drop is held to 3% a rail, 1.0% in the bank and 2.0% at
+the top, with each SRAM taken at 2 mW. The drop outside the block is the SoC's.
+The full-load current is estimated at about 190 mA at TT, about 8 mA a VDD bump.
+The power run of the workload on the routed netlist gives the figure.
+
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Chains
+     - Clock
+     - Flops
+     - Length (estimate)
+   * - 0 to 15
+     - ``clk``
+     - bank ``b`` on chains ``2b`` and ``2b+1``
+     - about 2,550 each
+   * - 16 to 18
+     - ``clk``
+     - top
+     - about 2,000 each
+   * - 19
+     - ``hclk``
+     - top, AHB side
+     - about 190
+
+Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, which opens all
+clock gates. Each chain stays in one clock domain, so no lock-up latch is needed
+between domains. The kit's scan flop has only an inverted output, so the chains
+invert between flops. The chain order is read from the routed netlist. The
+SRAMs are not on any chain.
+
+
+Long-life grade
+---------------
+
+The grade script (``constraints/grade.py``) writes graded copies of the kit's SS
+Liberty views, the SRAM's typical view included, into a folder of your choice.
+It scales the cell delay tables by 1.04 and leaves transitions and timing checks
+as the kit has them, and it adds ``_graded`` to each library name. It finds the
+kit through ``FLOW_HOME``, or through ``--kit``. With ``--check`` it compares a
+folder with the kit and fails on any delay that is not 1.04 times the kit's, or
+on any other difference.
+
+::
+
+   python3 constraints/grade.py build/grade
+   python3 constraints/grade.py build/grade --check
+
+Load the graded copies in place of the kit's SS views. The block's SDC finds
+them by library name and sets the early cell derate at SS to 0.95 / 1.04, so
+that the grade slows late delays only. Without them, the SDC puts the grade into
+the late cell derate (1.092). At FF no copy is needed, and the SDC sets the
+early derate of data cells and nets to 0.92. The SS Liberty view of the block is
+written from graded views, so the SoC's paths into and out of the block see the
+grade. Apply the same grade to the SoC's side of those paths.
+
+
+Estimates
+---------
+
+No layout has run yet. Until the runs below are made, these figures are
+estimates from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Run that gives it
+   * - die size, pin positions, bump count
+     - top floorplan
+   * - clock insertion delay at the registers
+     - routed top, flat timing across the hierarchy
+   * - power and supply current
+     - power run of the workload on the routed netlist
+   * - IR drop
+     - sign-off drop analysis of the bank and the top
+   * - Liberty arcs through the SRAMs
+     - They stay estimates, because the SRAM has a typical view only.

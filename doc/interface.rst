@@ -1,0 +1,673 @@
+Davenport-VSC interface specification
+=====================================
+
+The collector takes vector stores on two ports on the west edge, the lane port
+and the descriptor port, and writes merged half-lines to the L2 on the east
+edge. These three ports run on the core clock ``clk``. Software sets it up and
+watches it through an AHB-Lite slave on the south edge, which runs on ``hclk``.
+Inputs are sampled at a rising edge of their clock, and outputs come from
+registers except where this document says otherwise. The timing budgets of the
+ports are given in the integration notes, section Port timing.
+
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 54
+
+   * - Port
+     - Edge
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - south
+     - in
+     - 1
+     - Core clock, 1.0 GHz.
+   * - ``rst_n``
+     - south
+     - in
+     - 1
+     - Core reset, active low. Asserted asynchronously, released inside
+       through a two-flop synchronizer.
+   * - ``hclk``
+     - south
+     - in
+     - 1
+     - AHB-Lite clock, 250 MHz, asynchronous to ``clk``.
+   * - ``hresetn``
+     - south
+     - in
+     - 1
+     - AHB-Lite reset, active low, asserted and released in step with
+       ``hclk``.
+   * - ``test_mode``
+     - south
+     - in
+     - 1
+     - 1 opens all clock gates. Held at 0 in functional operation.
+   * - ``scan_en``
+     - south
+     - in
+     - 1
+     - 1 shifts the scan chains. Held at 0 in functional operation.
+   * - ``scan_in``
+     - south
+     - in
+     - 20
+     - Scan chain inputs.
+   * - ``scan_out``
+     - south
+     - out
+     - 20
+     - Scan chain outputs.
+
+Chains 0 to 15 run through the banks (bank ``b`` on chains ``2b`` and
+``2b+1``), chains 16 to 18 hold the top's ``clk`` flops and chain 19 the
+``hclk`` flops. Chain 19 shifts on ``hclk``, the others on ``clk``.
+
+
+Lane port
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 54
+
+   * - Port
+     - Edge
+     - Dir
+     - Width
+     - Meaning
+   * - ``lane_valid``
+     - west
+     - in
+     - 1
+     - A lane transfer is offered.
+   * - ``lane_ready``
+     - west
+     - out
+     - 1
+     - The collector can take a transfer.
+   * - ``lane_data``
+     - west
+     - in
+     - 256
+     - Lane ``L`` in ``lane_data[64L+63:64L]``.
+   * - ``lane_pred``
+     - west
+     - in
+     - 32
+     - Lane ``L`` in ``lane_pred[8L+7:8L]``.
+
+A transfer takes place at each rising edge of ``clk`` at which ``lane_valid``
+and ``lane_ready`` are both high. ``lane_ready`` is a register ANDed with the
+core reset and does not depend on ``lane_valid``. The source may raise or drop
+``lane_valid`` in any cycle, and the data is sampled only at a transfer. The
+lane queue holds two transfers, and ``lane_ready`` falls when both places are
+taken.
+
+Element striping
+~~~~~~~~~~~~~~~~
+
+A transfer carries ``N = 256/EW`` elements of the width EW given by its
+descriptor. Element ``e`` of the transfer (``0 <= e < N``) travels in lane
+``L = e mod 4``, slot ``j = e div 4``:
+
+- data ``lane_data[64L + j*EW + EW-1 : 64L + j*EW]``,
+- predicate bit ``lane_pred[8L + j]``, 1 for an active element.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 18 34
+
+   * - EW
+     - ``desc_ew``
+     - Elements a transfer
+     - Slots a lane
+     - Predicate bits used in lane ``L``
+   * - 8
+     - 0
+     - 32
+     - 8
+     - ``8L`` to ``8L+7``
+   * - 16
+     - 1
+     - 16
+     - 4
+     - ``8L`` to ``8L+3``
+   * - 32
+     - 2
+     - 8
+     - 2
+     - ``8L``, ``8L+1``
+   * - 64
+     - 3
+     - 4
+     - 1
+     - ``8L``
+
+For example, with EW = 32, element 5 travels in lane 1, slot 1, as
+``lane_data[127:96]`` with predicate bit ``lane_pred[9]``. Transfer ``k`` of a
+descriptor carries elements ``i = k*N + e``. An element is stored little-endian:
+byte ``b`` of the element (bits ``8b+7:8b``) goes to the element's address plus
+``b``. An element is written only if its predicate bit is 1 and ``i < vl``. An
+inactive element leaves memory untouched. Predicate bits of unused slots, and
+the data and predicates of elements at or beyond ``vl``, are ignored.
+
+
+Descriptor port
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 54
+
+   * - Port
+     - Edge
+     - Dir
+     - Width
+     - Meaning
+   * - ``desc_valid``
+     - west
+     - in
+     - 1
+     - A descriptor is offered.
+   * - ``desc_ready``
+     - west
+     - out
+     - 1
+     - The collector can take a descriptor.
+   * - ``desc_base``
+     - west
+     - in
+     - 40
+     - Byte address of element 0.
+   * - ``desc_stride``
+     - west
+     - in
+     - 32
+     - Signed byte distance between elements.
+   * - ``desc_ew``
+     - west
+     - in
+     - 2
+     - Element width: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits.
+   * - ``desc_vl``
+     - west
+     - in
+     - 16
+     - Number of elements.
+
+The handshake follows the lane port's rules. The collector holds up to four
+descriptors. Element ``i`` is stored at ``base + i*stride``, with the stride
+sign-extended and the sum taken modulo 2^40. A descriptor uses
+``ceil(vl*EW/256)`` lane transfers, and they follow the previous descriptor's
+transfers on the lane port. Descriptors and transfers may arrive in any relative
+timing. A transfer that arrives before its descriptor waits, and the lane port
+stops once two transfers wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Kind
+     - Condition
+     - Outcome
+   * - misaligned
+     - ``base`` or ``stride`` not a multiple of EW/8, whatever ``vl``
+     - Taken, its transfers are consumed, nothing is written,
+       ``ERROR_COUNT`` counts it.
+   * - empty
+     - ``vl`` = 0, aligned
+     - Taken, consumes no transfer, writes nothing.
+   * - unit-stride
+     - ``stride`` = EW/8, aligned, ``vl`` > 0
+     - Active elements are written.
+   * - strided
+     - any other stride (zero and negative included), aligned, ``vl`` > 0
+     - Active elements are written.
+
+Stores take effect in program order: descriptors in the order taken, and
+elements of one descriptor in increasing ``i``.
+
+Throughput
+~~~~~~~~~~
+
+With enough L2 credits (section L2 port) and no bank short of free entries:
+
+- A unit-stride store takes one lane transfer a cycle, sustained. So does a
+  strip-mined loop of misaligned unit-stride stores, when each descriptor
+  starts where the last one ended with the same EW.
+- A strided store sends one element a cycle, inactive ones included, so a
+  transfer is taken every ``N`` cycles. The elements stop at ``vl``.
+- A misaligned descriptor consumes one transfer a cycle. An empty descriptor
+  takes one cycle.
+- No cycle is lost between two descriptors if the next one is taken at the
+  latest at the edge that takes the last transfer of the one before.
+  Otherwise at least one cycle is lost.
+- A unit-stride store whose end address is not a multiple of 32, and whose
+  residue does not carry into the next descriptor, takes one more cycle after
+  its last transfer.
+
+
+L2 port
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 54
+
+   * - Port
+     - Edge
+     - Dir
+     - Width
+     - Meaning
+   * - ``l2_valid``
+     - east
+     - out
+     - 1
+     - One half-line write this cycle.
+   * - ``l2_addr``
+     - east
+     - out
+     - 40
+     - Byte address of the half-line, bits ``[4:0]`` zero.
+   * - ``l2_data``
+     - east
+     - out
+     - 256
+     - Byte ``k`` of the half-line in ``l2_data[8k+7:8k]``.
+   * - ``l2_be``
+     - east
+     - out
+     - 32
+     - Byte enables, ``l2_be[k]`` for byte ``k``.
+   * - ``l2_credit``
+     - east
+     - in
+     - 1
+     - One credit for each cycle in which it is high.
+   * - ``l2_active``
+     - east
+     - out
+     - 1
+     - The collector's credit counter is out of reset.
+
+A half-line write is transferred at each rising edge of ``clk`` at which
+``l2_valid`` is high. There is no ready signal, because the collector sends a
+half-line only when it holds a credit. Byte ``k`` goes to ``l2_addr + k`` where
+``l2_be[k]`` is 1. ``l2_be`` is never zero. Bytes whose enable is 0 hold old
+buffer contents, and the L2 must ignore them. ``l2_addr[5]`` selects the half
+of the 64-byte line.
+
+Credits
+~~~~~~~
+
+- Each cycle in which ``l2_valid`` is high spends one credit.
+- The L2 may drive ``l2_credit`` high only in cycles in which ``l2_active`` is
+  high. A credit driven while it is low may be lost.
+- The collector counts at most 255 unspent credits, and the L2 must not have
+  granted more than that.
+- ``l2_active`` is low during a core reset and rises once the credit counter
+  is out of reset (section Reset behaviour). At that point the collector holds
+  no credit. The L2 then grants one credit for each free slot of its buffer,
+  and credits the slots that still hold half-lines as they drain. Credits it
+  owes while ``l2_active`` is low are held back, not dropped, and not
+  granted twice.
+
+A credit given in cycle ``j`` pays for an ``l2_valid`` in cycle ``j+11`` at the
+earliest. If the L2 returns the credit of a half-line ``d`` cycles after it
+receives it, it needs at least ``11 + d`` credits in circulation to take one
+half-line a cycle.
+
+
+AHB-Lite port
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 10 52
+
+   * - Port
+     - Edge
+     - Dir
+     - Width
+     - Meaning
+   * - ``ahb_sel``
+     - south
+     - in
+     - 1
+     - HSEL
+   * - ``ahb_addr``
+     - south
+     - in
+     - 32
+     - HADDR
+   * - ``ahb_trans``
+     - south
+     - in
+     - 2
+     - HTRANS
+   * - ``ahb_write``
+     - south
+     - in
+     - 1
+     - HWRITE
+   * - ``ahb_size``
+     - south
+     - in
+     - 3
+     - HSIZE
+   * - ``ahb_burst``
+     - south
+     - in
+     - 3
+     - HBURST, ignored
+   * - ``ahb_prot``
+     - south
+     - in
+     - 4
+     - HPROT, ignored
+   * - ``ahb_wdata``
+     - south
+     - in
+     - 32
+     - HWDATA
+   * - ``ahb_ready``
+     - south
+     - in
+     - 1
+     - HREADY
+   * - ``ahb_readyout``
+     - south
+     - out
+     - 1
+     - HREADYOUT, always 1
+   * - ``ahb_resp``
+     - south
+     - out
+     - 1
+     - HRESP, always 0 (OKAY)
+   * - ``ahb_rdata``
+     - south
+     - out
+     - 32
+     - HRDATA
+
+- A transfer is taken at a rising edge of ``hclk`` at which ``ahb_sel``,
+  ``ahb_ready`` and ``ahb_trans[1]`` are high (NONSEQ or SEQ) and ``hresetn``
+  is high. IDLE and BUSY transfers are ignored.
+- All transfers complete with no wait state and an OKAY response, in reset
+  too.
+- A write takes its data at the edge that ends its data phase. A read drives
+  ``ahb_rdata`` during its data phase, decoded from the registers, so a read
+  right behind a write to the same register returns the new value.
+- The register index is ``ahb_addr[7:2]``. Other address bits are ignored, so
+  the map repeats every 256 bytes.
+- ``ahb_size`` 0 writes the byte at ``ahb_addr[1:0]``, 1 the halfword at
+  ``ahb_addr[1]``, and 2 or more the whole word. A read returns the whole word.
+- Unmapped offsets and reserved bits read 0, and writes to them are ignored,
+  as are writes to read-only registers.
+
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 16 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CTRL
+     - W, reads 0
+     - 0x0000_0000
+     - [0] FLUSH: writing 1 closes all open entries.
+   * - 0x04
+     - AGE
+     - RW
+     - 0x0000_0408
+     - [3:0] AGE_LIMIT in ticks, 0 = aging off. [11:8] AGE_SHIFT, one tick
+       every 2^AGE_SHIFT ``clk`` cycles.
+   * - 0x08
+     - THRESHOLD
+     - RW
+     - 0x0000_000E
+     - [5:0] FREE_THRESHOLD, 0 = off.
+   * - 0x0C
+     - STATUS
+     - RO
+     - [0] 1, [2] 1
+     - [0] CORE_IN_RESET, [1] BUSY, [2] CFG_PENDING.
+   * - 0x10
+     - DESC_COUNT
+     - RO
+     - 0
+     - Descriptors taken at the descriptor port.
+   * - 0x14
+     - BEAT_COUNT
+     - RO
+     - 0
+     - Beats sent to the banks.
+   * - 0x18
+     - LINE_COUNT
+     - RO
+     - 0
+     - Half-lines sent on the L2 port.
+   * - 0x1C
+     - ERROR_COUNT
+     - RO
+     - 0
+     - Misaligned descriptors.
+   * - 0x20
+     - ID
+     - RO
+     - 0x5653_0001
+     - Block identifier.
+
+CTRL and the configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to CTRL, AGE or THRESHOLD sends the configuration to the core (section
+Crossings). A FLUSH closes the entries that are open when the flush reaches
+each bank, one a cycle in each bank. The closed lines then drain to
+the L2 as credits allow. At the specified clock frequencies the crossing takes
+longer than the 9-cycle beat pipeline, so a FLUSH also closes the lines of every
+store whose descriptor and lane transfers were all taken before the write. Write
+FLUSH again only after CFG_PENDING reads 0, because two FLUSH writes that reach
+the core in one image cancel each other.
+
+AGE
+~~~
+
+Each bank ticks every ``2^AGE_SHIFT`` cycles of ``clk``. An entry's age counts
+the ticks since the entry was allocated and stops at 15. With AGE_LIMIT ``A``
+not 0, an open entry allocated at edge ``a`` is closed at an edge between
+``a + (A-1)*2^AGE_SHIFT + 3`` and ``a + A*2^AGE_SHIFT + 2``, one cycle later
+for each other entry of the bank that closes first. At the reset values (limit
+8, shift 4) that is 115 to 130 cycles after allocation.
+
+THRESHOLD
+~~~~~~~~~
+
+In each cycle in which fewer than FREE_THRESHOLD entries of a bank are free, the
+bank closes its oldest open entry, by allocation order, one a cycle. A closed
+entry becomes free only after its last half is read, about 12 cycles later, so
+a bank can close more entries than the shortfall. The reset value 14 keeps a
+bank that receives a new line each cycle from running out of entries, as
+derived in the specification, section Bank. A value above ``ENTRIES`` closes
+every open entry, oldest first. With THRESHOLD and AGE_LIMIT both 0, a line that
+is not full closes only on FLUSH, and a bank whose entries are all open stops
+the lane port until then.
+
+STATUS and counters
+~~~~~~~~~~~~~~~~~~~
+
+- CORE_IN_RESET reads 1 while the core is in reset, and afterwards until a
+  status image taken after the reset has arrived. It also reads 1 after
+  ``hresetn`` until the first status image arrives.
+- BUSY reads 1 while the core holds any store: in the lane or descriptor
+  queue, the pipeline, a bank queue, an open or closed entry, a drain, or the
+  L2 output register.
+- CFG_PENDING reads 1 from a configuration write, or the release of either
+  reset, until the core has taken the latest image. It stays 1 through a core
+  reset.
+
+The counters are 32 bits wide and wrap. They live in the core, reset with
+``rst_n`` and keep counting through ``hresetn``. While CORE_IN_RESET reads 1,
+BUSY and the counters are stale, and after power-up they are undefined.
+
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Crossing
+     - Direction
+     - Latency
+   * - configuration image
+     - ``hclk`` to ``clk``
+     - The core uses the new values at most 12 ``hclk`` plus 12 ``clk`` cycles
+       after the data phase of the write. CFG_PENDING reads 1 until then.
+   * - status image
+     - ``clk`` to ``hclk``
+     - A read returns BUSY and counters at most 16 ``hclk`` plus 16 ``clk``
+       cycles old.
+   * - CORE_IN_RESET
+     - ``clk`` to ``hclk``
+     - Reads 1 at most 1 ``clk`` plus 4 ``hclk`` cycles after ``rst_n``
+       falls.
+
+Both images cross by a four-phase request and acknowledge handshake with the
+data held, so a value is not seen half old and half new. A write made while an
+image is on its way is carried by the next one. The core applies a new image to
+all banks at the same edge.
+
+
+Reset behaviour
+---------------
+
+Below, edge 1 is the first rising edge of ``clk`` at which the core reset
+synchronizer sees ``rst_n`` high. Each reset must be held while its clock
+runs, ``rst_n`` for at least 4 rising edges of ``clk`` and ``hresetn`` for at
+least one rising edge of ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * -
+     - Core reset alone (``rst_n``)
+     - AHB reset alone (``hresetn``)
+     - Both
+   * - at once
+     - ``lane_ready``, ``desc_ready``, ``l2_valid`` and ``l2_active`` fall
+       within 1 ns of ``rst_n`` falling, with no clock edge.
+     - No transfer is taken from the first edge with ``hresetn`` low.
+     - Both.
+   * - lost
+     - All stores the core holds: queues, pipeline, residue, bank queues,
+       open and closed entries, drains, and a half-line not yet transferred.
+       The counters return to 0, bank credits to 5 and L2 credits to 0.
+     - AGE and THRESHOLD return to their reset values, and a write whose data
+       phase ends in reset is lost.
+     - All of both.
+   * - kept
+     - The AHB registers and the AHB port, which goes on working.
+     - The core and the stores in it. The core keeps its last image and the
+       counters go on counting.
+     - Nothing.
+   * - ports again
+     - ``lane_ready``, ``desc_ready`` and ``l2_active`` rise after edge 3, so
+       the first transfer is taken at edge 4, and the L2 may send a credit in
+       the cycle after edge 3.
+     - A transfer in the first cycle after release is taken.
+     - Each port by its domain's rule. The release order is free.
+   * - configuration
+     - The core runs on the reset values (AGE 0x408, THRESHOLD 14) until the
+       registers' image arrives, at most 16 ``hclk`` plus 16 ``clk`` cycles
+       after release.
+     - The reset values are sent after release and reach the core as a write
+       would. This does not cause a flush.
+     - The core runs on the reset values.
+   * - status
+     - CORE_IN_RESET reads 1 until fresh status arrives.
+     - CORE_IN_RESET reads 1 until fresh status arrives.
+     - As either.
+
+A source that holds ``lane_valid`` or ``desc_valid`` high through a core reset
+has its transfer taken at edge 4. An AHB write in the first cycle after
+``hresetn`` is released, followed by a read of the same register, returns the
+written value. Assert ``rst_n`` in step with ``clk``, or while the L2 ignores
+its port, because ``l2_valid`` falls without regard to the clock and a half-line
+at the edge where it falls may be seen either way.
+
+
+Ordering and collisions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two stores to one byte
+     - The later one in program order wins: the later descriptor, or within one
+       descriptor the higher element index (stride 0, or overlapping strided
+       elements). The L2 receives the writes of that byte in program order, or
+       only the last one when both merged in one entry.
+   * - A beat and the close of its entry
+     - A beat that reaches the entry in the cycle it closes is merged and
+       leaves with the line. A later beat to that line opens a new entry. The
+       L2 receives the older line first.
+   * - Two lines with one address in one bank's drain queue
+     - They reach the L2 in the order they closed, which is the order they
+       were written. Lines with one address always share a bank.
+   * - Lines with different addresses
+     - Their order at the L2 is free, within a bank and across banks. To order
+       stores against later traffic, stop the stores and wait for BUSY to read
+       0.
+   * - FLUSH during traffic
+     - Each bank closes the entries open when the flush reaches it. A beat that
+       hits such an entry before it closes is merged into it. Later beats open
+       new entries, which close under the usual rules. To empty the collector,
+       stop the stores, write FLUSH, and wait until CFG_PENDING reads 0 and
+       then until BUSY reads 0 in a read made at least 16 ``hclk`` plus 16
+       ``clk`` cycles after the last store was taken.
+   * - Core reset during traffic
+     - Lane transfers and descriptors taken at an edge before ``rst_n`` fell
+       were accepted, and their stores are lost unless already sent on the L2.
+       A half-line was delivered if ``l2_valid`` was high at an edge before
+       ``rst_n`` fell.
+   * - L2 credits around a core reset
+     - The collector's unspent credits are cleared, and the L2 recounts its
+       free slots as described under Credits, so no slot is lost or credited
+       twice.
+   * - Configuration write during a core reset
+     - It completes at once and reads back at once. CFG_PENDING stays 1 and
+       the core takes the value after it leaves reset. A FLUSH written during
+       a core reset has no effect, and one written after it but before
+       CFG_PENDING first reads 0 may have none.
+   * - AGE changed while entries are open
+     - The new values apply from the edge the core takes them, to open entries
+       with the age they already have. An entry whose age has reached a
+       lowered limit closes. AGE_LIMIT 0 stops aging. A new AGE_SHIFT gives
+       the next tick within ``2^AGE_SHIFT`` cycles.
+   * - THRESHOLD changed while entries are open
+     - A higher value closes the oldest open entries, one a cycle in each bank,
+       while fewer entries are free than it asks for. A lower value stops
+       those closes. A closed entry does not open again.
+   * - Banks out of free entries while the L2 gives no credit
+     - The lane port stops. It resumes, with no store lost, once credits come.

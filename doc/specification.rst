@@ -1,0 +1,934 @@
+Davenport-VSC specification
+===========================
+
+Davenport-VSC collects the vector stores of one long-vector processor and merges
+them into cache lines before they reach the L2. The SoC has four vector
+processors and one collector for each. Four lane register slices deliver 256
+data bits and 32 predicate bits a cycle, and a second port delivers the store
+descriptor. An address generator and a rotate-and-pack crossbar turn the
+elements into aligned 32-byte beats with byte enables. A distributor sends each
+beat by address to one of eight line-buffer banks. A bank matches the beat's
+line in a CAM, merges its byte enables into byte-valid flops and writes the data
+through the byte mask into its SRAMs. Full or aged lines drain through an
+eight-way arbiter to the L2 over a credit-based port. Configuration and status
+sit behind a 32-bit AHB-Lite port on a separate clock.
+
+The block is built in ASAP7 and closes at 1.0 GHz at SS (0.63 V, 100 C) under
+the long-life grade. It is hardened at two levels. The bank (``vsc_bank``) is
+placed eight times, and the top (``vsc_top``) holds the ports, the crossbar, the
+distributor and the arbiter in a spine between two rows of banks.
+
+What is seen at the ports and registers is specified in the interface
+specification.
+
+
+Vector model
+------------
+
+The collector follows the vector model of the Vector Extension proposal slides.
+Elements are striped across four lanes, element ``e`` in lane ``e mod 4``, as
+in section "Higher Performance from Parallel Lanes". Stores are unit-stride or
+constant-stride, as in section "Vector Loads and Stores". The indexed stores and
+vector AMOs listed in that section are not handled by this block. Each element
+has one predicate bit, as in section "Vector Predication", and an inactive
+element leaves memory untouched. This is the first of the two choices in
+section "Vector Predication and Vector Register Renaming", applied to memory.
+Element widths (EW) of 8, 16, 32 and 64 bits are supported.
+
+The lane layout, the predicate encoding and the four kinds of descriptor
+(misaligned, empty, unit-stride and strided) are specified in the interface
+specification, sections Lane port and Descriptor port. X1 handles them as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Kind
+     - Handling at X1
+   * - misaligned
+     - The lane transfers are consumed one a cycle, and no beat is made.
+   * - empty
+     - No lane transfer is consumed, and the descriptor takes one cycle.
+   * - unit-stride
+     - One beat per lane transfer, packed with the residue at X3.
+   * - strided
+     - One element a cycle, each as a beat with only its bytes enabled.
+
+X1 puts the elements of a transfer in memory order and gives each byte an
+enable. All bytes of an element take its predicate bit, and bytes of elements
+at or beyond ``vl`` are disabled. From X2 on, each enable travels with its byte.
+In the bank it sets the byte's valid flop and drives eight bits of the SRAM
+write mask, and on the L2 port it becomes ``l2_be``.
+
+
+Beat pipeline
+-------------
+
+A beat is written into its bank at most 9 cycles after the lane transfer that
+completes it, when nothing contends for the banks or the L2. The pipeline uses
+8, so the spine path can't take another stage. Edges are counted from edge
+``n``, at which the lane port takes that transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 22 63
+
+   * - Edge
+     - Stage
+     - Module
+     - Work
+   * - n
+     - L0
+     - ``vsc_lane_queue``, ``vsc_desc_queue``
+     - Lane queue (2 entries) and descriptor queue (4 entries) with registered
+       ready.
+   * - n+1
+     - X1
+     - ``vsc_unstripe``
+     - Pair the transfer with its descriptor, un-stripe to element order,
+       form the byte enables from predicate and ``vl``, and compute the
+       address (``base + 32k`` for transfer ``k``, or ``base + i*stride`` for
+       element ``i``). Insert the residue flush pseudo beat.
+   * - n+2
+     - X2
+     - ``vsc_rotate``
+     - Rotate the bytes left by ``addr[4:0]``.
+   * - n+3
+     - X3
+     - ``vsc_pack``
+     - Merge with the residue, keep the spill as the new residue, form the beat
+       address ``addr[39:5]`` and drop a beat with no byte enabled.
+   * - n+4
+     - S1
+     - ``vsc_distributor``
+     - Select the bank (``addr[8:6]``), check and spend its credit, raise its
+       wake.
+   * - n+5
+     - S2
+     - ``vsc_column_reg``
+     - Column register, common to the two banks of a column.
+   * - n+6
+     - B0
+     - bank input queue
+     - Bank input register, head of the 5-entry input queue.
+   * - n+7
+     - B1
+     - bank CAM
+     - CAM match, byte-valid merge or allocation, write command register,
+       ``credit_return``.
+   * - n+8
+     - B2
+     - bank SRAMs
+     - SRAM write through the byte mask.
+
+Both input queues have registered ready, so each keeps one place for the
+transfer that arrives in the cycle in which ready falls. Two places sustain one
+lane transfer a cycle. Four descriptor places let the descriptor source run up
+to two descriptors ahead of the lane transfers, which keeps the next descriptor
+in view for the residue carry decision below.
+
+X1 to S1 advance together under one enable, which is low while S1 holds a beat
+whose bank has no credit. The enable is computed from registers only, because
+it reaches some 1,600 flops across the west end of the spine. The lane queue
+pops when X1 takes a new transfer.
+
+The ninth cycle is used by one beat. When the residue of a unit-stride store
+does not carry into the next descriptor, X1 follows the last transfer with a
+flush pseudo beat, and the residue leaves X3 one cycle later, so it is written
+at ``n+9``.
+
+
+Residue carry
+~~~~~~~~~~~~~
+
+A unit-stride store whose base is not 32-byte aligned spills the top bytes of
+each rotated transfer into the next beat. X3 keeps them in the residue register
+and adds them to the next beat. When the last transfer of a unit-stride
+descriptor enters X1, X1 looks at the next descriptor in the descriptor queue.
+The residue carries into it when all of these hold in that cycle:
+
+- the next descriptor is in the queue,
+- it is unit-stride, not misaligned, and has ``vl`` > 0,
+- it has the same EW,
+- its base equals the end address of the last one (``base + vl*EW/8``, modulo
+  2^40).
+
+A strip-mined loop of misaligned stores then moves one beat a cycle. Otherwise,
+when the end address is not a multiple of 32, X1 inserts one flush pseudo beat
+right after the last transfer. It carries no bytes and the end address, so X3
+sends out the residue alone. Strided and misaligned descriptors do not use the
+residue, and a beat with no byte enabled (an empty residue, inactive elements,
+elements past ``vl``) is dropped at X3. A dropped beat takes no bank credit and
+sends no wake.
+
+
+Strided stores
+~~~~~~~~~~~~~~
+
+X1 sends one element a cycle. Each element is rotated to its place in the beat
+and sent with only its bytes enabled. Because ``base`` and ``stride`` are
+multiples of EW/8, an element does not cross a beat boundary. The lane port
+stalls while the elements of a transfer go out. Elements stop at ``vl``, and an
+inactive element takes its cycle and is dropped at X3. A stride of 512 bytes
+sends every element to one bank and a new line each cycle, which is the case
+that sizes the input queue and the free-entry threshold below.
+
+
+Distributor and bank credits
+----------------------------
+
+The bank is ``addr[8:6]``, the half-line ``addr[5]`` and the tag ``addr[39:9]``,
+so consecutive lines go to consecutive banks. Column ``c`` holds banks ``c``
+(north) and ``c+4`` (south), and its S2 register drives ``beat_*`` of both,
+with ``beat_valid`` raised for one. The distributor keeps a credit counter for
+each bank's input queue, reset to the queue depth. A credit is spent when S1
+moves a beat to S2 and comes back as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - c+1
+     - S1 moves the beat to S2 and spends the credit.
+   * - c+2
+     - The bank captures the beat in B0.
+   * - c+3
+     - B1 pops it at the earliest and sets ``credit_return`` for one cycle.
+   * - c+4
+     - The column register captures ``credit_return``.
+   * - c+5
+     - The counter is incremented. The credit can pay for the move at c+6.
+
+A credit is away for 5 edges, so 5 credits keep one beat a cycle flowing into
+one bank. The queue has 5 places (the B0 head register and four slots), and it
+can't overflow because the distributor sends no more beats than it has
+credits. A beat that waits in B0 for a free entry holds back its credit. Once a
+bank's credits are spent S1 holds, and the pipeline from X1 stalls whatever
+bank the following beats are for.
+
+``wake[b]`` is a top register that is high in each cycle in which S1 or S2
+holds a beat for bank ``b``. The bank registers it on its always-on clock, and
+it opens the bank's root clock gate in time for the edge at which the beat
+enters B0.
+
+
+Bank
+----
+
+A bank holds ``ENTRIES`` lines, planned at 32. After the first full synthesis
+``ENTRIES`` is set, between 24 and 32, to the value whose bank count comes
+nearest 24,000 cells. An entry has a 31-bit tag, a state (free, open or closed),
+a 4-bit age and 64 byte-valid flops. The data lives in four 64x64 masked 1R1W
+SRAMs (``u_sram0`` to ``u_sram3``). Row ``2*entry + half`` holds a half-line,
+and SRAM ``s`` holds bytes ``8s`` to ``8s+7`` of the half, so each 64-bit write
+mask is driven from eight byte enables. Rows above ``2*ENTRIES`` are unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - From
+     - To
+     - When
+   * - free
+     - open
+     - A beat misses in B1 and this is the lowest-numbered free entry.
+   * - open
+     - closed
+     - One of the closing rules below picks the entry.
+   * - closed
+     - free
+     - Its last half with a valid byte is read for the drain, or at once if it
+       has none.
+
+Merge and allocation
+~~~~~~~~~~~~~~~~~~~~
+
+In B1 the beat's tag is compared with every open entry. A hit merges the byte
+enables into that entry. A miss allocates the lowest-numbered free entry. Both
+finish in one cycle, so the next beat to the same line, one cycle later, hits
+without a stall. This loop is the critical path of the bank under the aging
+derate. It holds only the tag compare from registers, a one-hot hit and a
+priority encode of the free vector computed from registers. Close decisions,
+the oldest-entry search, aging and the drain queue run a cycle ahead or behind
+it. When no entry is free the beat waits in B0 and no credit returns. The write
+command register writes the SRAMs at the next edge (B2).
+
+Closing
+~~~~~~~
+
+An open entry is closed for one of four reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reason
+     - Condition
+   * - full
+     - All 64 byte-valid bits are set.
+   * - flush
+     - The entry was open when a flush pulse reached the bank.
+   * - age
+     - ``AGE_LIMIT`` is not 0 and the entry's age has reached it.
+   * - free threshold
+     - Fewer than ``FREE_THRESHOLD`` entries are free. The oldest open entry,
+       by allocation order, is chosen.
+
+At most one entry closes a cycle, the lowest-numbered candidate first. The
+decision is registered, and the entry's state changes at the following edge. A
+beat that hits the entry in that closing cycle is merged. The drain queue takes
+the entry one cycle after the close, so the last merge is in its byte-valid
+bits, and the first SRAM read of an entry always comes after its last write. A
+closed entry no longer matches, so a later beat to its line opens a new entry.
+The age window and the threshold rule as software sees them are given in the
+interface specification, section Register map.
+
+Free-entry threshold
+~~~~~~~~~~~~~~~~~~~~
+
+The threshold must exceed the latency from the cycle in which the free count
+falls below it to the edge at which the entry closed for it is free again.
+Counted from the edge ``k`` after which the free count is low, for a bank of
+column 3 with no contention:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Step
+   * - k+1
+     - Pressure register: free count below ``FREE_THRESHOLD``.
+   * - k+2
+     - Close register: oldest open entry chosen.
+   * - k+3
+     - Entry closed, drain queue written.
+   * - k+4
+     - ``ready_pulse`` register.
+   * - k+5
+     - Arbiter input register.
+   * - k+6
+     - Arbiter ready counter.
+   * - k+7
+     - Grant register.
+   * - k+8 to k+10
+     - Column delay, three registers for column 3.
+   * - k+11
+     - Bank grant register.
+   * - k+12
+     - SRAM read of the last half. The entry is free.
+
+The latency is ``9 + c`` for column ``c``, at most 12. A stream of one new line
+a cycle into one bank allocates an entry at each edge. When the free count first
+reads ``T - 1`` for a threshold ``T``, 11 more entries are allocated before the
+first freed one comes back at ``k+12``, so the bank keeps a free entry if
+``T - 12 >= 1``, that is ``T >= 13``. The reset value is 14. The extra entry
+keeps the rule true if the grant path across the spine needs one more register
+for timing, which adds one cycle for all columns alike. With a threshold of 14 a
+streaming bank keeps about 2 entries free and 9 closed ones in flight, and 21 of
+32 entries stay open for merging. Lines of other banks waiting at the arbiter,
+or a shortage of L2 credits, lengthen the latency. The stream then slows to the
+drain rate.
+
+Drain queue
+~~~~~~~~~~~
+
+Closed entries wait in the drain queue in the order they closed, so it needs
+``ENTRIES`` places. Each half that has a valid byte counts as one half-line, and
+the bank sends one ``ready_pulse`` for each, at most one a cycle. A closed entry
+with no valid half is freed at once. On a grant the bank registers
+``grant_pulse``, reads the head half from the SRAMs (lower half first), and
+loads the drain output register with the data, the half's byte-valid bits, the
+tag and the half. The entry is free from the edge that reads its last half.
+The ``drain_*`` outputs are zero while ``drain_valid`` is low, because the top
+ORs the banks together.
+
+
+Drain arbiter and gather chain
+------------------------------
+
+The arbiter sits at the east end of the spine. It registers the ready pulses,
+counts them per bank (7 bits, up to ``2*ENTRIES`` half-lines), and grants one
+half-line a cycle, round robin among banks with a count above zero. It grants
+only while the L2 credit counter is above zero, and spends the credit at the
+grant. The grant register is one-hot. The grant for column ``c`` passes ``c``
+more registers, because the gather chain is one register shorter for each
+column further east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Step (column ``c``)
+   * - g
+     - Grant register.
+   * - g+c
+     - ``grant_pulse`` at the bank port.
+   * - g+c+1
+     - Bank grant register, SRAM read enable.
+   * - g+c+2
+     - SRAM read.
+   * - g+c+3
+     - Drain output register (``drain_valid``).
+   * - g+c+4 to g+7
+     - Gather stages ``c`` to 3. Stage ``c`` ORs stage ``c-1`` with banks ``c``
+       and ``c+4`` and inserts the bank into ``addr[8:6]``.
+   * - g+8
+     - L2 output register (``l2_valid``).
+
+All banks have the same 8 edges from grant to ``l2_valid``, so grants made in
+different cycles do not meet in the chain, and one bank can be granted in each
+cycle.
+
+L2 credits
+~~~~~~~~~~
+
+The L2 credit counter (8 bits) resets to 0 and counts the registered
+``l2_credit`` pulses. ``l2_active`` is a register that rises at the first edge
+after the core reset is released, ANDed with the core reset at the port. The L2
+sends credits only while it is high, so no credit arrives while the counter is
+held in reset. The rules the L2 must follow, and the number of credits it needs
+for full rate, are given in the interface specification, section L2 port.
+
+
+Configuration and status
+------------------------
+
+The AHB-Lite slave and its registers run on ``hclk``. A write completes at once,
+with no wait state, whatever the state of the core. The configuration image
+(flush toggle, age limit, age shift, free threshold) then crosses to ``clk`` by
+a four-phase request and acknowledge handshake with the data held. It is sent
+after each register write, after ``hresetn`` is released and after the core
+leaves reset, so the two copies do not disagree for long. The core turns a
+change of the flush toggle into one ``cfg_flush`` pulse, which reaches all banks
+at the same edge. The status image (busy and four 32-bit counters) returns to
+``hclk`` by the same handshake, continuously. The register map, the crossing
+latencies and the reset behaviour are given in the interface specification.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 14 20
+
+   * - Clock
+     - Domain
+     - ``func``
+     - ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - everything but the AHB slave
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``hclk``
+     - AHB slave, register file, crossing ends
+     - 4.0 ns
+     - 10 ns
+     - 120 ps, 8 ps
+
+The two clocks are asynchronous. ``rst_n`` is asserted asynchronously and
+released through ``vsc_reset_sync``, two flops with asynchronous clear. Every
+other flop of the ``clk`` domain takes the synchronized ``core_rst_n`` as a
+synchronous reset, because ASAP7's scan flop has no reset pin. ``hresetn`` is
+already released in step with ``hclk`` and is used directly as the synchronous
+reset of the ``hclk`` domain, so a transfer in the first cycle after its release
+is taken. Only control state is reset (valid bits, entry states, pointers,
+counters and credit counts). Data registers have no reset and are qualified by
+their valid bits, which keeps the reset off the B1 loop. Each bank registers
+``core_rst_n`` on its always-on clock, so the banks enter and leave reset one
+cycle after the spine. ``lane_ready``, ``desc_ready``, ``l2_valid`` and
+``l2_active`` are each the AND of a register and ``core_rst_n``, so they fall
+as soon as ``rst_n`` is asserted.
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+The bank's clock enters through the root gate ``u_root_gate``, ahead of the
+trunks, which drives all bank registers but a few. Those few (the registered
+reset, the registered wake and the enable logic of the root gate) run on
+``u_always_gate``, a second gate of the same cell at the same depth of the tree
+with its enable tied high, so the bank can reset and wake while its main clock
+is stopped. Both gates take ``test_mode`` as their test enable. Finer gates on
+register groups come from synthesis. The root gate is open while any of these
+terms is high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Term
+     - Reason
+   * - registered reset, and one cycle after its release
+     - All flops see the synchronous reset and its release.
+   * - registered wake
+     - B0 captures the beat from S2.
+   * - a beat in the input queue
+     - B1 runs.
+   * - any entry open or closed
+     - Aging, closing and draining go on.
+   * - a drain in flight, from the grant register until the drain output
+       register is cleared
+     - The last half leaves and the output returns to zero.
+   * - ``stat_busy`` register high
+     - ``stat_busy`` falls before the clock stops.
+
+The ``cfg_*`` inputs are captured on the gated clock. A bank whose clock is
+stopped holds no entry for them to act on, and the wake opens the gate two
+cycles before a beat reaches B1.
+
+
+Modes, corners and the long-life grade
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Use
+   * - ``func``
+     - 0, 0 (case analysis)
+     - Functional operation at 1.0 GHz and 250 MHz.
+   * - ``shift``
+     - 1, 1 (case analysis)
+     - Scan shift, both clocks at 100 MHz, all clock gates open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Corner
+     - Conditions
+     - Use
+   * - SS
+     - 0.63 V, 100 C
+     - Setup, with the grade.
+   * - TT
+     - 0.70 V, 25 C
+     - Power and static IR drop.
+   * - FF
+     - 0.77 V, 0 C
+     - Hold, with the grade.
+
+Each corner has a 5% OCV derate, early and late, on cells and nets. The grade
+is applied on top of it by the grade script at build time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 22 22
+
+   * - Corner
+     - Delays
+     - Early
+     - Late
+   * - SS
+     - cells
+     - 0.95
+     - 1.092
+   * - SS
+     - nets
+     - 0.95
+     - 1.05
+   * - SS
+     - SRAM
+     - 0.90
+     - 1.144
+   * - FF
+     - data cells and nets
+     - 0.92
+     - 1.05
+   * - FF
+     - clock cells and nets
+     - 0.95
+     - 1.05
+   * - FF
+     - SRAM
+     - 0.873
+     - 1.10
+
+At SS the grade adds 4% to the late delay of every cell, so 1.05 x 1.04 =
+1.092, while the early side stays at 0.95. At FF it adds 3% to the early derate
+of data cells and nets, while clock paths stay at 0.95. The SRAM has a typical
+view only, so it gets 10% where other cells get 5%, and the grade is applied on
+top (1.10 x 1.04 at SS, 0.90 x 0.97 at FF). Figures that rest on the SRAM are
+estimates.
+
+The grade script writes graded copies of the kit's SS Liberty views at build
+time, with all cell delays scaled by 1.04. Such a copy slows the early delays
+too. That would slow the capture clock of a setup check and make setup look
+better than the grade allows, by about 11 ps on a spine-to-bank path where some
+290 ps of the capture clock is not common to the launch. When graded copies
+are loaded, the SDC therefore sets the early cell derate to 0.95 / 1.04 and
+keeps the late one at 1.05, which gives the table above. Without graded copies
+it puts the grade into the late derate. A flow session with several corners
+loaded takes the pessimistic value for each.
+
+The SDC also limits the transition to 150 ps on data nets and 80 ps on clock
+nets, and at most 28% of the cells may be SLVT.
+
+
+Floorplan
+---------
+
+::
+
+   west                                                               east
+   +-------+----------+--+----------+--+----------+--+----------+-------+
+   | lane, | bank 0   |  | bank 1   |  | bank 2   |  | bank 3   |       |
+   | desc  |   R0     |  |   R0     |  |   R0     |  |   R0     |  L2   |
+   | pins  +----------+--+----------+--+----------+--+----------+ pins  |
+   | L0,X1 | spine: X2, X3, S1, column registers, gather, arbiter | L2    |
+   |       +----------+--+----------+--+----------+--+----------+ reg,  |
+   |       | bank 4   |  | bank 5   |  | bank 6   |  | bank 7   | credit|
+   | AHB   |   MX     |  |   MX     |  |   MX     |  |   MX     |       |
+   +-------+----------+--+----------+--+----------+--+----------+-------+
+     AHB, scan and reset pins under the west column     clk at the centre
+
+The banks stand in two rows of four on either side of the spine. A bank's pins
+are on one edge (the south edge of its LEF). The north row is placed R0 and the
+south row MX, so that all banks face the spine. The channels between banks
+are plain and at most 12 um wide. The lane and descriptor pins are on the west
+edge, the L2 pins on the east edge and the AHB pins on the south edge, under
+the west column. The ``clk`` pin is at the centre of the south edge, at the
+foot of the channel between columns 1 and 2.
+
+Inside a bank the input and output registers sit along the spine edge. The four
+SRAMs sit at the far edge in two pairs, with their pin edges turned toward the
+merge logic between them. They keep R0 or MY orientation and are not turned by
+90 degrees, so the bank's vertical M5 straps cross their horizontal M4 supply
+stripes. Each SRAM input has room for about five hold buffers.
+
+The sizes below are estimates from the plan. The first placement gives the
+placed cell area, and the outline is then set from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Bank quantity
+     - Value
+     - Basis
+   * - cells at synthesis
+     - 3,400 um2
+     - about 5,100 scan flops and 19,000 other cells
+   * - cells after routing
+     - 4,200 um2
+     - growth of up to 24% from the scan netlist on this kit
+   * - core area for cells at 54%
+     - 7,800 um2
+     - 4,200 / 0.54
+   * - SRAMs with a 1 um halo
+     - 1,240 um2
+     - 4 x (8.36 + 2) x (28 + 2) um
+   * - outline
+     - 95.04 um square
+     - 9,030 um2, 352 rows of 0.27 um
+   * - signal pins on the spine edge
+     - 670
+     - ``beat_*`` 321, ``drain_*`` 321, clock, control, configuration and
+       scan 28
+   * - edge used by the pins
+     - 64 um of 95
+     - M5, two tracks apart (96 nm)
+
+Utilization is counted here as standard-cell area over the core area left after
+the SRAMs and their halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Top quantity
+     - Value
+     - Basis
+   * - wires along the spine
+     - about 710
+     - beat bus 330, gather chain 330, credit, ready, grant, wake and
+       configuration 50
+   * - tracks on M4 and M6
+     - 36 per um
+     - 20.8 at 48 nm and 15.6 at 64 nm
+   * - spine height
+     - 40 um
+     - 710 wires at half the tracks need 39 um
+   * - west and east columns
+     - 40 um each
+     - L0, X1, the AHB slave and crossings in the west, the L2 register and
+       credit counter in the east
+   * - width
+     - about 502 um
+     - 40 + 4 x 95 + 3 x 12 + 40 um, and 3 um at each edge
+   * - height
+     - about 236 um
+     - 95 + 40 + 95 um, and 3 um at each edge
+   * - west pins (lane, descriptor)
+     - 382
+     - 37 um of edge on M4 and M6
+   * - east pins (L2)
+     - 331
+     -
+   * - south pins (AHB, clocks, resets, test, scan)
+     - 159
+     -
+
+The spine's cells take about a quarter of its area, so its height is set by its
+wires. It is derived again from the synthesized netlist.
+
+
+Clock tree
+----------
+
+The top's tree starts at ``clk`` on the south edge, runs up the centre channel
+to the spine, and feeds the eight bank clock pins (at the middle of each bank's
+spine edge) and the spine's registers. The insertion delay from ``clk`` to every
+register, through the bank gates, is at most 595 ps, and the skew at most
+100 ps, at SS across the whole design. The budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Segment
+     - Budget
+     - Contents
+   * - ``clk`` pin to a bank clock pin
+     - 250 ps
+     - about 115 um up the channel and up to 230 um along the spine
+   * - bank clock pin to a bank register
+     - 300 ps
+     - root gate, trunk, leaf buffers and synthesis gates, about 220 ps
+       expected at graded SS
+   * - margin
+     - 45 ps
+     -
+   * - insertion delay
+     - 595 ps
+     -
+
+The top's tree is balanced to the registers behind each bank pin, not to the
+pins. It takes each bank's pin-to-register latency from the bank's timing view
+and delays the spine registers to match. Balancing at the pins would leave
+the bank registers about 200 ps behind the spine's, which breaks the skew limit
+and would need thousands of hold buffers on the S2 to B0 paths. The root gate
+and the always-on gate of a bank stand at the same depth, so the bank's reset
+and wake registers arrive with the rest.
+
+Trunks, from the root through the last level of clock gates, route on M5 and M6
+in the bank and on M6 and M7 at the top, and at least 95% of their length lies
+on those layers in the routed databases. ``hclk`` feeds only the south end of
+the west column, and its tree stays local.
+
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 18 48
+
+   * - Level
+     - Layer
+     - Width
+     - Pitch (one net)
+     - Role
+   * - bank
+     - M1, M2
+     - 18 nm
+     - each row
+     - cell rails
+   * - bank
+     - M5
+     - 0.12 um
+     - 4.03 um
+     - vertical straps, at least two of each net across each SRAM's M4
+       supply stripes
+   * - bank
+     - M6
+     - 0.288 um
+     - 8.06 um
+     - horizontal straps, the bank's supply pins
+   * - top
+     - M7
+     - 0.544 um
+     - 5 um
+     - vertical straps over the banks, spine and columns, joining M8 to the
+       bank M6 pins and to the top's rails
+   * - top
+     - M8
+     - 1.6 um
+     - 10 um
+     - horizontal mesh
+   * - top
+     - M9
+     - 1.6 um
+     - 10 um
+     - vertical mesh, fed at the bumps
+
+The top grid is fed at VDD and VSS bumps in a checkerboard on a 50 um pitch in
+both directions. Bump sites are at ``(25 + 50i, 25 + 50j)`` um from the die's
+lower-left corner, VDD where ``i + j`` is even and VSS where it is odd. On a die
+of about 502 x 236 um that is 25 bumps of each net, each landing on an M9 strap
+of its net. The top's sign-off configuration must list them as the supply
+sources.
+
+The static IR-drop limit of 3% a rail is split between the levels, since their
+drops add. The top takes 2.0%, because it carries the current of all 32 SRAMs
+over the longest distances, and the bank takes 1.0%. At TT (0.70 V) that is
+14 mV at the top and 7 mV in the bank. Each SRAM is taken at 2 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Current estimate at TT, full load
+     - Value
+     - Basis
+   * - SRAMs of a bank
+     - 8 mW
+     - 4 x 2 mW
+   * - standard cells of a bank
+     - about 7 mW
+     - 5,100 flops clocked each cycle
+   * - top standard cells and spine wires
+     - about 13 mW
+     - 6,000 flops and 710 long wires
+   * - whole block
+     - about 135 mW, 190 mA
+     -
+   * - per VDD bump
+     - about 8 mA
+     - 190 mA over 25 bumps
+
+These are estimates from the plan. The power run of the workload on the routed
+netlist gives the figures, and the sign-off's drop analysis at each level gives
+the drop.
+
+
+Scan
+----
+
+Both levels have full scan. Each chain holds flops of one clock domain, so no
+chain crosses between ``clk`` and ``hclk``. Chains are stitched in layout in
+placement order. In the RTL each module ties its ``scan_out`` to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Top chains
+     - Contents
+     - Length (estimate)
+   * - 0 to 15
+     - bank ``b`` on chains ``2b`` and ``2b+1``, passed straight through the
+       top
+     - about 2,550 flops each
+   * - 16 to 18
+     - top ``clk`` flops
+     - about 2,000 flops each
+   * - 19
+     - ``hclk`` flops
+     - about 190 flops
+
+At 100 MHz the longest chain shifts in about 26 us.
+
+
+Protocol models
+---------------
+
+The drain protocol (ready pulses, grants, L2 credits and ``l2_active``) and the
+bank pipeline (B0 to B2 with closing, queueing, reading and the root gate's
+enable) are model-checked in Murphi, at the smallest size at which requests
+collide.
+``make model`` runs them. The models' findings, and the choices their writer
+had to make, are added to this section as they come, and each counterexample
+becomes a bench run.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 34 28
+
+   * - Target
+     - Value
+     - Judged by
+   * - core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C, graded
+     - sign-off timing
+   * - AHB-Lite clock
+     - 250 MHz, asynchronous
+     - sign-off timing
+   * - setup uncertainty
+     - 30 ps (``hclk`` 120 ps)
+     - SDC
+   * - hold uncertainty
+     - 8 ps
+     - SDC
+   * - modes
+     - ``func``, ``shift`` at 100 MHz
+     - sign-off timing
+   * - input and output delay
+     - lane and descriptor 400 ps, L2 500 ps, AHB-Lite 1.8 ns
+     - sign-off port budgets
+   * - pin sides
+     - lane and descriptor west, L2 east, AHB-Lite south
+     - floorplan check in CI
+   * - bank outline
+     - near-square, 54% utilization
+     - floorplan check in CI
+   * - channels
+     - at most 12 um
+     - floorplan check in CI
+   * - routing layers
+     - M1 to M6 in the bank, M1 to M7 at the top, M8 and M9 for power
+     - sign-off routing
+   * - SLVT cells
+     - at most 28%
+     - project script
+   * - clock skew
+     - at most 100 ps
+     - flat timing across the hierarchy
+   * - insertion delay
+     - at most 595 ps from the top clock pin
+     - flat timing across the hierarchy
+   * - trunk wire on trunk layers
+     - at least 95%
+     - trunk-layer report from the routed databases
+   * - maximum transition
+     - 150 ps data, 80 ps clock
+     - sign-off electrical
+   * - idle standard-cell power
+     - at most 15% of full load
+     - project script on the power runs
+   * - static IR drop
+     - 3% a rail (bank 1.0%, top 2.0%), SRAM at 2 mW
+     - sign-off drop analysis
+   * - unit-stride throughput
+     - one beat a cycle in and out
+     - ``+test=workload`` (``in_beats_pct``, ``out_beats_pct``)
+   * - strided throughput
+     - one element a cycle
+     - ``+test=workload`` (``strided_elements_pct``)
+   * - beat latency
+     - at most 9 cycles without contention
+     - the stage table above
+   * - cells
+     - bank about 24,000, top about 18,000 of its own
+     - sign-off
+   * - scan and clock gating
+     - full scan, gated bank clocks
+     - scan shift simulation through all chains
+
+No layout has run yet. The figures in this document are derived from the plan,
+and the run that will measure each one is named in the last column.
