@@ -1,0 +1,3 @@
+# Placement settings that route signals above the bank's layers
+
+set_routing_layers -signal M2-M7 -clock M2-M7
