@@ -1,0 +1,13 @@
+run,date,level,stage,cells,area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,notes
+top_01_spine40,2026-12-19,vsc_top,place,30659,3955,78.2,-0.032,-0.032,0.022,0,,stand-in bank abstract and trial netlist; spine 40.5 um as first planned; estimate
+top_02_spine33,2026-12-19,vsc_top,place,30355,3937,80.8,0.043,0.000,0.022,0,,spine derived from its wires (32.94 um); global routes WNS 0.016; estimate
+top_03_bank_place,2026-12-19,vsc_top,place,25976,3545,81.1,-0.103,-0.107,0.023,,,views of the placed bank; l2_valid register pulled 330 um west by the line counter; global routes WNS -0.152; congestion not kept; estimate
+top_04_port_regions,2026-12-19,vsc_top,place,26252,3588,79.2,-0.455,-9.470,0.022,0,,port registers kept in their columns; line counter 490 um from its pulse; global routes WNS -0.422; estimate
+top_05_counter_inputs,2026-12-19,vsc_top,place,26608,3614,79.2,-0.023,-0.038,0.016,0,,trial RTL with registered counter inputs outside rtl/; global routes WNS -0.034; estimate
+top_06_rtl_update,2026-12-19,vsc_top,place,26386,3596,79.2,-0.227,-4.091,0.023,0,,synthesized top of 19424 cells; counters and X1 logic depth miss; global routes WNS -0.209; estimate
+bank_01_first_outline,2026-12-19,vsc_bank,place,24327,4002.8,57.4,0.060,0.000,0.021,0,,outline from synthesized cells x1.15; timing-driven placement rebuilt logic and left a register inverted; scan chain 0 broken after 2585 flops
+bank_02_kept_logic,2026-12-19,vsc_bank,place,24260,4000.8,57.3,0.086,0.000,0.020,0,,logic kept by the layout hook; chains whole; utilization over 54 +/- 2 with growth 1.15
+bank_03_placed_outline,2026-12-19,vsc_bank,place,24244,3986.6,53.6,0.034,0.000,0.020,0,,outline from placed cells x1.25 (measured 1.24); RTL update; SRAM pairs at quarter points leave dead corners; tightest routing area 121%
+bank_04_sram_corners,2026-12-19,vsc_bank,place,24274,3986.8,53.5,0.054,0.000,0.020,0,,SRAM pairs against the west and east edges; tightest routing area 116%; all floorplan and scan checks pass
+top_07_bank_grid,2026-12-19,vsc_top,place,26451,3601,79.1,-0.491,-16.229,0.023,0,,bank columns on the 1.728 um grid; same netlist as top_06; counters and X1 logic depth miss; global routes WNS -0.465; estimate
+top_08_bank_98um,2026-12-19,vsc_top,place,26931,3634,79.4,-0.283,-5.002,0.023,0,,bank re-placed at 98.50 x 98.55 um; same causes as top_07; global routes WNS -0.242; estimate
