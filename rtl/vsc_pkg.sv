@@ -33,6 +33,14 @@ package vsc_pkg;
     logic [5:0] free_threshold;
   } cfg_image_t;
 
+  // reset configuration: age limit 8 ticks of 16 cycles, threshold 14
+  localparam cfg_image_t CFG_RESET_IMAGE = '{
+    flush_toggle: 1'b0,
+    age_limit: 4'h8,
+    age_shift: 4'h4,
+    free_threshold: 6'd14
+  };
+
   // status image, core to AHB
   typedef struct packed {
     logic busy;
