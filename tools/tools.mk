@@ -27,9 +27,26 @@ $(GRADE_CHECK): constraints/grade.py
 	@mv $@.part $@
 
 # Synthesis of a level, build/synth/LEVEL/synth.v
-SYNTH_SOURCES := $(wildcard rtl/*.sv)
+# The bank depends on its own files only, so that a spine edit leaves the
+# partition's layout alone.
+BANK_SOURCES := rtl/vsc_pkg.sv rtl/vsc_clock_gate.sv rtl/vsc_sram_64x64.sv $(wildcard rtl/vsc_bank*.sv)
+TOP_SOURCES := $(wildcard rtl/*.sv)
 
-build/synth/%/synth.v: tools/synth.tcl constraints/%.sdc designs/%.json $(SYNTH_SOURCES) $(GRADE_CHECK)
+build/synth/vsc_bank/synth.v: $(BANK_SOURCES)
+build/synth/vsc_top/synth.v: $(TOP_SOURCES)
+
+build/synth/%/synth.v: tools/synth.tcl constraints/%.sdc designs/%.json $(GRADE_CHECK)
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+# Equivalence of the placed bank netlist to the RTL
+.PHONY: bank-equiv equiv-selftest
+
+bank-equiv: build/vsc_bank/5_place.odb
+	tools/equiv.sh vsc_bank build/vsc_bank/5_place.v
+
+# The same job on a netlist with one gate swapped must fail.
+equiv-selftest: build/vsc_bank/5_place.odb
+	sed -f tests/cases/equiv/swap_gate.sed build/vsc_bank/5_place.v > build/vsc_bank/5_place_swapped.v
+	! tools/equiv.sh vsc_bank build/vsc_bank/5_place_swapped.v
