@@ -1,0 +1,68 @@
+// Beat packer
+
+module vsc_pack
+  import vsc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic advance,
+  input  logic in_valid,
+  input  logic [BEAT_W-1:0] in_data,
+  input  logic [BEAT_BYTES-1:0] in_be,
+  input  logic [ADDR_W-1:0] in_addr,
+  input  logic in_carry,
+  output logic out_valid,
+  output logic [BEAT_W-1:0] out_data,
+  output logic [BEAT_BYTES-1:0] out_be,
+  output logic [TAG_W-1:0] out_tag,
+  output logic out_half,
+  output logic [BANKS-1:0] out_bank,
+  output logic busy
+);
+
+  logic [BEAT_W-1:0] residue_data_q;
+  logic [BEAT_BYTES-1:0] residue_be_q;
+  logic [BEAT_BYTES-1:0] lower;
+  logic [BEAT_W-1:0] merged_data;
+  logic [BEAT_BYTES-1:0] merged_be;
+  logic load;
+
+  assign load = advance & in_valid;
+  assign busy = out_valid;
+
+  // Split at the address offset
+  assign lower = {BEAT_BYTES{1'b1}} << in_addr[4:0];
+
+  for (genvar p = 0; p < BEAT_BYTES; p++) begin : g_byte
+    assign merged_data[8*p +: 8] = lower[p] ? in_data[8*p +: 8] : residue_data_q[8*p +: 8];
+    assign merged_be[p] = lower[p] ? in_be[p] : in_carry & residue_be_q[p];
+  end
+
+  // Keep the upper part for the next beat
+  always_ff @(posedge clk) begin
+    if (load) begin
+      residue_data_q <= in_data;
+      residue_be_q <= in_be & ~lower;
+    end
+  end
+
+  // X3 register, empty beats dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= in_valid & (|merged_be);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= merged_data;
+      out_be <= merged_be;
+      out_tag <= in_addr[ADDR_W-1:9];
+      out_half <= in_addr[5];
+      out_bank <= BANKS'(1) << in_addr[8:6];
+    end
+  end
+
+endmodule
