@@ -91,6 +91,8 @@ module vsc_bank_close #(
   end
 
   // Compare free entries with the threshold
+  // A threshold of 0 acts as 1. Otherwise a bank whose entries all hold
+  // partial lines, with aging off, would leave the waiting beat stuck.
   assign free = ~(entry_open | entry_closed);
 
   always_comb begin
@@ -104,7 +106,7 @@ module vsc_bank_close #(
     if (reset) begin
       pressure_q <= 1'b0;
     end else begin
-      pressure_q <= free_count < 7'(free_threshold);
+      pressure_q <= (free_count < 7'(free_threshold)) | (free_count == '0);
     end
   end
 

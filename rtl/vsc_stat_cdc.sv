@@ -85,8 +85,12 @@ module vsc_stat_cdc
 
   assign capture = request_sync & ~ack_q;
 
+  // Clear the image with the AHB reset, so that status reads zero, not
+  // unknown, until the first snapshot arrives.
   always_ff @(posedge hclk) begin
-    if (capture) begin
+    if (!hresetn) begin
+      image_out <= '0;
+    end else if (capture) begin
       image_out <= held_q;
     end
   end

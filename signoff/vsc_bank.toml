@@ -27,10 +27,10 @@ lib = { slow = "build/grade/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platfo
 model = ["tb/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into two chains after the floorplan"
+reason = "scan flops are swapped in and stitched into two chains after the floorplan, and the test enables of the inferred clock gates are tied to test_mode then"
 
 # ports split each spine-to-bank cycle evenly with the top
 [[timing.port]]

@@ -33,7 +33,7 @@ gds = "build/vsc_bank/final.gds"
 lib = { SS = "build/abstract/vsc_bank_SS.lib", TT = "build/abstract/vsc_bank_TT.lib", FF = "build/abstract/vsc_bank_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "top-level scan flops are swapped in and stitched into chains 16 to 19 after the floorplan"
