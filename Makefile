@@ -13,7 +13,7 @@ export THREADS
 -include flow/top.mk
 -include model/model.mk
 
-.PHONY: all help ci lock bench-top bench-bank
+.PHONY: all help ci lock bench-top bench-bank early-bank early-top
 
 all: top-place
 
@@ -33,8 +33,15 @@ bench-top:
 bench-bank:
 	signoff run signoff/vsc_bank.toml --only lock,design,bench
 
+# constraints and taps before routing
+early-bank: build/vsc_bank/5_place.odb
+	signoff run signoff/vsc_bank.toml --early build/vsc_bank/5_place.def
+
+early-top: build/synth/vsc_top/synth.v
+	signoff run signoff/vsc_top.toml --early build/synth/vsc_top/synth.v
+
 # landing checks, counted so that a failed step never hides behind a later one
-CI_STEPS ?= lock bench-top bench-bank
+CI_STEPS ?= lock bench-top bench-bank bank-place bank-check bank-equiv early-bank early-top
 
 ci:
 	@pass=0; fail=0; \

@@ -39,3 +39,54 @@ bank-check: $(BANK_DIR)/5_place.odb flow/check_floorplan.py
 bank-pictures: $(BANK_DIR)/5_place.odb
 	PICTURE_DEF=$(BANK_DIR)/2_floorplan.def PICTURE_PNG=$(BANK_DIR)/2_floorplan.png $(PICTURE_RUN) flow/bank/picture.tcl
 	PICTURE_DEF=$(BANK_DIR)/5_place.def PICTURE_PNG=$(BANK_DIR)/5_place.png $(PICTURE_RUN) flow/bank/picture.tcl
+
+# Bank clock tree, routing and finish
+# Each stage reads both the graded slow and the fast corner. The route hook
+# holds the clock trunks to M5 and M6.
+export ROUTE_HOOK := tools/route_hook.tcl
+BANK_CORNERS := flow/bank/stages.tcl $(GRADE_CHECK) $(LAYOUT_HOOK)
+
+.PHONY: bank-cts bank-route bank-eco bank-final bank-views bank-trunk bank-picture bank-signoff
+
+bank-cts: $(BANK_DIR)/6_cts.odb
+bank-route: $(BANK_DIR)/7_route.odb
+bank-eco: $(BANK_DIR)/7_eco.odb
+bank-final: $(BANK_DIR)/final.gds
+bank-views: $(BANK_DIR)/views/vsc_bank_SS.lib $(BANK_DIR)/views/vsc_bank_TT.lib $(BANK_DIR)/views/vsc_bank_FF.lib
+
+$(BANK_DIR)/6_cts.odb: flow/bank/6_cts.tcl flow/bank/sram_clocks.tcl $(BANK_DIR)/5_place.odb $(BANK_SDC) $(BANK_CORNERS)
+	$(call bank_stage,flow/bank/6_cts.tcl,6_cts)
+
+$(BANK_DIR)/7_route.odb: flow/bank/7_route.tcl $(BANK_DIR)/6_cts.odb $(BANK_SDC) $(BANK_CORNERS) $(ROUTE_HOOK)
+	$(call bank_stage,flow/bank/7_route.tcl,7_route)
+
+$(BANK_DIR)/7_eco.odb: flow/bank/eco.tcl $(BANK_DIR)/7_route.odb $(BANK_SDC) $(BANK_CORNERS) $(ROUTE_HOOK)
+	$(call bank_stage,flow/bank/eco.tcl,7_eco)
+
+$(BANK_DIR)/final.gds: flow/bank/8_finish.tcl flow/bank/gds_merge.py $(BANK_DIR)/7_eco.odb $(BANK_SDC) $(BANK_CORNERS)
+	$(call bank_stage,flow/bank/8_finish.tcl,8_finish)
+
+# Write each timing view in a session of its own corner, the abstract with the slow one
+define bank_view
+	@mkdir -p $(BANK_DIR)/views
+	VIEW_CORNER=$(1) $(LAYOUT_RUN) flow/bank/9_views.tcl > $(BANK_DIR)/9_views_$(1).log 2>&1 || { tail -30 $(BANK_DIR)/9_views_$(1).log; exit 1; }
+	@grep -E "^[a-z]+: " $(BANK_DIR)/9_views_$(1).log
+endef
+
+$(BANK_DIR)/views/vsc_bank_SS.lib $(BANK_DIR)/views/vsc_bank.lef &: flow/bank/9_views.tcl $(BANK_DIR)/final.gds $(BANK_SDC) $(BANK_CORNERS)
+	$(call bank_view,SS)
+
+$(BANK_DIR)/views/vsc_bank_TT.lib $(BANK_DIR)/views/vsc_bank_FF.lib: $(BANK_DIR)/views/vsc_bank_%.lib: flow/bank/9_views.tcl $(BANK_DIR)/final.gds $(BANK_SDC) $(BANK_CORNERS)
+	$(call bank_view,$*)
+
+# Share of the clock trunk on M5 and M6 in the final layout
+bank-trunk: $(BANK_DIR)/final.gds signoff/checks/trunk_layers.py
+	set -o pipefail; $(PYTHON) signoff/checks/trunk_layers.py $(BANK_DIR)/final.def --layers M5,M6 | tee $(BANK_DIR)/trunk_layers.rpt
+
+# Picture of the routed bank
+bank-picture: $(BANK_DIR)/final.gds
+	PICTURE_DEF=$(BANK_DIR)/final.def PICTURE_PNG=runs/vsc_bank_route.png $(PICTURE_RUN) flow/bank/picture.tcl
+
+# Sign-off of the bank, alone on the machine
+bank-signoff: $(BANK_DIR)/final.gds
+	signoff run signoff/vsc_bank.toml

@@ -11,3 +11,11 @@ bank_03_placed_outline,2026-12-19,vsc_bank,place,24244,3986.6,53.6,0.034,0.000,0
 bank_04_sram_corners,2026-12-19,vsc_bank,place,24274,3986.8,53.5,0.054,0.000,0.020,0,,SRAM pairs against the west and east edges; tightest routing area 116%; all floorplan and scan checks pass
 top_07_bank_grid,2026-12-19,vsc_top,place,26451,3601,79.1,-0.491,-16.229,0.023,0,,bank columns on the 1.728 um grid; same netlist as top_06; counters and X1 logic depth miss; global routes WNS -0.465; estimate
 top_08_bank_98um,2026-12-19,vsc_top,place,26931,3634,79.4,-0.283,-5.002,0.023,0,,bank re-placed at 98.50 x 98.55 um; same causes as top_07; global routes WNS -0.242; estimate
+top_09_scan_fences,2026-12-19,vsc_top,cts,29125,,,0.039,0.000,0.010,228,,scan twins kept in the column fences; 1697 nets cross the west column edge on 1819 tracks; global route fails; estimate
+top_10_first_route,2026-12-19,vsc_top,route,28616,,,0.046,0.000,0.010,0,0,fences released after scan; trunk wire 67.2% on M6/M7 until held by name (98.6%); placed-bank views; estimate
+top_11_routed_bank,2026-12-20,vsc_top,final,29714,4358,80.1,0.069,0.000,0.009,0,0,routed bank views; bank clock pins two buffers later so bank and spine registers meet at their mean; trunk 98.4%; GDS merged
+bank_05_rvt_tree,2026-12-19,vsc_bank,route,,4180,56,0.038,0.000,0.008,0,0,root gates locked at the clock pin; SRAM clock pins on buffers of their own; RVT tree puts the latest register 300 ps after the pin at SS; trunk 52.9% on M5/M6
+bank_06_trunk_by_name,2026-12-19,vsc_bank,route,,4179,56,0.038,0.000,0.008,0,0,trunk nets held to M5/M6 by name; trunk 98.95%
+bank_07_lvt_tree,2026-12-19,vsc_bank,final,25698,4170,55.5,0.052,0.000,0.010,0,0,LVT clock buffers; latest register 262 ps; sign-off slack and clocks pass; scan_en slew fails on 39 pins (207 ps)
+bank_08_scan_enable,2026-12-19,vsc_bank,final,25750,4178,55.6,0.055,0.000,0.009,0,0,scan_en freed for repair; full sign-off: every layout and timing check passes; bench does not build; equiv fails on test_mode behind the inferred gates
+bank_09_rebuilt,2026-12-20,vsc_bank,final,26011,4207,55.3,0.079,0.000,0.009,0,0,rebuilt from synthesis on the changed RTL; every layout and timing check passes; trunk 98.9%; bench does not build; equiv fails until test_mode is held at 0
