@@ -39,18 +39,31 @@
       "rtl/vsc_cfg_cdc.sv",
       "rtl/vsc_stat_cdc.sv",
       "rtl/vsc_top.sv",
-      "tb/fakeregfile_64x64.sv",
+      "tb/vsc_tb_pkg.sv",
+      "tb/vsc_tb_stream.sv",
+      "tb/vsc_tb_l2.sv",
+      "tb/vsc_tb_ahb.sv",
       "tb/vsc_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=registers",
+      "+test=elements",
+      "+test=strides",
+      "+test=cam_full",
+      "+test=flush",
+      "+test=age_threshold",
+      "+test=idle_bank",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vsc_model.py",

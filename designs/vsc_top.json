@@ -25,24 +25,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "vsc_tb",
-    "files": ["tb/fakeregfile_64x64.sv", "tb/vsc_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/vsc_tb_pkg.sv",
+      "tb/vsc_tb_stream.sv",
+      "tb/vsc_tb_l2.sv",
+      "tb/vsc_tb_ahb.sv",
+      "tb/vsc_tb.sv"
+    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=elements",
+      "+test=strides",
+      "+test=cam_full",
+      "+test=flush",
+      "+test=age_threshold",
+      "+test=idle_bank",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vsc_model.py",
-  "macros": ["fakeregfile_64x64", "vsc_bank"],
+  "macros": [
+    "fakeregfile_64x64",
+    "vsc_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.mk", "sdc": ["constraints/vsc_top.sdc"]},
-  "goal": {"figure": "bench_in_beats_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Vector Extension proposal slides"]}
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/vsc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_in_beats_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Vector Extension proposal slides"
+    ]
+  }
 }

@@ -1,0 +1,1244 @@
+// Store collector top-level testbench
+
+module vsc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vsc_pkg::*;
+  import vsc_tb_pkg::*;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic test_mode;
+  logic scan_en;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+  logic lane_valid;
+  logic lane_ready;
+  logic [BEAT_W-1:0] lane_data;
+  logic [BEAT_BYTES-1:0] lane_pred;
+  logic desc_valid;
+  logic desc_ready;
+  logic [ADDR_W-1:0] desc_base;
+  logic [31:0] desc_stride;
+  logic [1:0] desc_ew;
+  logic [15:0] desc_vl;
+  logic l2_valid;
+  logic [ADDR_W-1:0] l2_addr;
+  logic [BEAT_W-1:0] l2_data;
+  logic [BEAT_BYTES-1:0] l2_be;
+  logic l2_credit;
+  logic l2_active;
+  logic ahb_sel;
+  logic [31:0] ahb_addr;
+  logic [1:0] ahb_trans;
+  logic ahb_write;
+  logic [2:0] ahb_size;
+  logic [2:0] ahb_burst;
+  logic [3:0] ahb_prot;
+  logic [31:0] ahb_wdata;
+  logic ahb_ready;
+  logic ahb_readyout;
+  logic ahb_resp;
+  logic [31:0] ahb_rdata;
+
+  // run settings
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int seed = 1;
+  longint watchdog_cycles = 60000;
+  longint release_cycle = 0;
+  bit core_started = 1'b0;
+  bit ahb_started = 1'b0;
+  bit active_seen = 1'b0;
+  longint active_cycle = 0;
+
+  vsc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .lane_valid(lane_valid),
+    .lane_ready(lane_ready),
+    .lane_data(lane_data),
+    .lane_pred(lane_pred),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_base(desc_base),
+    .desc_stride(desc_stride),
+    .desc_ew(desc_ew),
+    .desc_vl(desc_vl),
+    .l2_valid(l2_valid),
+    .l2_addr(l2_addr),
+    .l2_data(l2_data),
+    .l2_be(l2_be),
+    .l2_credit(l2_credit),
+    .l2_active(l2_active),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_trans(ahb_trans),
+    .ahb_write(ahb_write),
+    .ahb_size(ahb_size),
+    .ahb_burst(ahb_burst),
+    .ahb_prot(ahb_prot),
+    .ahb_wdata(ahb_wdata),
+    .ahb_ready(ahb_ready),
+    .ahb_readyout(ahb_readyout),
+    .ahb_resp(ahb_resp),
+    .ahb_rdata(ahb_rdata)
+  );
+
+  vsc_tb_stream u_stream (
+    .clk(clk),
+    .lane_valid(lane_valid),
+    .lane_ready(lane_ready),
+    .lane_data(lane_data),
+    .lane_pred(lane_pred),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_base(desc_base),
+    .desc_stride(desc_stride),
+    .desc_ew(desc_ew),
+    .desc_vl(desc_vl)
+  );
+
+  vsc_tb_l2 u_l2 (
+    .clk(clk),
+    .l2_valid(l2_valid),
+    .l2_addr(l2_addr),
+    .l2_data(l2_data),
+    .l2_be(l2_be),
+    .l2_credit(l2_credit),
+    .l2_active(l2_active)
+  );
+
+  vsc_tb_ahb u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_trans(ahb_trans),
+    .ahb_write(ahb_write),
+    .ahb_size(ahb_size),
+    .ahb_burst(ahb_burst),
+    .ahb_prot(ahb_prot),
+    .ahb_wdata(ahb_wdata),
+    .ahb_ready(ahb_ready),
+    .ahb_readyout(ahb_readyout),
+    .ahb_resp(ahb_resp),
+    .ahb_rdata(ahb_rdata)
+  );
+
+  // Start clocks. hclk runs at a quarter of clk and is offset so that no edges meet.
+  initial begin
+    clk = 1'b0;
+    hclk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(period_ns * 0.3);
+        forever #(period_ns * 2.0) hclk = ~hclk;
+      end
+    join_none
+  end
+
+  // count edges and watch the time
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  // Check the ports held low in core reset. They follow the reset combinationally, so look just after it falls.
+  // The reset at time 0 is left out, since the design may start from any state until its first edge.
+  always @(negedge rst_n) begin
+    #(period_ns * 0.05);
+    if (cycle > 2 && (lane_ready !== 1'b0 || desc_ready !== 1'b0 || l2_valid !== 1'b0 || l2_active !== 1'b0))
+      fail($sformatf("core reset asserted but lane_ready %b desc_ready %b l2_valid %b l2_active %b",
+                     lane_ready, desc_ready, l2_valid, l2_active));
+  end
+
+  always @(posedge clk) begin
+    if (cycle > 2 && !rst_n && (lane_ready !== 1'b0 || desc_ready !== 1'b0 || l2_valid !== 1'b0 || l2_active !== 1'b0))
+      fail("a port is active while rst_n is low");
+    if (core_started && $isunknown({lane_ready, desc_ready, l2_valid, l2_active}))
+      fail("unknown value on a control output after reset");
+
+    // the L2 outputs are zero between beats
+    if (core_started && rst_n && !l2_valid && (l2_addr !== '0 || l2_be !== '0 || l2_data !== '0))
+      fail($sformatf("L2 outputs not zero without l2_valid: l2_addr %h l2_be %h", l2_addr, l2_be));
+    if (rst_n && l2_active && !active_seen) begin
+      active_seen = 1'b1;
+      active_cycle = cycle;
+    end
+    if (!rst_n)
+      active_seen = 1'b0;
+  end
+
+  // check the slave response on every hclk edge
+  always @(posedge hclk) begin
+    if (ahb_started && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0))
+      fail($sformatf("HREADYOUT %b HRESP %b", ahb_readyout, ahb_resp));
+  end
+
+  // run steps
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    $display("[%0d] test %s: %0d errors, %0d lane transfers, %0d descriptors, %0d L2 beats",
+             cycle, test_name, errors, lane_accepts, desc_accepts, l2_beats);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      // Print the verdict ahead of $error, since a simulator may stop at the first $error.
+      $display("BENCH FAIL");
+      $error("test %s failed with %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // Release rst_n between clock edges, as an asynchronous reset would be.
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.08 * real'(random_below(10))));
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(period_ns * (0.2 + 0.07 * real'(random_below(10))));
+    rst_n = 1'b0;
+    core_started = 1'b0;
+    begin_phase();
+  endtask
+
+  // Check that l2_active, and a transfer offered through the reset, come by the fourth edge after rst_n rises.
+  task automatic check_release(input bit expect_transfers);
+    wait_cycles(6);
+    core_started = 1'b1;
+    if (!active_seen || active_cycle > release_cycle + 3)
+      fail($sformatf("l2_active not up by the fourth edge after rst_n rose (seen %b at %0d, release %0d)",
+                     active_seen, active_cycle, release_cycle));
+    if (!expect_transfers)
+      return;
+    if (lane_accepts == lane_mark || lane_accept_cycle[lane_mark] > release_cycle + 3)
+      fail("lane transfer offered through the reset not taken by the fourth edge after release");
+    if (desc_accepts == desc_mark || desc_accept_cycle[desc_mark] > release_cycle + 3)
+      fail("descriptor offered through the reset not taken by the fourth edge after release");
+  endtask
+
+  task automatic start_run();
+    logic [31:0] status;
+    wait_cycles(3);
+    u_ahb.reset_release();
+    ahb_started = 1'b1;
+
+    // the AHB side is up while the core is still held in reset
+    read_status(status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("STATUS reads %h with the core in reset, CORE_IN_RESET expected", status));
+    wait_cycles(6);
+    release_core_reset();
+    check_release(1'b0);
+    if (lane_ready !== 1'b1 || desc_ready !== 1'b1)
+      fail("lane_ready or desc_ready low after reset");
+    wait_config_taken();
+    $display("[%0d] reset released, test %s", cycle, test_name);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    u_ahb.read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_config_taken();
+    logic [31:0] status;
+    for (int poll = 0; poll < 60; poll++) begin
+      read_status(status);
+      if (!status[2])
+        return;
+    end
+    fail("CFG_PENDING stays set");
+  endtask
+
+  task automatic write_config(input logic [31:0] address, input logic [31:0] value);
+    u_ahb.write(address, value);
+    wait_config_taken();
+  endtask
+
+  task automatic set_age(input int limit, input int shift);
+    write_config(REG_AGE, 32'((shift << 8) | limit));
+  endtask
+
+  task automatic wait_stream_idle(input int limit = 40000);
+    longint start;
+    start = cycle;
+    while (lane_queue.size() != 0 || desc_queue.size() != 0 || lane_valid || desc_valid) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("stream not taken: %0d transfers and %0d descriptors left", lane_queue.size(), desc_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_beats(input longint count, input int limit);
+    longint start;
+    start = cycle;
+    while (l2_beats < count && cycle - start < limit)
+      @(posedge clk);
+  endtask
+
+  // Flush until the core reports idle, then make sure nothing more comes out.
+  task automatic drain_everything();
+    logic [31:0] status;
+    longint beats;
+    bit idle;
+    wait_stream_idle();
+    wait_cycles(16);
+    idle = 1'b0;
+    for (int attempt = 0; attempt < 8 && !idle; attempt++) begin
+      u_ahb.write(REG_CTRL, 32'h1);
+      wait_config_taken();
+      for (int poll = 0; poll < 80 && !idle; poll++) begin
+        read_status(status);
+        idle = !status[1];
+      end
+    end
+    if (!idle)
+      fail("STATUS.BUSY never falls");
+    beats = l2_beats;
+    wait_cycles(200);
+    if (l2_beats != beats)
+      fail($sformatf("%0d L2 beats after STATUS.BUSY fell", l2_beats - beats));
+    $display("[%0d] drained, %0d L2 beats", cycle, l2_beats);
+  endtask
+
+  // compare the L2 image byte by byte
+  task automatic check_image();
+    int exact;
+    int older;
+    exact = 0;
+    older = 0;
+    foreach (expected_byte[address]) begin
+      if (!memory_byte.exists(address))
+        fail($sformatf("byte %h never written, expected %h", address, expected_byte[address]));
+      else if (memory_byte[address] != expected_byte[address])
+        fail($sformatf("byte %h is %h, expected %h", address, memory_byte[address], expected_byte[address]));
+      else if (memory_phase[address] != phase)
+        fail($sformatf("byte %h holds a value from before the last core reset", address));
+      exact++;
+    end
+    foreach (memory_byte[address]) begin
+      if (expected_byte.exists(address))
+        continue;
+      if (!loose_set.exists(address) || !loose_set[address][memory_byte[address]])
+        fail($sformatf("byte %h written with %h, which no store writes", address, memory_byte[address]));
+      else if (memory_phase[address] == phase)
+        fail($sformatf("byte %h written after the core reset by a store from before it", address));
+      older++;
+    end
+    $display("[%0d] image checked: %0d bytes exact, %0d bytes from before a core reset", cycle, exact, older);
+  endtask
+
+  // Read the counters once the status image has caught up.
+  task automatic check_counters();
+    logic [31:0] value;
+    wait_cycles(160);
+    u_ahb.expect_read(REG_DESC_COUNT, 32'(desc_accepts - desc_mark));
+    u_ahb.expect_read(REG_ERROR_COUNT, 32'(error_accepts - error_mark));
+    u_ahb.expect_read(REG_LINE_COUNT, 32'(l2_beats - line_mark));
+    u_ahb.read(REG_BEAT_COUNT, value);
+    if (value < beats_low || value > beats_high)
+      fail($sformatf("BEAT_COUNT %0d outside %0d to %0d", value, beats_low, beats_high));
+    u_ahb.expect_read(REG_STATUS, 32'h0, 32'h7);
+    $display("[%0d] counters: %0d descriptors, %0d errors, %0d beats, %0d lines", cycle,
+             desc_accepts - desc_mark, error_accepts - error_mark, value, l2_beats - line_mark);
+  endtask
+
+  task automatic finish_checks();
+    drain_everything();
+    check_image();
+    check_counters();
+  endtask
+
+  // time one partial store to the L2 port
+  task automatic measure_aging(input logic [39:0] base, input int limit, input int shift, output longint latency);
+    longint beats;
+    longint accepted;
+    beats = l2_beats;
+    queue_unit(base, EW32, 3, 100);
+    wait_stream_idle();
+    accepted = last_lane_accept;
+    wait_beats(beats + 1, limit * (1 << shift) + 400);
+    if (l2_beats <= beats) begin
+      fail($sformatf("no line drains with AGE_LIMIT %0d AGE_SHIFT %0d", limit, shift));
+      latency = 0;
+      return;
+    end
+    latency = l2_beat_cycle[beats] - accepted;
+    $display("[%0d] AGE_LIMIT %0d AGE_SHIFT %0d: drained after %0d cycles", cycle, limit, shift, latency);
+  endtask
+
+  // Check an aging time against the time with AGE_LIMIT 1 and AGE_SHIFT 0, which closes one cycle after allocation.
+  // The L-th tick after allocation comes (L - 1) * 2^S + 1 to L * 2^S cycles after it, whatever the tick phase.
+  task automatic check_aging(input logic [39:0] base, input int limit, input int shift, input longint reference);
+    longint latency;
+    longint low;
+    longint high;
+    measure_aging(base, limit, shift, latency);
+    if (shift == 0) begin
+      low = reference + limit - 1;
+      high = low;
+    end else begin
+      low = reference + (limit - 1) * (1 << shift) - 1;
+      high = reference + limit * (1 << shift);
+    end
+    if (latency < low || latency > high)
+      fail($sformatf("line drains %0d cycles after its store with AGE_LIMIT %0d AGE_SHIFT %0d, window %0d to %0d",
+                     latency, limit, shift, low, high));
+  endtask
+
+  // Take the reference aging time and hold it to the pipeline's bounds.
+  task automatic reference_aging(input logic [39:0] base, output longint reference);
+    set_age(1, 0);
+    measure_aging(base, 1, 0, reference);
+    if (reference < 12 || reference > 40)
+      fail($sformatf("line drains %0d cycles after its store with AGE_LIMIT 1, outside 12 to 40", reference));
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int unit_transfers;
+    int strided_transfers;
+    int first;
+    int last;
+    real in_pct;
+    real out_pct;
+    real strided_pct;
+    longint start;
+    l2_slots = 64;
+    assume_carry = 1'b1;
+    start_run();
+    start = cycle;
+
+    // aligned unit-stride, then a strip-mined misaligned loop, then stride 512
+    for (int k = 0; k < 16; k++)
+      queue_unit(40'h10_0000 + 40'(k * 2048), EW64, 256, 100);
+    for (int k = 0; k < 160; k++)
+      queue_unit(40'h1004 + 40'(k * 256), EW32, 64, 100);
+    unit_transfers = lane_queue.size();
+    queue_store(make_desc(40'h40_0000, 512, EW32, 1200), 100);
+    strided_transfers = lane_queue.size() - unit_transfers;
+    $display("[%0d] workload queued: %0d unit-stride and %0d strided transfers", cycle, unit_transfers, strided_transfers);
+    wait_stream_idle();
+    $display("[%0d] workload taken", cycle);
+    drain_everything();
+    check_image();
+    check_counters();
+
+    // lane transfers per cycle over the unit-stride part
+    first = 16;
+    last = unit_transfers - 1;
+    in_pct = 100.0 * real'(last - first + 1) / real'(lane_accept_cycle[last] - lane_accept_cycle[first] + 1);
+
+    // L2 beats per cycle inside the misaligned loop, clear of its first line, which waits for aging
+    first = 1100;
+    last = 2250;
+    out_pct = 100.0 * real'(last - first + 1) / real'(l2_beat_cycle[last] - l2_beat_cycle[first] + 1);
+
+    // Strided elements are counted where the lane port consumes them: a transfer holds 8 elements, so those of
+    // transfers first to last - 1 are issued between the two accepts.
+    first = unit_transfers + 8;
+    last = unit_transfers + strided_transfers - 2;
+    strided_pct = 100.0 * real'(8 * (last - first)) / real'(lane_accept_cycle[last] - lane_accept_cycle[first]);
+
+    $display("FIGURE in_beats_pct %.2f", in_pct);
+    $display("FIGURE out_beats_pct %.2f", out_pct);
+    $display("FIGURE strided_elements_pct %.2f", strided_pct);
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] status;
+    bit pending_seen;
+    start_run();
+
+    // reset values
+    u_ahb.expect_read(REG_CTRL, 32'h0);
+    u_ahb.expect_read(REG_AGE, 32'h0000_0408);
+    u_ahb.expect_read(REG_THRESHOLD, 32'h0000_000E);
+    u_ahb.expect_read(REG_STATUS, 32'h0);
+    u_ahb.expect_read(REG_DESC_COUNT, 32'h0);
+    u_ahb.expect_read(REG_BEAT_COUNT, 32'h0);
+    u_ahb.expect_read(REG_LINE_COUNT, 32'h0);
+    u_ahb.expect_read(REG_ERROR_COUNT, 32'h0);
+    u_ahb.expect_read(REG_ID, 32'h5653_0001);
+    $display("[%0d] reset values read", cycle);
+
+    // unmapped offsets and aliases of the register index
+    u_ahb.expect_read(32'h24, 32'h0);
+    u_ahb.expect_read(32'h7C, 32'h0);
+    u_ahb.expect_read(32'hFC, 32'h0);
+    u_ahb.write(32'h24, 32'hFFFF_FFFF);
+    u_ahb.expect_read(32'h24, 32'h0);
+    u_ahb.expect_read(32'h0000_0108, 32'h0000_000E);
+    u_ahb.expect_read(32'hABCD_0E20, 32'h5653_0001);
+    u_ahb.expect_read(32'h1000_0004, 32'h0000_0408);
+
+    // read-back, with reserved bits reading 0
+    u_ahb.write(REG_AGE, 32'hFFFF_FFFF);
+    u_ahb.expect_read(REG_AGE, 32'h0000_0F0F);
+    u_ahb.write(REG_THRESHOLD, 32'hFFFF_FFFF);
+    u_ahb.expect_read(REG_THRESHOLD, 32'h0000_003F);
+    u_ahb.write(REG_AGE, 32'h0000_0A05);
+    u_ahb.expect_read(REG_AGE, 32'h0000_0A05);
+    u_ahb.write(32'h0000_0208, 32'h0000_0011);
+    u_ahb.expect_read(REG_THRESHOLD, 32'h0000_0011);
+    $display("[%0d] read-back done", cycle);
+
+    // Put other values on the unused byte lanes, so that a slave taking the wrong lane fails.
+    u_ahb.write(REG_AGE + 1, 32'hAAAA_03AA, 3'd0);
+    u_ahb.expect_read(REG_AGE, 32'h0000_0305);
+    u_ahb.write(REG_AGE, 32'h5555_5507, 3'd0);
+    u_ahb.expect_read(REG_AGE, 32'h0000_0307);
+    u_ahb.write(REG_AGE + 2, 32'hFFFF_0000, 3'd1);
+    u_ahb.expect_read(REG_AGE, 32'h0000_0307);
+    u_ahb.write(REG_AGE + 3, 32'hFF00_0000, 3'd0);
+    u_ahb.expect_read(REG_AGE, 32'h0000_0307);
+    u_ahb.write(REG_AGE, 32'hCCCC_0B02, 3'd1);
+    u_ahb.expect_read(REG_AGE, 32'h0000_0B02);
+    u_ahb.write(REG_THRESHOLD + 1, 32'h0000_3F00, 3'd0);
+    u_ahb.expect_read(REG_THRESHOLD, 32'h0000_0011);
+    u_ahb.write(REG_THRESHOLD, 32'h0000_FF15, 3'd0);
+    u_ahb.expect_read(REG_THRESHOLD, 32'h0000_0015);
+    $display("[%0d] sub-word writes done", cycle);
+
+    // read-only registers ignore writes
+    u_ahb.write(REG_ID, 32'h0);
+    u_ahb.write(REG_DESC_COUNT, 32'h1234);
+    u_ahb.write(REG_STATUS, 32'hFFFF_FFFF);
+    u_ahb.expect_read(REG_ID, 32'h5653_0001);
+    u_ahb.expect_read(REG_DESC_COUNT, 32'h0);
+
+    // transfers that are not taken: IDLE, BUSY, not selected, HREADY low
+    u_ahb.ignored_write(REG_THRESHOLD, 32'h1, 1'b1, 2'b00, 1'b1);
+    u_ahb.ignored_write(REG_THRESHOLD, 32'h2, 1'b1, 2'b01, 1'b1);
+    u_ahb.ignored_write(REG_THRESHOLD, 32'h3, 1'b0, 2'b10, 1'b1);
+    u_ahb.ignored_write(REG_THRESHOLD, 32'h4, 1'b1, 2'b10, 1'b0);
+    u_ahb.expect_read(REG_THRESHOLD, 32'h0000_0015);
+
+    // FLUSH reads back 0
+    u_ahb.write(REG_CTRL, 32'hFFFF_FFFF);
+    u_ahb.expect_read(REG_CTRL, 32'h0);
+    $display("[%0d] ignored transfers done", cycle);
+
+    // CFG_PENDING rises after a write and falls once the core has the image
+    u_ahb.write(REG_THRESHOLD, 32'h0000_000E);
+    pending_seen = 1'b0;
+    for (int poll = 0; poll < 3; poll++) begin
+      read_status(status);
+      pending_seen |= status[2];
+    end
+    if (!pending_seen)
+      fail("CFG_PENDING not seen after a register write");
+    wait_config_taken();
+    u_ahb.write(REG_AGE, 32'h0000_0408);
+    wait_config_taken();
+
+    // a few stores for the counters
+    queue_unit(40'h8000, EW64, 8, 100);
+    queue_store(make_desc(40'h8104, 8, EW64, 4), 100);
+    queue_store(make_desc(40'h8200, 64, EW16, 6), 100);
+    queue_unit(40'h8400, EW8, 0, 100);
+    finish_checks();
+    u_ahb.expect_read(REG_AGE, 32'h0000_0408);
+    u_ahb.expect_read(REG_THRESHOLD, 32'h0000_000E);
+  endtask
+
+  task automatic test_elements();
+    lane_gap_pct = 30;
+    desc_gap_pct = 40;
+    l2_credit_gap_pct = 25;
+    l2_slots = 6;
+    l2_drain_period = 2;
+    start_run();
+
+    // each element width
+    for (int ew = 0; ew < 4; ew++) begin
+      int size;
+      logic [39:0] base;
+      size = 1 << ew;
+      base = 40'h3_0000 + 40'(ew * 'h1000);
+
+      // full line, two beats back to back
+      queue_unit(base, 2'(ew), 64 / size, 100);
+
+      // base one element past a beat, ending inside a beat
+      queue_unit(base + 40'h100 + 40'(size), 2'(ew), 100 / size + 1, 100);
+
+      // sparse and all-off predicates
+      queue_unit(base + 40'h200 + 40'(3 * size), 2'(ew), 90 / size + 3, 40);
+      queue_unit(base + 40'h300, 2'(ew), 64 / size, 0);
+
+      // vl of 0 and 1
+      queue_unit(base + 40'h380, 2'(ew), 0, 100);
+      queue_unit(base + 40'h3C0 + 40'(2 * size), 2'(ew), 1, 100);
+
+      // overlapping stores, the later one wins
+      queue_unit(base + 40'h400, 2'(ew), 32 / size, 100);
+      queue_unit(base + 40'h408, 2'(ew), 16 / size, 100);
+      queue_unit(base + 40'h408, 2'(ew), 16 / size, 100);
+
+      // the same half-line again right behind
+      queue_unit(base + 40'h420, 2'(ew), 8 / size + 1, 100);
+
+      // misaligned base and stride write nothing
+      if (ew != 0) begin
+        queue_unit(base + 40'h500 + 40'(size / 2), 2'(ew), 12, 100);
+        queue_store(make_desc(base + 40'h600, 3 * size + 1, 2'(ew), 5), 100);
+        queue_store(make_desc(base + 40'h680 + 40'(size / 2), 2 * size, 2'(ew), 5), 100);
+      end
+      $display("[%0d] element width %0d queued", cycle, 8 * size);
+    end
+
+    // a long store ending inside a transfer
+    queue_unit(40'h3_8000, EW8, 1000, 70);
+    queue_unit(40'h3_8800, EW16, 333, 90);
+    wait_stream_idle();
+    $display("[%0d] element stores taken", cycle);
+
+    // Lane transfers that come before their descriptor wait in the lane queue.
+    begin
+      desc_t held;
+      longint waiting_start;
+      lane_gap_pct = 0;
+      queue_unit(40'h3_9000, EW64, 24, 100);
+      held = desc_queue.pop_back();
+      waiting_start = lane_accepts;
+      wait_cycles(40);
+      if (lane_accepts - waiting_start > 2)
+        fail($sformatf("%0d lane transfers taken with no descriptor", lane_accepts - waiting_start));
+      desc_queue.push_back(held);
+      wait_stream_idle();
+    end
+    finish_checks();
+  endtask
+
+  task automatic test_strides();
+    int strides[12];
+    l2_credit_gap_pct = 10;
+    l2_slots = 12;
+    start_run();
+
+    // every width against strides below, at and above a line, zero and negative
+    for (int round = 0; round < 2; round++) begin
+      lane_gap_pct = round * 30;
+      desc_gap_pct = round * 20;
+      for (int ew = 0; ew < 4; ew++) begin
+        int size;
+        logic [39:0] base;
+        size = 1 << ew;
+        strides = '{2 * size, 3 * size, 64 + size, 128, 512, 4096, 0, -size, -(64 + size), -512, 32'h1_0000, -4 * size};
+        base = 40'h5_0000 + 40'(round * 'h40_0000) + 40'(ew * 'h8_0000) + 40'h4_0000;
+        for (int k = 0; k < 12; k++) begin
+          int vl;
+          int pct;
+          vl = 3 + random_below(20);
+          pct = (k % 4 == 3) ? 40 : 100;
+          if (k == 5 && round == 1)
+            pct = 0;
+          queue_store(make_desc(base + 40'(k * 'h1000) + 40'(size * random_below(4)), strides[k], 2'(ew), vl), pct);
+        end
+
+        // a misaligned unit-stride store leaves a residue ahead of a strided one
+        queue_unit(base + 40'hE004 + 40'(size == 8 ? 4 : 0), 2'(ew), 40 / size + 1, 100);
+        queue_store(make_desc(base + 40'hE040, 24, 2'(ew), 6), 100);
+      end
+      $display("[%0d] stride round %0d queued", cycle, round);
+      wait_stream_idle();
+    end
+
+    // Keep far apart tags in one bank, with the high address bits exercised.
+    queue_store(make_desc(40'hF0_0000_0000, 32'h0800_0000, EW64, 20), 100);
+    queue_store(make_desc(40'h80_0000_0040, 32'hF000_0000, EW32, 12), 100);
+    finish_checks();
+  endtask
+
+  task automatic test_cam_full();
+    longint taken;
+    logic [39:0] base;
+    l2_slots = 4;
+    l2_drain_period = 0;
+    start_run();
+
+    // Starve the L2 and send many lines to bank 3, so closed entries fill the CAM and the lane port stops.
+    base = 40'h12_0000;
+    for (int k = 0; k < 3 * ENTRIES; k++)
+      queue_unit(base + 40'hC0 + 40'(k * 512), EW64, 1, 100);
+    wait_cycles(1500);
+    taken = lane_accepts;
+    $display("[%0d] starved: %0d of %0d transfers taken, %0d L2 beats", cycle, taken, 3 * ENTRIES, l2_beats);
+    if (l2_beats != 4)
+      fail($sformatf("%0d L2 beats with 4 credits given", l2_beats));
+    if (taken >= 3 * ENTRIES || lane_ready !== 1'b0)
+      fail("lane port still taking transfers with the CAM full");
+    wait_cycles(200);
+    if (lane_accepts != taken)
+      fail("lane port moved while the L2 was starved");
+
+    // release the credits
+    l2_drain_period = 1;
+    wait_stream_idle();
+    $display("[%0d] released, all transfers taken", cycle);
+
+    // a slow L2 against a stream over every bank
+    l2_drain_period = 5;
+    l2_credit_gap_pct = 30;
+    for (int k = 0; k < 6; k++)
+      queue_unit(40'h13_0000 + 40'(k * 512), EW64, 64, 100);
+    for (int k = 0; k < 16; k++)
+      queue_unit(40'h14_0000 + 40'(k * 72), EW32, 5, 100);
+    wait_stream_idle();
+    l2_drain_period = 1;
+    l2_credit_gap_pct = 0;
+    finish_checks();
+  endtask
+
+  // Line k of a bank in a region: every bank has its own lines, and line k lands in entry k of an empty bank.
+  function automatic logic [39:0] line_address(logic [39:0] region, int bank, int k);
+    return region + 40'(k * 512) + 40'(bank * 64);
+  endfunction
+
+  // Check that the lines drained since a mark come out of each bank in the order given, leaving out full lines.
+  task automatic check_bank_order(input longint mark, input logic [39:0] order[8][$], input bit full_line[address_t],
+                                  input int least);
+    int seen[8];
+    for (int b = 0; b < 8; b++)
+      seen[b] = 0;
+    for (longint k = mark; k < l2_beats; k++) begin
+      int b;
+      if (full_line.exists(address_t'({l2_beat_addr[k][39:6], 6'h0})))
+        continue;
+      b = int'(l2_beat_addr[k][8:6]);
+      if (seen[b] >= order[b].size() || l2_beat_addr[k] != order[b][seen[b]])
+        fail($sformatf("line %h drained from bank %0d in place %0d, oldest open line first expected",
+                       l2_beat_addr[k], b, seen[b]));
+      seen[b]++;
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (seen[b] < least)
+        fail($sformatf("bank %0d closed %0d lines under the threshold, %0d at least expected", b, seen[b], least));
+    end
+  endtask
+
+  // one line in every entry of every bank
+  task automatic open_every_entry(input logic [39:0] region);
+    for (int k = 0; k < ENTRIES; k++)
+      for (int b = 0; b < 8; b++)
+        queue_unit(line_address(region, b, k), EW64, 1, 100);
+  endtask
+
+  task automatic expect_beats(input longint count, input int limit, input string what);
+    wait_beats(count, limit);
+    wait_cycles(50);
+    if (l2_beats != count)
+      fail($sformatf("%0d L2 beats %s, %0d expected", l2_beats, what, count));
+  endtask
+
+  task automatic test_flush();
+    logic [31:0] status;
+    longint mark;
+    l2_slots = 24;
+    start_run();
+
+    // Aging and the threshold off. AGE_SHIFT 0 lets ages run up to their limit of 15.
+    write_config(REG_AGE, 32'h0);
+    write_config(REG_THRESHOLD, 32'h0);
+
+    // Open every entry of every bank, then hit each line again, newest first, so all merge.
+    open_every_entry(40'h20_0000);
+    for (int k = ENTRIES - 1; k >= 0; k--)
+      for (int b = 0; b < 8; b++)
+        queue_unit(line_address(40'h20_0000, b, k) + 40'h10, EW32, 3, 100);
+    wait_stream_idle();
+
+    // A register write other than FLUSH closes nothing.
+    u_ahb.write(REG_THRESHOLD, 32'h0);
+    u_ahb.write(REG_AGE, 32'h0);
+    wait_config_taken();
+    wait_cycles(300);
+    if (l2_beats != 0)
+      fail($sformatf("%0d L2 beats from open lines before FLUSH", l2_beats));
+    read_status(status);
+    if (!status[1])
+      fail("STATUS.BUSY low with open lines");
+
+    // Two FLUSH writes back to back merge into one, and each line drains once.
+    u_ahb.write(REG_CTRL, 32'h1);
+    u_ahb.write(REG_CTRL, 32'h1);
+    u_ahb.expect_read(REG_CTRL, 32'h0);
+    expect_beats(8 * ENTRIES, 1000, "after FLUSH");
+    read_status(status);
+    if (status[1])
+      fail("STATUS.BUSY high after the flush drained");
+    $display("[%0d] flush drained %0d half-lines", cycle, l2_beats);
+
+    // Fill every entry of every bank to the last byte: each line closes by itself.
+    mark = l2_beats;
+    open_every_entry(40'h21_0000);
+    for (int k = 0; k < ENTRIES; k++)
+      for (int b = 0; b < 8; b++)
+        queue_unit(line_address(40'h21_0000, b, k) + 40'h8, EW64, 7, 100);
+    wait_stream_idle();
+    expect_beats(mark + 16 * ENTRIES, 1000, "from full lines");
+    $display("[%0d] full lines drained %0d half-lines", cycle, l2_beats - mark);
+
+    // Let ages reach 15 with aging off, then set AGE_LIMIT 15 with ticks too slow to add any: every line must close.
+    mark = l2_beats;
+    open_every_entry(40'h22_0000);
+    wait_stream_idle();
+    wait_cycles(100);
+    if (l2_beats != mark)
+      fail($sformatf("%0d lines closed with aging off", l2_beats - mark));
+    set_age(15, 15);
+    expect_beats(mark + 8 * ENTRIES, 1000, "from lines aged past the limit");
+    $display("[%0d] aged lines drained %0d half-lines", cycle, l2_beats - mark);
+    finish_checks();
+  endtask
+
+  task automatic test_age_threshold();
+    longint reference;
+    longint mark;
+    logic [39:0] order[8][$];
+    bit no_full_lines[address_t];
+    bit full_lines[address_t];
+    l2_slots = 24;
+    start_run();
+    write_config(REG_THRESHOLD, 32'h0);
+
+    // With AGE_SHIFT 0 every line of every entry ages alike. Lines sent back to back may wait in the lane queue,
+    // so their common time may exceed the reference by up to two cycles more than AGE_LIMIT - 1.
+    reference_aging(40'h23_0000, reference);
+    set_age(3, 0);
+    mark = l2_beats;
+    begin
+      longint accept_mark;
+      longint shortest;
+      longint longest;
+      accept_mark = lane_accepts;
+      shortest = 1000;
+      longest = 0;
+      for (int k = 0; k < ENTRIES; k++)
+        for (int b = 0; b < 8; b++)
+          queue_unit(line_address(40'h24_0000, b, k), EW32, 3, 100);
+      wait_stream_idle();
+      wait_beats(mark + 8 * ENTRIES, 600);
+      if (l2_beats != mark + 8 * ENTRIES)
+        fail($sformatf("%0d of %0d aged lines drained", l2_beats - mark, 8 * ENTRIES));
+      for (longint k = 0; k < 8 * ENTRIES && mark + k < l2_beats; k++) begin
+        longint latency;
+        latency = l2_beat_cycle[mark + k] - lane_accept_cycle[accept_mark + k];
+        if (l2_beat_addr[mark + k] != line_address(40'h24_0000, int'(k % 8), int'(k / 8)))
+          fail($sformatf("aged line %h drained in place %0d", l2_beat_addr[mark + k], k));
+        if (k > 0 && latency < shortest)
+          shortest = latency;
+        if (k > 0 && latency > longest)
+          longest = latency;
+      end
+      $display("[%0d] aged %0d lines after %0d to %0d cycles", cycle, l2_beats - mark, shortest, longest);
+      if (shortest != longest || shortest < reference + 2 || shortest > reference + 4)
+        fail($sformatf("lines drain %0d to %0d cycles after their stores with AGE_LIMIT 3, one time from %0d to %0d expected",
+                       shortest, longest, reference + 2, reference + 4));
+    end
+
+    // With AGE_SHIFT 2 a tick closes up to four lines at once, so each may wait for the others to drain.
+    set_age(2, 2);
+    mark = l2_beats;
+    begin
+      longint accept_mark;
+      accept_mark = lane_accepts;
+      for (int k = 0; k < ENTRIES; k++)
+        for (int b = 0; b < 8; b++)
+          queue_unit(line_address(40'h26_0000, b, k), EW32, 3, 100);
+      wait_stream_idle();
+      wait_beats(mark + 8 * ENTRIES, 600);
+      if (l2_beats != mark + 8 * ENTRIES)
+        fail($sformatf("%0d of %0d aged lines drained", l2_beats - mark, 8 * ENTRIES));
+      for (longint k = 0; k < 8 * ENTRIES && mark + k < l2_beats; k++) begin
+        longint latency;
+        int line;
+        line = int'((l2_beat_addr[mark + k] - 40'h26_0000) >> 6);
+        latency = l2_beat_cycle[mark + k] - lane_accept_cycle[accept_mark + line];
+        if (latency < reference + 3 || latency > reference + 14)
+          fail($sformatf("line %h drains %0d cycles after its store with AGE_LIMIT 2 AGE_SHIFT 2, window %0d to %0d",
+                         l2_beat_addr[mark + k], latency, reference + 3, reference + 14));
+      end
+      $display("[%0d] aged %0d lines with AGE_SHIFT 2", cycle, l2_beats - mark);
+    end
+
+    // single lines for other limits and tick lengths
+    set_age(15, 0);
+    check_aging(40'h25_0040, 15, 0, reference);
+    set_age(2, 3);
+    check_aging(40'h25_0080, 2, 3, reference);
+    set_age(4, 4);
+    check_aging(40'h25_00C0, 4, 4, reference);
+    set_age(3, 6);
+    check_aging(40'h25_0100, 3, 6, reference);
+    set_age(1, 2);
+    check_aging(40'h25_0140, 1, 2, reference);
+
+    // Use up the L2's credits, so that full lines close but keep their entries for a while.
+    write_config(REG_AGE, 32'h0);
+    wait_cycles(100);
+    l2_drain_period = 0;
+    for (int k = 0; k < l2_slots / 2; k++)
+      queue_unit(line_address(40'h2F_0000, k % 8, k), EW64, 8, 100);
+    wait_stream_idle();
+
+    // Open partial lines around full ones in every bank, free the full ones, then open more lines in their entries,
+    // so that age order and entry order differ.
+    for (int b = 0; b < 8; b++)
+      order[b].delete();
+    for (int k = 0; k < 16; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        if ((k + b) % 3 == 1 || (k * b) % 5 == 2) begin
+          queue_unit(line_address(40'h30_0000, b, 20 + k), EW64, 8, 100);
+        end else begin
+          queue_unit(line_address(40'h30_0000, b, k), EW64, 1, 100);
+          order[b].push_back(line_address(40'h30_0000, b, k));
+        end
+      end
+    end
+    wait_stream_idle();
+    l2_drain_period = 1;
+    wait_cycles(200);
+    for (int k = 40; k < 46; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        queue_unit(line_address(40'h30_0000, b, k), EW64, 1, 100);
+        order[b].push_back(line_address(40'h30_0000, b, k));
+      end
+    end
+    wait_stream_idle();
+
+    // THRESHOLD equal to the free entries of the fullest bank closes nothing there, one more closes the oldest first.
+    mark = l2_beats;
+    begin
+      int fullest;
+      fullest = 0;
+      for (int b = 0; b < 8; b++)
+        if (order[b].size() > fullest)
+          fullest = order[b].size();
+      write_config(REG_THRESHOLD, 32'(ENTRIES - fullest));
+      wait_cycles(200);
+      if (l2_beats != mark)
+        fail($sformatf("%0d lines closed with no bank below THRESHOLD", l2_beats - mark));
+      write_config(REG_THRESHOLD, 32'(ENTRIES - 1));
+    end
+    wait_cycles(400);
+    $display("[%0d] threshold closed %0d lines", cycle, l2_beats - mark);
+    check_bank_order(mark, order, no_full_lines, 2);
+
+    // Under steady pressure partial lines close oldest first, while full lines close out of turn.
+    drain_everything();
+    write_config(REG_THRESHOLD, 32'(ENTRIES - 4));
+    mark = l2_beats;
+    for (int b = 0; b < 8; b++)
+      order[b].delete();
+    for (int k = 0; k < 3 * ENTRIES; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        logic [39:0] line;
+        line = line_address(40'h40_0000, b, k);
+        if (random_below(5) == 0) begin
+          queue_unit(line, EW64, 8, 100);
+          full_lines[line] = 1'b1;
+        end else begin
+          queue_unit(line, EW64, 1, 100);
+          order[b].push_back(line);
+        end
+      end
+    end
+    wait_stream_idle();
+    wait_cycles(300);
+    $display("[%0d] steady threshold closed %0d half-lines", cycle, l2_beats - mark);
+    check_bank_order(mark, order, full_lines, 2 * ENTRIES);
+    finish_checks();
+  endtask
+
+  task automatic test_idle_bank();
+    longint reference;
+    start_run();
+    reference_aging(40'h60_4000, reference);
+    wait_cycles(40);
+    set_age(1, 2);
+
+    // One line a bank, each drained and the bank left idle before the next. A late wake shows as a longer time.
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 8; b++) begin
+        check_aging(40'h60_0000 + 40'(round * 'h2000) + 40'(b * 64 + round * 32), 1, 2, reference);
+        wait_cycles(40);
+      end
+    end
+
+    // the same bytes again after the bank went idle
+    check_aging(40'h60_0000, 1, 2, reference);
+    wait_cycles(40);
+    check_aging(40'h60_0000, 1, 2, reference);
+    wait_cycles(40);
+
+    // every bank woken at once
+    for (int b = 0; b < 8; b++)
+      queue_unit(40'h61_0000 + 40'(b * 64 + 4), EW32, 4, 100);
+    finish_checks();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] status;
+    longint reference;
+    longint beats;
+    int held;
+    lane_gap_pct = 10;
+    desc_gap_pct = 10;
+    l2_slots = 8;
+    l2_drain_period = 6;
+    start_run();
+    reference_aging(40'h72_0000, reference);
+    set_age(6, 3);
+    write_config(REG_THRESHOLD, 32'd16);
+
+    // traffic in flight
+    for (int k = 0; k < 60; k++) begin
+      if (k % 3 == 2)
+        queue_store(make_desc(40'h70_0000 + 40'(k * 8), 200, EW64, 10), 80);
+      else
+        queue_unit(40'h70_0000 + 40'(k * 'h100) + 40'(4 * (k % 5)), EW32, 20 + k, 90);
+    end
+    wait_cycles(400);
+    if (lane_queue.size() == 0)
+      fail("traffic finished before the core reset");
+    $display("[%0d] core reset with %0d L2 beats held and %0d transfers waiting", cycle, l2_occupied, lane_queue.size());
+
+    // Assert rst_n alone, stop the L2 drain, and offer a store through the reset.
+    assert_core_reset();
+    l2_drain_period = 0;
+    lane_gap_pct = 0;
+    desc_gap_pct = 0;
+    queue_unit(40'h70_0040, EW64, 8, 100);
+    wait_cycles(20);
+
+    // Write the configuration while the core is in reset.
+    for (int poll = 0; poll < 20; poll++) begin
+      read_status(status);
+      if (status[0])
+        break;
+    end
+    if (!status[0])
+      fail("STATUS.CORE_IN_RESET not set in core reset");
+    u_ahb.write(REG_AGE, 32'h0000_0302);
+    u_ahb.write(REG_THRESHOLD, 32'd20);
+    u_ahb.expect_read(REG_AGE, 32'h0000_0302);
+    u_ahb.expect_read(REG_THRESHOLD, 32'd20);
+    u_ahb.expect_read(REG_STATUS, 32'h5, 32'h5);
+    if (lane_accepts != lane_mark || desc_accepts != desc_mark)
+      fail("transfer taken in core reset");
+
+    // The L2 keeps the beats it holds; let it drain until at least three slots are free.
+    l2_drain_period = 1;
+    while (l2_occupied > l2_slots - 3)
+      @(posedge clk);
+    l2_drain_period = 0;
+    @(posedge clk);
+    held = l2_occupied;
+    $display("[%0d] releasing core reset, L2 holds %0d beats", cycle, held);
+    release_core_reset();
+    check_release(1'b1);
+
+    // the configuration written in reset reaches the core
+    wait_config_taken();
+    u_ahb.expect_read(REG_STATUS, 32'h0, 32'h1);
+    check_aging(40'h71_0000, 2, 3, reference);
+
+    // The freed slots are granted once: the core sends exactly that many beats while the L2 is stopped.
+    for (int k = 0; k < 12; k++)
+      queue_unit(40'h70_0000 + 40'(k * 'h100) + 40'(4 * (k % 5)), EW32, 3, 100);
+    wait_stream_idle();
+    wait_cycles(300);
+    beats = l2_beats - line_mark;
+    if (beats != l2_slots - held)
+      fail($sformatf("%0d L2 beats after the core reset with %0d slots free", beats, l2_slots - held));
+    l2_drain_period = 1;
+    finish_checks();
+    u_ahb.expect_read(REG_AGE, 32'h0000_0302);
+    u_ahb.expect_read(REG_THRESHOLD, 32'd20);
+  endtask
+
+  // L2 beats since a mark within an address range
+  function automatic int beats_in(longint mark, logic [39:0] low, logic [39:0] high);
+    int count;
+    count = 0;
+    for (longint k = mark; k < l2_beats; k++) begin
+      if (l2_beat_addr[k] >= low && l2_beat_addr[k] < high)
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic test_ahb_reset();
+    logic [31:0] data;
+    longint reference;
+    longint released;
+    l2_slots = 16;
+    start_run();
+    reference_aging(40'h93_0000, reference);
+
+    // Aging off with ticks 32768 cycles apart, so the open lines stay young, and the threshold off.
+    write_config(REG_AGE, 32'h0000_0F00);
+    write_config(REG_THRESHOLD, 32'h0);
+    for (int k = 0; k < 4; k++)
+      queue_unit(40'h90_0000 + 40'(k * 64 + 16), EW64, 2, 100);
+    for (int k = 0; k < 40; k++)
+      queue_unit(40'h91_0000 + 40'(k * 128), EW64, 16, 100);
+    wait_cycles(60);
+
+    // Reset the AHB side alone in mid-traffic and offer a write while it is low.
+    $display("[%0d] hresetn asserted with %0d transfers waiting", cycle, lane_queue.size());
+    u_ahb.reset_assert();
+    ahb_started = 1'b0;
+    u_ahb.ignored_write(REG_AGE, 32'h0000_0101, 1'b1, 2'b10, 1'b1);
+    u_ahb.ignored_write(REG_THRESHOLD, 32'h0000_0003, 1'b1, 2'b10, 1'b1);
+    u_ahb.release_write_read(REG_THRESHOLD, 32'h0000_000A, REG_THRESHOLD, data);
+    released = cycle;
+    ahb_started = 1'b1;
+    if (data !== 32'h0000_000A)
+      fail($sformatf("THRESHOLD written in the first cycle after hresetn reads %h", data));
+    u_ahb.expect_read(REG_AGE, 32'h0000_0408);
+    u_ahb.expect_read(REG_CTRL, 32'h0);
+    u_ahb.expect_read(REG_ID, 32'h5653_0001);
+    u_ahb.expect_read(REG_STATUS, 32'h0, 32'h1);
+    $display("[%0d] hresetn released", cycle);
+
+    // No flush comes with the reset: the open lines wait for the default aging, 8 ticks of 16 cycles.
+    while (cycle < released + 80)
+      @(posedge clk);
+    if (beats_in(0, 40'h90_0000, 40'h90_0100) != 0)
+      fail("open lines drained right after hresetn, as if flushed");
+    wait_config_taken();
+    wait_stream_idle();
+    wait_cycles(300);
+    if (beats_in(0, 40'h90_0000, 40'h90_0100) != 4)
+      fail($sformatf("%0d of 4 open lines drained on default aging after hresetn", beats_in(0, 40'h90_0000, 40'h90_0100)));
+    check_aging(40'h92_0000, 8, 4, reference);
+    finish_checks();
+    u_ahb.expect_read(REG_THRESHOLD, 32'h0000_000A);
+  endtask
+
+  task automatic test_random();
+    logic [39:0] regions[2];
+    int limit;
+    int shift;
+    int threshold;
+    int batches;
+    lane_gap_pct = random_below(40);
+    desc_gap_pct = random_below(40);
+    l2_credit_gap_pct = random_below(40);
+    l2_slots = 4 + random_below(29);
+    l2_drain_period = 1 + random_below(3);
+    start_run();
+
+    // Two regions that differ in one tag bit share banks and line offsets.
+    regions[0] = {8'(1 + random_below(250)), 16'(random64()), 16'h0};
+    regions[1] = regions[0] ^ (40'h1 << (17 + random_below(22)));
+    $display("[%0d] regions %h and %h, %0d L2 slots", cycle, regions[0], regions[1], l2_slots);
+
+    batches = 12;
+    for (int batch = 0; batch < batches; batch++) begin
+      // new configuration
+      limit = random_below(16);
+      shift = random_below(7);
+      threshold = random_below(41);
+      if (limit == 0 && threshold == 0)
+        threshold = 8;
+      u_ahb.write(REG_AGE, 32'((shift << 8) | limit));
+      u_ahb.write(REG_THRESHOLD, 32'(threshold));
+
+      // a batch of mixed stores
+      for (int k = 0; k < 20; k++) begin
+        int kind;
+        int ew;
+        int size;
+        int pct;
+        int stride;
+        logic [39:0] base;
+        kind = random_below(10);
+        ew = random_below(4);
+        size = 1 << ew;
+        pct = (random_below(4) == 0) ? random_below(101) : 100;
+        base = regions[random_below(2)] + 40'h8000 + 40'(size * random_below(16384 / size));
+        if (kind < 4) begin
+          queue_unit(base, 2'(ew), random_below(5) == 0 ? random_below(3) : random_below(300), pct);
+        end else if (kind < 6) begin
+          queue_unit(previous_end, previous_ew, 1 + random_below(120), pct);
+        end else if (kind < 9) begin
+          stride = size * (int'(random_below(41)) - 20);
+          if (random_below(3) == 0)
+            stride = 64 * (int'(random_below(17)) - 8);
+          queue_store(make_desc(base, stride, 2'(ew), random_below(40)), pct);
+        end else begin
+          queue_store(make_desc(base + 40'(ew == 0 ? 0 : 1), size + (ew == 0 ? 0 : 1), 2'(ew), random_below(30)), pct);
+        end
+      end
+
+      // sometimes flush or wait in the middle
+      if (random_below(3) == 0)
+        u_ahb.write(REG_CTRL, 32'h1);
+      wait_cycles(random_below(300));
+      $display("[%0d] batch %0d queued, AGE %0d/%0d THRESHOLD %0d, %0d transfers waiting",
+               cycle, batch, limit, shift, threshold, lane_queue.size());
+    end
+    finish_checks();
+  endtask
+
+  // main sequence
+  initial begin
+    rst_n = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    $display("[0] test %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "elements": test_elements();
+      "strides": test_strides();
+      "cam_full": test_cam_full();
+      "flush": test_flush();
+      "age_threshold": test_age_threshold();
+      "idle_bank": test_idle_bank();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
