@@ -2,10 +2,15 @@ Davenport-VSC design review
 ===========================
 
 The plan was reviewed against the requirements before design work began, by
-working concrete cases through it and recomputing its budgets. Each finding
-below was fixed in the plan, and the specification describes the design after
-the fix. Bench runs are named by their ``+test`` argument. No run has been made
-yet, so the last column names the run that will cover each finding.
+working concrete cases through it and recomputing its budgets (findings R1 to
+R10). The two protocol models then found six more faults (M1 to M6), which are
+reviewed here in the same way. Each finding was fixed, and the specification
+describes the design after the fix.
+
+In the last column, bench runs are named by their ``+test`` argument, the
+protocol models by the model (``make model``), and layout runs as in the run
+table. The four-state reset check and the flat timing check are the project's
+sign-off scripts.
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +29,11 @@ yet, so the last column names the run that will cover each finding.
        output register cleared, so a half was lost or a stale one was ORed
        into later beats.
      - high
-     - The reset and wake registers and the enable logic run on an
-       always-enabled gate of the same cell at the same depth. The root gate
-       stays open through reset and one cycle after, a held wake, a queued
-       beat, any open or closed entry, and a drain until the output register
-       is cleared.
-     - ``+test=flush_age``, ``+test=core_reset``, four-state reset check
+     - The reset and wake registers run on an always-enabled gate of the same
+       cell at the same depth. The root gate stays open through reset and one
+       cycle after, a held wake, and any work the bank holds, a drain until
+       the output register is cleared included.
+     - ``+test=idle_bank``, four-state reset check, bank model
    * - R2
      - Stride 512 with every second element inactive sent empty beats. Each
        allocated an entry with no valid byte that was never freed, and after
@@ -37,7 +41,7 @@ yet, so the last column names the run that will cover each finding.
      - high
      - X3 drops a beat with no byte enabled, an empty residue included. A
        closed entry with no valid half is freed at once.
-     - ``+test=predicates``, ``+test=strided``, ``+test=widths``
+     - ``+test=elements``, ``+test=strides``
    * - R3
      - Credit pulses in the two cycles after ``rst_n`` rose met a counter
        still held in reset and were dropped. A core reset with half-lines
@@ -46,7 +50,7 @@ yet, so the last column names the run that will cover each finding.
      - New output ``l2_active``. The L2 sends credits only while it is high,
        grants its free slots when it rises, and holds back what it owes
        meanwhile.
-     - ``+test=core_reset``, ``+test=l2_starve``
+     - ``+test=core_reset``, drain model
    * - R4
      - With ``hresetn`` through a synchronizer, a write in the first cycle after
        its release was ignored but completed OKAY.
@@ -69,15 +73,14 @@ yet, so the last column names the run that will cover each finding.
      - medium
      - The residue carries into the next descriptor when it is unit-stride,
        of the same width, and starts where the last one ended.
-     - ``+test=workload``
+     - ``+test=workload`` (``in_beats_pct``)
    * - R7
      - A two-entry bank input queue against a credit round trip of about five
        cycles capped a stride-512 store, all in one bank, at half a beat a
        cycle.
      - medium
-     - The queue is as deep as the round trip, 5. The bank outline grows to
-       about 95 um. The free-entry threshold exceeds the close-to-free
-       latency (specification, section Bank).
+     - The queue is as deep as the round trip, 5. The free-entry threshold
+       exceeds the close-to-free latency (specification, section Bank).
      - ``+test=workload`` (``strided_elements_pct``)
    * - R8
      - Scaling every SS delay by 1.04 also slowed the capture clock, and setup
@@ -87,16 +90,18 @@ yet, so the last column names the run that will cover each finding.
      - At SS the late cell derate is 1.092 and the early one stays 0.95. At FF
        the early data derate is 0.92. A graded Liberty copy has its early
        derate divided by 1.04.
-     - grade script check, and the derates in each corner's sign-off timing
-       report
+     - the grade script's check (``make build/grade/check.log``), which fails
+       on the ungraded kit, and the SDC's derates in each corner's sign-off
+       timing report (bank_09_rebuilt)
    * - R9
      - The bank adds about 220 ps behind its clock pin at graded SS. A top tree
        balanced at the bank pins missed the 100 ps skew, and hold from S2 into
        B0 needed some 13,000 buffers.
      - high
-     - About 250 ps from ``clk`` to each bank pin and at most 300 ps inside.
-       The top's tree balances to the registers behind each bank pin.
-     - flat timing across the hierarchy
+     - The top's tree balances to the registers behind each bank pin. Buffers
+       in front of each bank's clock buffer bring the bank registers' mean to
+       the spine's.
+     - flat timing check, top_11_routed_bank
    * - R10
      - A reset on every flop added about 2,900 gates a bank and 4,800 at the
        top, and put a gate on the B1 loop.
@@ -105,6 +110,57 @@ yet, so the last column names the run that will cover each finding.
        bits.
      - four-state reset check, ``+test=random`` with ``+seed=1`` and
        ``+seed=2`` on the netlists
-
-Findings of the protocol models are added to this table as they come, each
-with the bench run made from its counterexample.
+   * - M1
+     - With aging off and THRESHOLD 0, both entries of the bank model held
+       partial lines, and a beat for a third line waited in B0 for ever. The
+       lane port stops the same way in a bank of 32 entries.
+     - high
+     - A threshold of 0 acts as 1, so a bank with no free entry closes its
+       oldest open entry.
+     - bank model (one-entry run), ``+test=flush``
+   * - M2
+     - The drain queue took an entry's halves at the edge at which it closed,
+       before a beat merged in the closing cycle had set its byte-valid bits.
+       A half written only by that beat was never drained, and its data was
+       lost when the entry was freed.
+     - high
+     - The halves join the drain queue one edge after the close, with
+       byte-valid bits that include that beat.
+     - bank model, ``+test=age_threshold``, ``+test=random``
+   * - M3
+     - An entry with no valid half was freed at the edge at which the last
+       half of another entry was read. A free path with room for one entry an
+       edge left one of them closed for good, and the bank lost an entry.
+       Only a beat with no byte enabled makes such an entry, and X3 drops
+       those.
+     - low
+     - Both entries are freed at the same edge.
+     - bank model
+   * - M4
+     - After a core reset with beats held in the L2, the L2 granted its free
+       slots and then the credits it had held back for slots freed during the
+       reset. Those slots were already counted as free, so a credit was
+       doubled and the L2 buffer could overflow.
+     - high
+     - When ``l2_active`` rises the L2 owes one credit for each free slot,
+       with the held-back credits included in that count.
+     - drain model, ``+test=core_reset``
+   * - M5
+     - The wake was registered from S1 alone, so the bank's registered wake
+       opened the root gate one edge after B0 should have taken the beat. An
+       idle bank lost the first beat and its credit.
+     - high
+     - The wake is set at the edge at which S1 takes the beat, and the gate
+       enable is an OR of the always-on registers and the bank's busy
+       register, with no register after it.
+     - bank model, ``+test=idle_bank``
+   * - M6
+     - Without the column delay, the path from grant to ``l2_valid`` was one
+       register longer for each column further west. A half of column 0
+       granted one cycle before a half of column 1 met it in gather stage 1,
+       and the two were ORed into one beat.
+     - high
+     - The grant to column ``c`` passes ``c`` registers, so all banks have 8
+       edges from grant to ``l2_valid``.
+     - drain model, ``+test=flush``, and the gather stages' check that one
+       source at most is valid, in all bench runs

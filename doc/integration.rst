@@ -2,10 +2,13 @@ Davenport-VSC integration notes
 ===============================
 
 The SoC carries four collectors, one beside each vector processor. Each is one
-instance of the hardened top ``vsc_top``, about 502 x 236 um with about 210,000
+instance of the hardened top ``vsc_top``, about 450 x 235 um with about 238,000
 cells and 32 SRAMs. Its lane and descriptor ports face the processor on the
 west, its L2 port is on the east and its AHB-Lite port on the south. Inside it
-the bank ``vsc_bank`` is hardened once and placed eight times.
+the bank ``vsc_bank`` is hardened once and placed eight times. The die is
+449.712 x 234.360 um in run top_08_bank_98um and follows the bank's outline.
+The cell count is eight banks of 26,011 cells (run bank_09_rebuilt) and 29,714
+cells of the top (run top_11_routed_bank).
 
 .. list-table::
    :header-rows: 1
@@ -35,40 +38,48 @@ specification.
 Views handed over
 -----------------
 
-``make views`` builds the hand-off views from a clean checkout. The routed
-databases of the bank and the top go with them.
+The views are built by make from a clean checkout. The routed databases of the
+bank and the top go with them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 14 16 20 50
 
    * - View
      - Corners
+     - Target
      - Contents
    * - GDS
      -
-     - The top merged with the banks, the SRAMs and the kit's cells.
+     - ``top-final``
+     - The top merged with the banks' layout and the kit's cells. The SRAM has
+       no layout in the kit and stays an empty cell.
    * - LEF
      -
-     - Abstract of the top: signal pins on the die edges, supply pins on M9,
-       obstructions on M1 to M9 over the whole outline.
+     - ``bank-views``
+     - Abstract of the bank. The top's abstract is not written yet.
    * - Liberty
      - SS, TT, FF
-     - Timing model of the top for each corner. The SS view includes the
-       long-life grade.
+     - ``bank-views``
+     - Timing model of the bank for each corner, with its clock tree path on
+       the clock pin. The SS view includes the long-life grade. The top's
+       timing views are not written yet.
    * - netlist
      -
-     - Verilog of the top and of the bank, scan stitched.
+     - ``bank-final``, ``top-final``
+     - Verilog of the bank and of the top, scan stitched.
    * - SPEF
      - one RC set
-     - Parasitics of the top and of the bank. The kit has one set of
+     - ``bank-final``, ``top-final``
+     - Parasitics of the bank and of the top. The kit has one set of
        extraction rules.
    * - SDC
      - ``func``, ``shift``
-     - Clocks, port budgets and crossing bounds at the block's boundary.
+     -
+     - The block's constraints: clocks, port budgets and crossing bounds.
 
 The grade script, the trunk-layer report and the idle-power figure are handed
-over with the views.
+over with the views. The idle-power figure has not been measured yet.
 
 
 Clocks and resets
@@ -109,10 +120,10 @@ Port timing
 -----------
 
 The budgets are external delays at the pins, counted from the mean arrival of
-the clock at the block's registers. That arrival is expected about 550 ps after
-the clock pin (an estimate from the plan, which the routed top will give), and
-the Liberty views carry it. The budgets assume a BUFx4 cell driving each input
-and a 5 fF load on each output.
+the clock at the block's registers. The routed top puts that arrival at a mean
+of 465 ps after the clock pin at SS for the spine's registers, which hold the
+port registers (run top_11_routed_bank). The budgets assume a BUFx4 cell
+driving each input and a 5 fF load on each output.
 
 .. list-table::
    :header-rows: 1
@@ -167,35 +178,39 @@ Pins
    * - west
      - ``lane_*``, ``desc_*``
      - 382
-     - M4, M6
+     - M4
    * - east
      - ``l2_*``
      - 331
-     - M4, M6
+     - M4
    * - south
-     - ``ahb_*``, ``hclk``, ``hresetn`` under the west column, ``clk`` at the
-       centre, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_*``
+     - ``ahb_*``, ``hclk``, ``hresetn`` and scan chains 16 to 19 under the
+       west column. ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and scan
+       chains 0 to 15 at the foot of the centre channel.
      - 159
-     - M5, M7
+     - M5
 
-The pin order and positions are fixed by the floorplan script and read from the
-LEF.
+The west and east pins lie in a window centred on the spine and twice its
+height, about 66 um. The floorplan script places the pins, and their positions
+are read from the top's DEF.
 
 
 Power
 -----
 
 The block has one supply, VDD and VSS, at the kit's voltage (0.70 V typical,
-0.63 V at SS). Its supply pins are the M9 straps of its top grid. The grid is
-fed at bumps in a checkerboard on a 50 um pitch, at ``(25 + 50i, 25 + 50j)`` um
-from the die's lower-left corner, VDD where ``i + j`` is even and VSS where it
-is odd. That gives 25 bumps of each net on a 502 x 236 um die. The SoC's bump
-array, or the SoC's grid above the block, must feed these points.
+0.63 V at SS). Its supply pins are bump sites on M9, each a 16 um pad over the
+two M9 straps of its net. VDD bumps stand at ``(20 + 40i, 20 + 40j)`` um and VSS
+bumps at ``(40 + 40i, 40 + 40j)`` um from the die's lower-left corner, wherever
+the pad fits on the die. That gives 66 VDD and 55 VSS bumps on the die of run
+top_08_bank_98um. The SoC's bump array, or the SoC's grid above the block, must
+feed these points.
 
 The block's static IR drop is held to 3% a rail, 1.0% in the bank and 2.0% at
 the top, with each SRAM taken at 2 mW. The drop outside the block is the SoC's.
-The full-load current is estimated at about 190 mA at TT, about 8 mA a VDD bump.
-The power run of the workload on the routed netlist gives the figure.
+The full-load current is estimated at about 190 mA at TT, about 3 mA a VDD
+bump. The power run of the workload on the routed netlist gives the figure, and
+neither it nor the drop analysis has run yet.
 
 
 Scan
@@ -208,19 +223,19 @@ Scan
    * - Chains
      - Clock
      - Flops
-     - Length (estimate)
+     - Length
    * - 0 to 15
      - ``clk``
      - bank ``b`` on chains ``2b`` and ``2b+1``
-     - about 2,550 each
+     - 3,006 and 3,007 (run bank_02_kept_logic)
    * - 16 to 18
      - ``clk``
      - top
-     - about 2,000 each
+     - about 2,000 each (estimate)
    * - 19
      - ``hclk``
      - top, AHB side
-     - about 190
+     - about 190 (estimate)
 
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, which opens all
 clock gates. Each chain stays in one clock domain, so no lock-up latch is needed
@@ -245,34 +260,39 @@ on any other difference.
    python3 constraints/grade.py build/grade
    python3 constraints/grade.py build/grade --check
 
+``make build/grade/check.log`` does both for the build, and the check fails on
+the ungraded kit.
+
 Load the graded copies in place of the kit's SS views. The block's SDC finds
 them by library name and sets the early cell derate at SS to 0.95 / 1.04, so
 that the grade slows late delays only. Without them, the SDC puts the grade into
 the late cell derate (1.092). At FF no copy is needed, and the SDC sets the
-early derate of data cells and nets to 0.92. The SS Liberty view of the block is
-written from graded views, so the SoC's paths into and out of the block see the
+early derate of data cells and nets to 0.92. The SS timing views are written
+from graded views, so the SoC's paths into and out of the block see the
 grade. Apply the same grade to the SoC's side of those paths.
 
 
-Estimates
----------
+Figures and runs
+----------------
 
-No layout has run yet. Until the runs below are made, these figures are
-estimates from the plan.
+The figures above come from these runs. Those that rest on the SRAM's typical
+view are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - Run that gives it
-   * - die size, pin positions, bump count
-     - top floorplan
-   * - clock insertion delay at the registers
-     - routed top, flat timing across the hierarchy
+     - Run or state
+   * - die size, pin counts, bump count
+     - top_08_bank_98um. The die follows the bank's outline, which is derived
+       again from each synthesis.
+   * - clock arrival at the registers
+     - top_11_routed_bank, on the bank's timing view and the flow's
+       extraction. Flat timing across the hierarchy has not been run.
    * - power and supply current
-     - power run of the workload on the routed netlist
+     - not run. The current is an estimate from the plan.
    * - IR drop
-     - sign-off drop analysis of the bank and the top
+     - not run
    * - Liberty arcs through the SRAMs
      - They stay estimates, because the SRAM has a typical view only.

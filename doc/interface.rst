@@ -251,7 +251,9 @@ With enough L2 credits (section L2 port) and no bank short of free entries:
   Otherwise at least one cycle is lost.
 - A unit-stride store whose end address is not a multiple of 32, and whose
   residue does not carry into the next descriptor, takes one more cycle after
-  its last transfer.
+  its last transfer. A stream of one-transfer descriptors of that kind is
+  therefore taken at one every two cycles. A store that ends on a 32-byte
+  boundary takes no extra cycle.
 
 
 L2 port
@@ -300,9 +302,10 @@ L2 port
 A half-line write is transferred at each rising edge of ``clk`` at which
 ``l2_valid`` is high. There is no ready signal, because the collector sends a
 half-line only when it holds a credit. Byte ``k`` goes to ``l2_addr + k`` where
-``l2_be[k]`` is 1. ``l2_be`` is never zero. Bytes whose enable is 0 hold old
-buffer contents, and the L2 must ignore them. ``l2_addr[5]`` selects the half
-of the 64-byte line.
+``l2_be[k]`` is 1. ``l2_be`` is never zero. Bytes whose enable is 0 read 0, and
+the L2 must ignore them. ``l2_addr[5]`` selects the half of the 64-byte line.
+Once a core reset has ended, ``l2_addr``, ``l2_data`` and ``l2_be`` are 0 in
+every cycle in which ``l2_valid`` is low.
 
 Credits
 ~~~~~~~
@@ -314,10 +317,11 @@ Credits
   granted more than that.
 - ``l2_active`` is low during a core reset and rises once the credit counter
   is out of reset (section Reset behaviour). At that point the collector holds
-  no credit. The L2 then grants one credit for each free slot of its buffer,
-  and credits the slots that still hold half-lines as they drain. Credits it
-  owes while ``l2_active`` is low are held back, not dropped, and not
-  granted twice.
+  no credit. The L2 then owes one credit for each free slot of its buffer, and
+  it credits the slots that still hold half-lines as they drain. Credits for
+  slots freed while ``l2_active`` was low are held back, not dropped, and they
+  are part of that count. A credit held back and then granted again on top of
+  the free slots is granted twice, and the L2 buffer can overflow.
 
 A credit given in cycle ``j`` pays for an ``l2_valid`` in cycle ``j+11`` at the
 earliest. If the L2 returns the credit of a half-line ``d`` cycles after it
@@ -441,11 +445,11 @@ Register map
      - THRESHOLD
      - RW
      - 0x0000_000E
-     - [5:0] FREE_THRESHOLD, 0 = off.
+     - [5:0] FREE_THRESHOLD, 0 acts as 1.
    * - 0x0C
      - STATUS
      - RO
-     - [0] 1, [2] 1
+     - [2] 1
      - [0] CORE_IN_RESET, [1] BUSY, [2] CFG_PENDING.
    * - 0x10
      - DESC_COUNT
@@ -481,9 +485,11 @@ Crossings). A FLUSH closes the entries that are open when the flush reaches
 each bank, one a cycle in each bank. The closed lines then drain to
 the L2 as credits allow. At the specified clock frequencies the crossing takes
 longer than the 9-cycle beat pipeline, so a FLUSH also closes the lines of every
-store whose descriptor and lane transfers were all taken before the write. Write
-FLUSH again only after CFG_PENDING reads 0, because two FLUSH writes that reach
-the core in one image cancel each other.
+store whose descriptor and lane transfers were all taken before the write. A
+FLUSH written while an earlier one is still on its way is held back and sent
+once the core has taken the earlier one. It is not merged with it or
+cancelled, and CFG_PENDING reads 1 until the core has taken it. An AHB reset
+alone causes no flush.
 
 AGE
 ~~~
@@ -504,26 +510,29 @@ entry becomes free only after its last half is read, about 12 cycles later, so
 a bank can close more entries than the shortfall. The reset value 14 keeps a
 bank that receives a new line each cycle from running out of entries, as
 derived in the specification, section Bank. A value above ``ENTRIES`` closes
-every open entry, oldest first. With THRESHOLD and AGE_LIMIT both 0, a line that
-is not full closes only on FLUSH, and a bank whose entries are all open stops
-the lane port until then.
+every open entry, oldest first. A value of 0 acts as 1, so a bank with no free
+entry closes its oldest open entry. With THRESHOLD and AGE_LIMIT both 0, a line
+that is not full therefore stays open until FLUSH or until its bank runs out of
+free entries, and a beat for a new line does not wait for ever.
 
 STATUS and counters
 ~~~~~~~~~~~~~~~~~~~
 
-- CORE_IN_RESET reads 1 while the core is in reset, and afterwards until a
-  status image taken after the reset has arrived. It also reads 1 after
-  ``hresetn`` until the first status image arrives.
+- CORE_IN_RESET reads 1 while the core is in reset, and afterwards until the
+  first status image taken after the reset has arrived.
 - BUSY reads 1 while the core holds any store: in the lane or descriptor
   queue, the pipeline, a bank queue, an open or closed entry, a drain, or the
   L2 output register.
 - CFG_PENDING reads 1 from a configuration write, or the release of either
-  reset, until the core has taken the latest image. It stays 1 through a core
-  reset.
+  reset, until the core has taken the latest image, and while a FLUSH is held
+  back. It stays 1 through a core reset.
 
 The counters are 32 bits wide and wrap. They live in the core, reset with
-``rst_n`` and keep counting through ``hresetn``. While CORE_IN_RESET reads 1,
-BUSY and the counters are stale, and after power-up they are undefined.
+``rst_n`` and keep counting through ``hresetn``. Each counter registers its
+event before counting it, so a count lags its event by a cycle or two. While
+CORE_IN_RESET reads 1, BUSY and the counters are stale. After ``hresetn``, BUSY
+and the counters read 0, not unknown, until the first status image arrives,
+and CORE_IN_RESET reads 0 unless the core is in reset.
 
 
 Crossings
@@ -543,7 +552,8 @@ Crossings
    * - status image
      - ``clk`` to ``hclk``
      - A read returns BUSY and counters at most 16 ``hclk`` plus 16 ``clk``
-       cycles old.
+       cycles old, and the counters lag their events by up to two more
+       ``clk`` cycles.
    * - CORE_IN_RESET
      - ``clk`` to ``hclk``
      - Reads 1 at most 1 ``clk`` plus 4 ``hclk`` cycles after ``rst_n``
@@ -581,7 +591,7 @@ least one rising edge of ``hclk``.
        open and closed entries, drains, and a half-line not yet transferred.
        The counters return to 0, bank credits to 5 and L2 credits to 0.
      - AGE and THRESHOLD return to their reset values, and a write whose data
-       phase ends in reset is lost.
+       phase ends in reset is lost, as is a FLUSH still held back.
      - All of both.
    * - kept
      - The AHB registers and the AHB port, which goes on working.
@@ -602,9 +612,10 @@ least one rising edge of ``hclk``.
        would. This does not cause a flush.
      - The core runs on the reset values.
    * - status
+     - CORE_IN_RESET reads 1 until the first status image taken after the
+       reset arrives.
+     - BUSY and the counters read 0 until the first status image arrives.
      - CORE_IN_RESET reads 1 until fresh status arrives.
-     - CORE_IN_RESET reads 1 until fresh status arrives.
-     - As either.
 
 A source that holds ``lane_valid`` or ``desc_valid`` high through a core reset
 has its transfer taken at edge 4. An AHB write in the first cycle after
@@ -655,6 +666,10 @@ Ordering and collisions
      - The collector's unspent credits are cleared, and the L2 recounts its
        free slots as described under Credits, so no slot is lost or credited
        twice.
+   * - Two FLUSH writes close together
+     - The second is held back until the core has taken the first, then sent.
+       Each closes the entries open when it reaches the bank, so each line
+       drains once.
    * - Configuration write during a core reset
      - It completes at once and reads back at once. CFG_PENDING stays 1 and
        the core takes the value after it leaves reset. A FLUSH written during

@@ -89,7 +89,8 @@ completes it, when nothing contends for the banks or the L2. The pipeline uses
      - Pair the transfer with its descriptor, un-stripe to element order,
        form the byte enables from predicate and ``vl``, and compute the
        address (``base + 32k`` for transfer ``k``, or ``base + i*stride`` for
-       element ``i``). Insert the residue flush pseudo beat.
+       element ``i``). Insert the residue flush pseudo beat when a store
+       ends inside a beat.
    * - n+2
      - X2
      - ``vsc_rotate``
@@ -209,22 +210,27 @@ credits. A beat that waits in B0 for a free entry holds back its credit. Once a
 bank's credits are spent S1 holds, and the pipeline from X1 stalls whatever
 bank the following beats are for.
 
-``wake[b]`` is a top register that is high in each cycle in which S1 or S2
-holds a beat for bank ``b``. The bank registers it on its always-on clock, and
-it opens the bank's root clock gate in time for the edge at which the beat
-enters B0.
+``wake[b]`` is a top register that is set at the edge at which S1 takes a beat
+for bank ``b``, so it is high in each cycle in which S1 or S2 holds that beat.
+For a beat that S1 takes at edge ``n+4``, the bank registers the wake on its
+always-on clock at ``n+5``, and the root gate passes edge ``n+6``, at which B0
+takes the beat. A wake registered from S1 alone would open the gate one edge
+too late, and an idle bank would lose the beat and its credit.
 
 
 Bank
 ----
 
-A bank holds ``ENTRIES`` lines, planned at 32. After the first full synthesis
-``ENTRIES`` is set, between 24 and 32, to the value whose bank count comes
-nearest 24,000 cells. An entry has a 31-bit tag, a state (free, open or closed),
-a 4-bit age and 64 byte-valid flops. The data lives in four 64x64 masked 1R1W
-SRAMs (``u_sram0`` to ``u_sram3``). Row ``2*entry + half`` holds a half-line,
-and SRAM ``s`` holds bytes ``8s`` to ``8s+7`` of the half, so each 64-bit write
-mask is driven from eight byte enables. Rows above ``2*ENTRIES`` are unused.
+A bank holds ``ENTRIES`` lines, and ``ENTRIES`` is 32. The sizing rule takes
+the value from 24 to 32 whose bank comes nearest 24,000 cells after the first
+full synthesis. That synthesis gave 17,134, 19,057 and 21,067 cells for 24, 28
+and 32 entries, and the bank of 32 entries placed at 24,274 cells (run
+bank_04_sram_corners), so 32 was kept. An entry has a 31-bit tag, a state
+(free, open or closed), a 4-bit age and 64 byte-valid flops. The data lives in
+four 64x64 masked 1R1W SRAMs (``u_sram0`` to ``u_sram3``). Row
+``2*entry + half`` holds a half-line, and SRAM ``s`` holds bytes ``8s`` to
+``8s+7`` of the half, so each 64-bit write mask is driven from eight byte
+enables. At 32 entries every SRAM row is used.
 
 .. list-table::
    :header-rows: 1
@@ -275,17 +281,21 @@ An open entry is closed for one of four reasons:
    * - age
      - ``AGE_LIMIT`` is not 0 and the entry's age has reached it.
    * - free threshold
-     - Fewer than ``FREE_THRESHOLD`` entries are free. The oldest open entry,
-       by allocation order, is chosen.
+     - Fewer than ``FREE_THRESHOLD`` entries are free, or none is free. The
+       oldest open entry, by allocation order, is chosen.
 
-At most one entry closes a cycle, the lowest-numbered candidate first. The
-decision is registered, and the entry's state changes at the following edge. A
-beat that hits the entry in that closing cycle is merged. The drain queue takes
-the entry one cycle after the close, so the last merge is in its byte-valid
-bits, and the first SRAM read of an entry always comes after its last write. A
-closed entry no longer matches, so a later beat to its line opens a new entry.
-The age window and the threshold rule as software sees them are given in the
-interface specification, section Register map.
+The threshold rule names one candidate in a cycle, the oldest open entry. The
+other rules can name several. At most one entry closes a cycle, the
+lowest-numbered candidate first. The decision is registered, and the entry's
+state changes at the following edge. A beat that hits the entry in that closing
+cycle is merged. A closed entry no longer matches, so a later beat to its line
+opens a new entry.
+
+A threshold of 0 acts as 1, so a bank with no free entry always closes its
+oldest open entry. Without this rule, a bank whose entries all hold partial
+lines with aging off would leave the next beat for a new line waiting in B0
+until a flush. The age window and the threshold rule as software sees them are
+given in the interface specification, section Register map.
 
 Free-entry threshold
 ~~~~~~~~~~~~~~~~~~~~
@@ -306,9 +316,9 @@ column 3 with no contention:
    * - k+2
      - Close register: oldest open entry chosen.
    * - k+3
-     - Entry closed, drain queue written.
+     - Entry closed, enqueue register.
    * - k+4
-     - ``ready_pulse`` register.
+     - Drain queue written, ``ready_pulse`` register.
    * - k+5
      - Arbiter input register.
    * - k+6
@@ -338,14 +348,21 @@ Drain queue
 ~~~~~~~~~~~
 
 Closed entries wait in the drain queue in the order they closed, so it needs
-``ENTRIES`` places. Each half that has a valid byte counts as one half-line, and
-the bank sends one ``ready_pulse`` for each, at most one a cycle. A closed entry
-with no valid half is freed at once. On a grant the bank registers
-``grant_pulse``, reads the head half from the SRAMs (lower half first), and
-loads the drain output register with the data, the half's byte-valid bits, the
-tag and the half. The entry is free from the edge that reads its last half.
-The ``drain_*`` outputs are zero while ``drain_valid`` is low, because the top
-ORs the banks together.
+``ENTRIES`` places. A closed entry's halves join the queue one edge after the
+edge at which it closes, with byte-valid bits that include a beat merged in the
+closing cycle, and the first ``ready_pulse`` is registered at that same edge.
+The first SRAM read of an entry therefore comes after its last write. Each half
+that has a valid byte counts as one half-line, and the bank sends one
+``ready_pulse`` for each, at most one a cycle. A closed entry with no valid half
+is freed at the edge at which it would join the queue. That edge can also free
+the entry whose last half is read, so a bank can free two entries at one edge.
+
+On a grant the bank registers ``grant_pulse``, reads the head half from the
+SRAMs (lower half first), and loads the drain output register with the data,
+the half's byte-valid bits, the tag and the half. The entry is free from the
+edge that reads its last half. The ``drain_*`` outputs are zero while
+``drain_valid`` is low, because the top ORs the banks together, and bytes whose
+valid bit is 0 are sent as zero.
 
 
 Drain arbiter and gather chain
@@ -392,8 +409,11 @@ The L2 credit counter (8 bits) resets to 0 and counts the registered
 ``l2_credit`` pulses. ``l2_active`` is a register that rises at the first edge
 after the core reset is released, ANDed with the core reset at the port. The L2
 sends credits only while it is high, so no credit arrives while the counter is
-held in reset. The rules the L2 must follow, and the number of credits it needs
-for full rate, are given in the interface specification, section L2 port.
+held in reset. When ``l2_active`` rises the L2 owes one credit for each free
+slot of its buffer, and the credits it held back while ``l2_active`` was low
+are part of that count, not added to it. The rules the L2 must follow, and the
+number of credits it needs for full rate, are given in the interface
+specification, section L2 port.
 
 
 Configuration and status
@@ -406,9 +426,18 @@ a four-phase request and acknowledge handshake with the data held. It is sent
 after each register write, after ``hresetn`` is released and after the core
 leaves reset, so the two copies do not disagree for long. The core turns a
 change of the flush toggle into one ``cfg_flush`` pulse, which reaches all banks
-at the same edge. The status image (busy and four 32-bit counters) returns to
-``hclk`` by the same handshake, continuously. The register map, the crossing
-latencies and the reset behaviour are given in the interface specification.
+at the same edge. A FLUSH written while an earlier one is still crossing is held
+back in the ``hclk`` domain and sent once the earlier image has been taken, so
+two writes do not meet in one image and cancel. After an AHB reset the core
+compares the toggle with its reset value, so ``hresetn`` alone causes no flush.
+
+The status image (busy and four 32-bit counters) returns to ``hclk`` by the
+same handshake, continuously. The counters register their event pulses before
+counting, because the pulses come from both ends of the spine, so a count lags
+its event by a cycle or two. The AHB copy of the image is cleared by
+``hresetn``, so status reads 0, not unknown, until the first image arrives. The
+register map, the crossing latencies and the reset behaviour are given in the
+interface specification.
 
 
 Clocks and resets
@@ -453,12 +482,15 @@ Bank clock gates
 
 The bank's clock enters through the root gate ``u_root_gate``, ahead of the
 trunks, which drives all bank registers but a few. Those few (the registered
-reset, the registered wake and the enable logic of the root gate) run on
-``u_always_gate``, a second gate of the same cell at the same depth of the tree
-with its enable tied high, so the bank can reset and wake while its main clock
-is stopped. Both gates take ``test_mode`` as their test enable. Finer gates on
-register groups come from synthesis. The root gate is open while any of these
-terms is high:
+reset, its one-cycle tail and the registered wake) run on ``u_always_gate``, a
+second gate of the same cell at the same depth of the tree with its enable tied
+high, so the bank can reset and wake while its main clock is stopped. Both gates
+take ``test_mode`` as their test enable. Finer gates on register groups come
+from synthesis.
+
+The root gate's enable is an OR of registers with no register after it, so a
+registered wake opens the gate for the next edge. It is high while any of these
+is high:
 
 .. list-table::
    :header-rows: 1
@@ -470,19 +502,20 @@ terms is high:
      - All flops see the synchronous reset and its release.
    * - registered wake
      - B0 captures the beat from S2.
-   * - a beat in the input queue
-     - B1 runs.
-   * - any entry open or closed
-     - Aging, closing and draining go on.
-   * - a drain in flight, from the grant register until the drain output
-       register is cleared
-     - The last half leaves and the output returns to zero.
-   * - ``stat_busy`` register high
-     - ``stat_busy`` falls before the clock stops.
+   * - ``stat_busy``
+     - The bank holds work, as listed below.
+
+``stat_busy`` is a gated register loaded with the next state of the bank's
+work: a beat at the bank port or in the input queue, an entry that is open or
+closed and not freed at that edge, or a drain in flight from the grant register
+until the drain output register is cleared. It is therefore high while the bank
+holds work. Because ``stat_busy`` is itself the gate's busy term, it falls at
+the edge after which the gate closes, unless a wake or the reset holds the gate
+open.
 
 The ``cfg_*`` inputs are captured on the gated clock. A bank whose clock is
-stopped holds no entry for them to act on, and the wake opens the gate two
-cycles before a beat reaches B1.
+stopped holds no entry for them to act on, and the edge at which B0 takes a
+woken bank's first beat also loads them, one edge before that beat's merge.
 
 
 Modes, corners and the long-life grade
@@ -595,93 +628,118 @@ Floorplan
 
 The banks stand in two rows of four on either side of the spine. A bank's pins
 are on one edge (the south edge of its LEF). The north row is placed R0 and the
-south row MX, so that all banks face the spine. The channels between banks
-are plain and at most 12 um wide. The lane and descriptor pins are on the west
-edge, the L2 pins on the east edge and the AHB pins on the south edge, under
-the west column. The ``clk`` pin is at the centre of the south edge, at the
-foot of the channel between columns 1 and 2.
+south row MX, so that all banks face the spine. The channels between banks are
+plain and carry only wires. The lane and descriptor pins are on the west edge
+and the L2 pins on the east edge, each in a window around the spine. The AHB
+pins, ``hclk``, ``hresetn`` and scan chains 16 to 19 are on the south edge
+under the west column. ``clk``, ``rst_n``, the test controls and the bank scan
+chains are at the foot of the centre channel, between columns 1 and 2. The
+registers of the lane and descriptor queues and X1 are kept in the west column,
+and those of the L2 port and the arbiter in the east column, each beside its
+pins (run top_04_port_regions).
 
-Inside a bank the input and output registers sit along the spine edge. The four
-SRAMs sit at the far edge in two pairs, with their pin edges turned toward the
-merge logic between them. They keep R0 or MY orientation and are not turned by
-90 degrees, so the bank's vertical M5 straps cross their horizontal M4 supply
-stripes. Each SRAM input has room for about five hold buffers.
+Inside a bank the input and output registers sit along the spine edge. Beats
+and credits use the west half of that edge and drains the east half, with the
+clock, reset, wake, configuration, status and scan pins in an 8 um segment in
+the middle. The 670 signal pins are on M5. The four SRAMs sit along the far
+edge in two pairs, one against the west edge and one against the east edge
+(run bank_04_sram_corners). The two SRAMs of a pair face each other across a
+channel of about 9.4 um, which holds their pin halos, a band on each side with
+room for five hold buffers on each SRAM input, and a strip of logic. The west
+SRAM of a pair is placed MY and the east one R0. They are not turned by 90
+degrees, so the bank's vertical M5 straps cross their horizontal M4 supply
+bars.
 
-The sizes below are estimates from the plan. The first placement gives the
-placed cell area, and the outline is then set from it.
+The outline is derived from the synthesized netlist at each run. Utilization is
+counted as sign-off counts it, cells, taps and SRAMs over the core area, and the
+floorplan check in CI holds the placed bank to 54% with a tolerance of 2%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 18 38
+   :widths: 36 22 42
 
    * - Bank quantity
      - Value
      - Basis
    * - cells at synthesis
-     - 3,400 um2
-     - about 5,100 scan flops and 19,000 other cells
+     - 21,067
+     - ``ENTRIES`` 32, section Bank
+   * - growth to placed cells and taps
+     - 1.24, and 1.25 is used
+     - scan flops, port buffers, repair and taps (run bank_02_kept_logic)
+   * - SRAMs
+     - 936.3 um2
+     - 4 x 234 um2
+   * - core
+     - 96.3 x 96.4 um
+     - (synthesized area x 1.25 + SRAMs) / 0.54, near-square on the site and
+       row grid
+   * - die
+     - 98.50 x 98.55 um
+     - core and a 1.08 um margin (runs bank_02_kept_logic to
+       bank_08_scan_enable), 98.98 x 99.09 um in run bank_09_rebuilt
+   * - utilization after placement
+     - 53.5%
+     - run bank_04_sram_corners
+   * - utilization after routing
+     - 55.3%
+     - run bank_09_rebuilt, with the clock tree and hold buffers
    * - cells after routing
-     - 4,200 um2
-     - growth of up to 24% from the scan netlist on this kit
-   * - core area for cells at 54%
-     - 7,800 um2
-     - 4,200 / 0.54
-   * - SRAMs with a 1 um halo
-     - 1,240 um2
-     - 4 x (8.36 + 2) x (28 + 2) um
-   * - outline
-     - 95.04 um square
-     - 9,030 um2, 352 rows of 0.27 um
+     - 26,011
+     - run bank_09_rebuilt
    * - signal pins on the spine edge
      - 670
      - ``beat_*`` 321, ``drain_*`` 321, clock, control, configuration and
        scan 28
-   * - edge used by the pins
-     - 64 um of 95
-     - M5, two tracks apart (96 nm)
 
-Utilization is counted here as standard-cell area over the core area left after
-the SRAMs and their halos.
+Bank corners stand on a grid of 1.728 um, a common multiple of the site width
+and the vertical layers' track pitches, so that the bank pins land on the top's
+tracks (run top_07_bank_grid). The top floorplan derives the spine, the
+channels, the side columns and the die from the synthesized top and the bank
+abstract at each run, so they follow the bank's outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 18 38
+   :widths: 36 22 42
 
    * - Top quantity
      - Value
      - Basis
    * - wires along the spine
-     - about 710
-     - beat bus 330, gather chain 330, credit, ready, grant, wake and
-       configuration 50
-   * - tracks on M4 and M6
-     - 36 per um
-     - 20.8 at 48 nm and 15.6 at 64 nm
+     - 685
+     - bank beat pins 321 with valid, wake and credit of each bank, bank
+       drain pins 321 with ready and grant of each bank, and three bank
+       number bits
+   * - tracks for long wires
+     - 21 per um
+     - a tenth of M2 and half of M4 and M6
    * - spine height
-     - 40 um
-     - 710 wires at half the tracks need 39 um
+     - 32.94 um
+     - 685 wires need 32.6 um, rounded up to a pair of rows. The spine's
+       cells at half utilization need about 12 um (run top_02_spine33).
+   * - column pitch
+     - 105.408 um
+     - bank width, a 1.08 um halo each side and the 36 wires of the centre
+       channel two M5 tracks apart, rounded up to the 1.728 um grid
+   * - channels
+     - 6.912 um
+     - column pitch less the bank width (run top_08_bank_98um)
    * - west and east columns
-     - 40 um each
-     - L0, X1, the AHB slave and crossings in the west, the L2 register and
-       credit counter in the east
-   * - width
-     - about 502 um
-     - 40 + 4 x 95 + 3 x 12 + 40 um, and 3 um at each edge
-   * - height
-     - about 236 um
-     - 95 + 40 + 95 um, and 3 um at each edge
+     -
+     - sized for their registers at half utilization beside their pin
+       windows, and wider than a channel
+   * - die
+     - 449.712 x 234.360 um
+     - run top_08_bank_98um, on a bank of 98.50 x 98.55 um
    * - west pins (lane, descriptor)
      - 382
-     - 37 um of edge on M4 and M6
+     - M4
    * - east pins (L2)
      - 331
-     -
+     - M4
    * - south pins (AHB, clocks, resets, test, scan)
      - 159
-     -
-
-The spine's cells take about a quarter of its area, so its height is set by its
-wires. It is derived again from the synthesized netlist.
+     - M5
 
 
 Clock tree
@@ -691,41 +749,64 @@ The top's tree starts at ``clk`` on the south edge, runs up the centre channel
 to the spine, and feeds the eight bank clock pins (at the middle of each bank's
 spine edge) and the spine's registers. The insertion delay from ``clk`` to every
 register, through the bank gates, is at most 595 ps, and the skew at most
-100 ps, at SS across the whole design. The budget is split as follows.
+100 ps, at SS across the whole design. The plan split the insertion delay as
+below, and the runs give the figures beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 16 34
+   :widths: 34 12 54
 
    * - Segment
      - Budget
-     - Contents
+     - Figure
    * - ``clk`` pin to a bank clock pin
      - 250 ps
-     - about 115 um up the channel and up to 230 um along the spine
+     - 333 to 346 ps late, mean 317 ps (run top_11_routed_bank)
    * - bank clock pin to a bank register
      - 300 ps
-     - root gate, trunk, leaf buffers and synthesis gates, about 220 ps
-       expected at graded SS
+     - 217 to 247 ps to the latest register, from the timing view of run
+       bank_09_rebuilt
    * - margin
      - 45 ps
-     -
+     - 29 ps
    * - insertion delay
      - 595 ps
-     -
+     - 409 to 566 ps, bank registers included (run top_11_routed_bank)
 
 The top's tree is balanced to the registers behind each bank pin, not to the
-pins. It takes each bank's pin-to-register latency from the bank's timing view
-and delays the spine registers to match. Balancing at the pins would leave
-the bank registers about 200 ps behind the spine's, which breaks the skew limit
-and would need thousands of hold buffers on the S2 to B0 paths. The root gate
-and the always-on gate of a bank stand at the same depth, so the bank's reset
-and wake registers arrive with the rest.
+pins. The tree builder balances each bank pin against the bank's latest
+register, from the clock tree path in the bank's timing view, which left the
+bank registers on average 65 ps ahead of the spine's. The tree stage then puts
+buffers in front of each bank's clock buffer until the two means meet. Two
+stages brought the bank registers' mean to 13 ps from the spine's in run
+top_11_routed_bank, so the top takes more of the budget than planned and the
+bank less. The root gate and the always-on gate of a bank stand at the same
+depth, so the bank's reset and wake registers arrive with the rest.
+
+In the bank, the root gate and the always-on gate stand in the lowest row on
+either side of the clock pin, locked and kept at their cell (run
+bank_05_rvt_tree). The tree is built from LVT buffers. With the builder's RVT
+buffers the latest register came 300.1 ps after the pin at graded SS, and with
+LVT buffers 262.3 ps (run bank_07_lvt_tree). Each SRAM clock pin has a buffer
+of its own beside it, fed one level above the register leaves, so the SRAMs are
+clocked about 30 ps ahead of their registers, which saves hold buffers at the
+SRAM inputs. Hung on a register leaf, the two SRAM clock pins took that leaf to
+135 ps of slew. The rebuilt bank has a mean clock arrival of 215.2 ps at SS,
+18.6 ps of skew and 28.6 ps of clock slew at TT (run bank_09_rebuilt).
 
 Trunks, from the root through the last level of clock gates, route on M5 and M6
 in the bank and on M6 and M7 at the top, and at least 95% of their length lies
-on those layers in the routed databases. ``hclk`` feeds only the south end of
-the west column, and its tree stays local.
+on those layers in the routed databases. The router keeps its clock layers only
+for clock nets that reach no register, and it counts the clock pin of a clock
+gate or a bank as a register's. The route stage therefore finds the trunk nets
+by query and holds them to the trunk layers by name, which gives 98.9% in the
+bank (run bank_09_rebuilt) and 98.5% at the top (run top_11_routed_bank). Each
+bank clock pin has a copy of its column's clock buffer beside it, so the
+run across the spine lies on that buffer's input net. ``hclk`` feeds only the
+south end of the west column, and its tree stays local.
+
+The top's figures rest on the bank's timing view and the flow's extraction.
+Flat timing across the hierarchy has not been run.
 
 
 Power grid
@@ -733,7 +814,7 @@ Power grid
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 12 18 48
+   :widths: 10 10 11 15 54
 
    * - Level
      - Layer
@@ -748,37 +829,39 @@ Power grid
    * - bank
      - M5
      - 0.12 um
-     - 4.03 um
-     - vertical straps, at least two of each net across each SRAM's M4
-       supply stripes
+     - 5.4 um, and 2.16 um over the SRAMs
+     - vertical straps, VDD and VSS side by side. Over each SRAM at least two
+       of each net cross its M4 supply bars.
    * - bank
      - M6
      - 0.288 um
-     - 8.06 um
+     - 5.4 um
      - horizontal straps, the bank's supply pins
    * - top
      - M7
      - 0.544 um
-     - 5 um
-     - vertical straps over the banks, spine and columns, joining M8 to the
-       bank M6 pins and to the top's rails
+     - 10.8 um
+     - vertical straps, VDD and VSS 5.4 um apart, joining M8 to
+       the bank M6 pins and to the spine's rails
    * - top
      - M8
      - 1.6 um
-     - 10 um
-     - horizontal mesh
+     - 8 um
+     - horizontal straps on the bump plan, VDD and VSS 4 um apart
    * - top
      - M9
      - 1.6 um
-     - 10 um
-     - vertical mesh, fed at the bumps
+     - 8 um
+     - vertical straps on the bump plan, fed at the bumps
 
-The top grid is fed at VDD and VSS bumps in a checkerboard on a 50 um pitch in
-both directions. Bump sites are at ``(25 + 50i, 25 + 50j)`` um from the die's
-lower-left corner, VDD where ``i + j`` is even and VSS where it is odd. On a die
-of about 502 x 236 um that is 25 bumps of each net, each landing on an M9 strap
-of its net. The top's sign-off configuration must list them as the supply
-sources.
+VDD bumps stand at ``(20 + 40i, 20 + 40j)`` um and VSS bumps at
+``(40 + 40i, 40 + 40j)`` um from the die's lower-left corner, so the two nets
+form a checkerboard with neighbours about 28 um apart. Each bump has a 16 um
+pad, which lands on the two M9 straps of its net beneath it, 4 um either side
+of its centre. A bump is placed wherever its pad fits on the die, which gives
+66 VDD and 55 VSS bumps on the die of run top_08_bank_98um. The bumps are the
+block's supply pins, and the power grid stage writes their centres for the
+IR-drop analysis.
 
 The static IR-drop limit of 3% a rail is split between the levels, since their
 drops add. The top takes 2.0%, because it carries the current of all 32 SRAMs
@@ -805,12 +888,12 @@ over the longest distances, and the bank takes 1.0%. At TT (0.70 V) that is
      - about 135 mW, 190 mA
      -
    * - per VDD bump
-     - about 8 mA
-     - 190 mA over 25 bumps
+     - about 3 mA
+     - 190 mA over 66 bumps
 
 These are estimates from the plan. The power run of the workload on the routed
 netlist gives the figures, and the sign-off's drop analysis at each level gives
-the drop.
+the drop. Neither has run yet.
 
 
 Scan
@@ -826,31 +909,86 @@ placement order. In the RTL each module ties its ``scan_out`` to 0.
 
    * - Top chains
      - Contents
-     - Length (estimate)
+     - Length
    * - 0 to 15
      - bank ``b`` on chains ``2b`` and ``2b+1``, passed straight through the
        top
-     - about 2,550 flops each
+     - 3,006 and 3,007 flops (run bank_02_kept_logic)
    * - 16 to 18
      - top ``clk`` flops
-     - about 2,000 flops each
+     - about 2,000 flops each (estimate)
    * - 19
      - ``hclk`` flops
-     - about 190 flops
+     - about 190 flops (estimate)
 
-At 100 MHz the longest chain shifts in about 26 us.
+At 100 MHz the longest chain shifts in about 30 us.
 
 
 Protocol models
 ---------------
 
-The drain protocol (ready pulses, grants, L2 credits and ``l2_active``) and the
-bank pipeline (B0 to B2 with closing, queueing, reading and the root gate's
-enable) are model-checked in Murphi, at the smallest size at which requests
-collide.
-``make model`` runs them. The models' findings, and the choices their writer
-had to make, are added to this section as they come, and each counterexample
-becomes a bench run.
+Two Murphi models check the drain protocol and the bank pipeline at the
+smallest size at which requests collide. You run both with ``make model``,
+which needs the rumur package. Each model is generated by rumur, compiled
+single-threaded with ``gcc -O2 -mcx16`` and given five minutes.
+
+The drain model follows two banks, in columns 0 and 1, cycle by cycle. It holds
+the ready pulses, the arbiter's ready counters and round-robin grant, the column
+delay registers, the gather chain, the L2 credit counter and ``l2_active``, and
+an L2 buffer of two slots. The core reset may be asserted at any edge, and the
+banks see it one edge late, as the RTL does.
+
+The bank model has two entries, two lines, one byte per half-line and an input
+queue two deep. It holds S1 and S2 with the bank credits and the wake, the
+always-on registers and the root gate, B1 and B2, the closing rules, the drain
+queue, the ready pulses, the grant, the SRAM read and the freeing of entries.
+The bank's registers start unknown. A second run with one entry, and so more
+lines than entries, checks the threshold rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14 16
+
+   * - Model
+     - Checks
+     - States
+     - Time
+   * - drain
+     - No grant without a ready half. No L2 beat without a free slot. Credits,
+       halves in flight, buffered beats and owed credits add up to the buffer
+       size. Halves of one bank reach the L2 in order. Each ready half and
+       each owed credit is sent in the end.
+     - 606,864
+     - 34 s
+   * - bank
+     - A line is open in at most one entry. The latest value of each byte is in
+       the L2 or still buffered. Two versions of a half-line leave in write
+       order. The first SRAM read of an entry follows its last write. No beat
+       waits for ever, closed entries drain, and an idle bank frees its entries
+       and stops its clock.
+     - 664,214
+     - 175 s
+   * - bank, one entry
+     - The same, with more lines than entries.
+     - 19,258
+     - 4 s
+
+The bank model leaves out a core reset during traffic, the flush input, the
+configuration crossing and the counting of ages. A free choice to close any
+open entry at any edge stands in for aging and flush.
+
+The models found six faults, which the design review lists with their fixes
+and the bench runs made from their counterexamples. Writing the models also
+settled these points, which the RTL follows:
+
+- When ``l2_active`` rises, the L2 owes one credit for each free slot of its
+  buffer, with the credits it held back included in that count.
+- The root gate's enable is formed without a register from the always-on reset
+  and wake registers and the gated state.
+- A closed entry's halves join the drain queue one edge after the close, with
+  byte-valid bits that include a beat merged in the closing cycle.
+- A bank can free two entries at one edge.
+- A threshold of 0 acts as 1.
 
 
 Targets
@@ -858,77 +996,110 @@ Targets
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 34 28
+   :widths: 20 24 22 34
 
    * - Target
      - Value
      - Judged by
+     - Latest figure
    * - core clock
      - 1.0 GHz at SS, 0.63 V, 100 C, graded
      - sign-off timing
+     - bank setup +79.1 ps, hold +9.5 ps (run bank_09_rebuilt). Top
+       +69.3 ps and +8.7 ps on the flow's extraction (run
+       top_11_routed_bank).
    * - AHB-Lite clock
      - 250 MHz, asynchronous
      - sign-off timing
+     - in the top's figures above
    * - setup uncertainty
      - 30 ps (``hclk`` 120 ps)
      - SDC
+     -
    * - hold uncertainty
      - 8 ps
      - SDC
+     -
    * - modes
      - ``func``, ``shift`` at 100 MHz
      - sign-off timing
+     - bank passes both (run bank_09_rebuilt)
    * - input and output delay
      - lane and descriptor 400 ps, L2 500 ps, AHB-Lite 1.8 ns
      - sign-off port budgets
+     - bank port skew 13.1 ps (run bank_09_rebuilt). Top not signed off.
    * - pin sides
      - lane and descriptor west, L2 east, AHB-Lite south
      - floorplan check in CI
+     - met (runs bank_04_sram_corners and top_08_bank_98um)
    * - bank outline
      - near-square, 54% utilization
      - floorplan check in CI
+     - 53.5% placed (run bank_04_sram_corners), 55.3% routed (run
+       bank_09_rebuilt)
    * - channels
      - at most 12 um
-     - floorplan check in CI
+     - top floorplan
+     - 6.912 um (run top_08_bank_98um)
    * - routing layers
      - M1 to M6 in the bank, M1 to M7 at the top, M8 and M9 for power
      - sign-off routing
+     - bank passes (run bank_09_rebuilt)
    * - SLVT cells
      - at most 28%
      - project script
+     - not yet reported
    * - clock skew
      - at most 100 ps
      - flat timing across the hierarchy
+     - bank 18.6 ps (run bank_09_rebuilt). Flat timing not run.
    * - insertion delay
      - at most 595 ps from the top clock pin
      - flat timing across the hierarchy
+     - 566 ps on the bank's timing view (run top_11_routed_bank)
    * - trunk wire on trunk layers
      - at least 95%
      - trunk-layer report from the routed databases
+     - bank 98.9% (run bank_09_rebuilt), top 98.5% (run top_11_routed_bank)
    * - maximum transition
      - 150 ps data, 80 ps clock
      - sign-off electrical
+     - bank passes (run bank_09_rebuilt)
    * - idle standard-cell power
      - at most 15% of full load
      - project script on the power runs
+     - not run
    * - static IR drop
      - 3% a rail (bank 1.0%, top 2.0%), SRAM at 2 mW
      - sign-off drop analysis
+     - not run
    * - unit-stride throughput
      - one beat a cycle in and out
      - ``+test=workload`` (``in_beats_pct``, ``out_beats_pct``)
+     - not yet recorded
    * - strided throughput
      - one element a cycle
      - ``+test=workload`` (``strided_elements_pct``)
+     - not yet recorded
    * - beat latency
      - at most 9 cycles without contention
      - the stage table above
+     - 8 cycles, 9 for a residue after its flush beat
    * - cells
      - bank about 24,000, top about 18,000 of its own
      - sign-off
+     - bank 26,011 placed (run bank_09_rebuilt). Top 19,585 synthesized and
+       29,714 placed (run top_11_routed_bank).
    * - scan and clock gating
      - full scan, gated bank clocks
      - scan shift simulation through all chains
+     - bank chains whole (run bank_02_kept_logic). Shift simulation not yet
+       recorded.
 
-No layout has run yet. The figures in this document are derived from the plan,
-and the run that will measure each one is named in the last column.
+The bank has passed all layout and timing checks of sign-off (run
+bank_09_rebuilt), but it is not signed off. In that run the bench did not
+build, so the bench, coverage, mutants, gate-level simulation, power and IR
+drop did not run. The top has been routed and streamed to GDS on the routed
+bank's views (run top_11_routed_bank) and has not been through sign-off. Paths
+through the SRAMs use its typical view with the extra derate, so their timing
+is an estimate.
