@@ -12,8 +12,9 @@ export THREADS
 -include flow/bank.mk
 -include flow/top.mk
 -include model/model.mk
+-include signoff/checks/checks.mk
 
-.PHONY: all help ci lock bench-top bench-bank early-bank early-top
+.PHONY: all help ci lock bench-top bench-bank early-bank early-top signoff signoff-bank signoff-top
 
 all: top-place
 
@@ -50,4 +51,24 @@ ci:
 	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== ci step $$step FAILED"; fi; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# whole sign-off: both levels rebuilt to GDS, the sign-off command on each
+# level alone (the partition first, since the top reads its run), then the
+# project's own checks
+SIGNOFF_STEPS ?= signoff-bank signoff-top own-checks
+
+signoff-bank: build/vsc_bank/final.gds
+	signoff run signoff/vsc_bank.toml
+
+signoff-top: build/vsc_top/final.gds
+	signoff run signoff/vsc_top.toml
+
+signoff: build/vsc_bank/final.gds build/vsc_top/final.gds
+	@pass=0; fail=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== signoff step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== signoff step $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0

@@ -1,0 +1,5 @@
+# Clock of the skewed slice
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay -clock clk 100 [get_ports d*]
+set_output_delay -clock clk 100 [get_ports q*]
