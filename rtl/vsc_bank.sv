@@ -136,6 +136,7 @@ module vsc_bank
   vsc_bank_queue u_queue (
     .clk        (bank_clk),
     .reset      (reset),
+    .rst_n      (rst_n),
     .beat_valid (beat_valid),
     .beat_tag   (beat_tag),
     .beat_half  (beat_half),
@@ -155,6 +156,7 @@ module vsc_bank
   ) u_cam (
     .clk             (bank_clk),
     .reset           (reset),
+    .rst_n           (rst_n),
     .head_valid      (head_valid),
     .head_tag        (head_tag),
     .head_half       (head_half),
@@ -186,6 +188,7 @@ module vsc_bank
   ) u_close (
     .clk             (bank_clk),
     .reset           (reset),
+    .rst_n           (rst_n),
     .age_limit       (age_limit_q),
     .age_shift       (age_shift_q),
     .free_threshold  (free_threshold_q),
@@ -206,6 +209,7 @@ module vsc_bank
   ) u_drain (
     .clk              (bank_clk),
     .reset            (reset),
+    .rst_n            (rst_n),
     .grant_pulse      (grant_pulse),
     .close_valid      (close_valid),
     .close_entry      (close_entry),
@@ -292,11 +296,13 @@ module vsc_bank
   // edges would let stale pulses from the bank reach spine logic already out of reset.
   reset_two_edges: assert property (@(posedge always_clk) $fell(reset_n_q) |=> !reset_n_q);
 
-  busy_exact: assert property (@(posedge always_clk) disable iff (reset)
+  // Checks also stop while the reset input is low, since the registered
+  // reset holds any value before the first edge.
+  busy_exact: assert property (@(posedge always_clk) disable iff (reset || !rst_n)
     stat_busy_q == busy);
 
   // A read must follow the last write of its row, or the SRAM returns old data
-  read_after_write: assert property (@(posedge bank_clk) disable iff (reset)
+  read_after_write: assert property (@(posedge bank_clk) disable iff (reset || !rst_n)
     !(sram_read_enable && write_valid && read_row == write_row));
 
 endmodule

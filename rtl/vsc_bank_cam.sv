@@ -9,6 +9,7 @@ module vsc_bank_cam
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  rst_n,
   input  logic                  head_valid,
   input  logic [TAG_W-1:0]      head_tag,
   input  logic                  head_half,
@@ -160,13 +161,13 @@ module vsc_bank_cam
   assign read_bytes = byte_valid_q[read_entry];
 
   // An open line has one entry, so a beat matches at most one
-  single_hit: assert property (@(posedge clk) disable iff (reset)
+  single_hit: assert property (@(posedge clk) disable iff (reset || !rst_n)
     head_valid |-> $onehot0(match));
 
-  close_open_only: assert property (@(posedge clk) disable iff (reset)
+  close_open_only: assert property (@(posedge clk) disable iff (reset || !rst_n)
     (closing & ~open_q) == '0);
 
-  release_closed_only: assert property (@(posedge clk) disable iff (reset)
+  release_closed_only: assert property (@(posedge clk) disable iff (reset || !rst_n)
     (release_entries & ~closed_q) == '0);
 
 endmodule

@@ -7,6 +7,7 @@ module vsc_bank_close #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               rst_n,
   input  logic [3:0]         age_limit,
   input  logic [3:0]         age_shift,
   input  logic [5:0]         free_threshold,
@@ -189,10 +190,10 @@ module vsc_bank_close #(
   assign close_entry = close_entry_q;
 
   // Every entry that closes was appended a cycle after it opened
-  close_listed: assert property (@(posedge clk) disable iff (reset)
+  close_listed: assert property (@(posedge clk) disable iff (reset || !rst_n)
     close_valid_q |-> order_found);
 
-  order_bounded: assert property (@(posedge clk) disable iff (reset)
+  order_bounded: assert property (@(posedge clk) disable iff (reset || !rst_n)
     append |-> order_kept < COUNT_W'(ENTRIES));
 
 endmodule

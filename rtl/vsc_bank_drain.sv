@@ -10,6 +10,7 @@ module vsc_bank_drain
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  rst_n,
   input  logic                  grant_pulse,
   input  logic                  close_valid,
   input  logic [ENTRY_W-1:0]    close_entry,
@@ -216,10 +217,10 @@ module vsc_bank_drain
   assign drain_be = drain_be_q;
 
   // The arbiter grants only halves that were announced
-  grant_needs_line: assert property (@(posedge clk) disable iff (reset)
+  grant_needs_line: assert property (@(posedge clk) disable iff (reset || !rst_n)
     grant_q |-> count_q != '0);
 
-  queue_bounded: assert property (@(posedge clk) disable iff (reset)
+  queue_bounded: assert property (@(posedge clk) disable iff (reset || !rst_n)
     count_q <= COUNT_W'(ENTRIES));
 
 endmodule

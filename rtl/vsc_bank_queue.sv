@@ -5,6 +5,7 @@ module vsc_bank_queue
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  rst_n,
   input  logic                  beat_valid,
   input  logic [TAG_W-1:0]      beat_tag,
   input  logic                  beat_half,
@@ -95,7 +96,7 @@ module vsc_bank_queue
   assign head_be = head_q.be;
 
   // Credits bound the queue, so a push into a full queue is a credit fault
-  queue_overflow: assert property (@(posedge clk) disable iff (reset)
+  queue_overflow: assert property (@(posedge clk) disable iff (reset || !rst_n)
     !(push && !refill && count_q == COUNT_W'(SLOTS)));
 
 endmodule
