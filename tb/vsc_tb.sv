@@ -277,6 +277,19 @@ module vsc_tb;
     fail("CFG_PENDING stays set");
   endtask
 
+  // Poll STATUS until BUSY reads 0, with no FLUSH written.
+  task automatic expect_idle(input string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 150; poll++) begin
+      read_status(status);
+      if (!status[1]) begin
+        $display("[%0d] STATUS.BUSY fell %s", cycle, what);
+        return;
+      end
+    end
+    fail($sformatf("STATUS.BUSY never falls %s", what));
+  endtask
+
   task automatic write_config(input logic [31:0] address, input logic [31:0] value);
     u_ahb.write(address, value);
     wait_config_taken();
@@ -639,6 +652,19 @@ module vsc_tb;
       desc_queue.push_back(held);
       wait_stream_idle();
     end
+
+    // Sparse and all-off stores into one bank with AGE_LIMIT 1, so that entries close and free every few cycles
+    // while empty beats are dropped around them. BUSY must fall with no FLUSH.
+    expect_idle("after the element stores");
+    set_age(1, 0);
+    for (int k = 0; k < 6; k++) begin
+      queue_store(make_desc(40'h3_A000 + 40'(k * 8), 512, EW8, 48), 50);
+      queue_store(make_desc(40'h3_A004 + 40'(k * 8), 512, EW8, 48), 0);
+      queue_unit(40'h3_A000 + 40'(k * 'h1000), EW16, 48, 0);
+      queue_store(make_desc(40'h3_A040 + 40'(k * 'h1000), 512, EW32, 8), 25);
+    end
+    wait_stream_idle();
+    expect_idle("after sparse and all-off stores to one bank");
     finish_checks();
   endtask
 
@@ -684,6 +710,7 @@ module vsc_tb;
 
   task automatic test_cam_full();
     longint taken;
+    longint mark;
     logic [39:0] base;
     l2_slots = 4;
     l2_drain_period = 0;
@@ -719,6 +746,30 @@ module vsc_tb;
     wait_stream_idle();
     l2_drain_period = 1;
     l2_credit_gap_pct = 0;
+
+    // Starve the L2 again and send lines to every bank in turn until the lane port stops. Each bank then holds
+    // closed lines in every entry and five beats in its input queue, which leave in order once credits come.
+    wait_cycles(300);
+    l2_drain_period = 0;
+    wait_cycles(50);
+    mark = l2_beats;
+    for (int k = 0; k < ENTRIES + QUEUE_DEPTH + 2; k++)
+      for (int b = 0; b < 8; b++)
+        queue_unit(line_address(40'h15_0000, b, k), EW64, 1, 100);
+    wait_cycles(1500);
+    taken = lane_accepts;
+    $display("[%0d] starved with every bank full: %0d transfers waiting, %0d L2 beats", cycle, lane_queue.size(),
+             l2_beats - mark);
+    if (lane_queue.size() == 0 || lane_ready !== 1'b0)
+      fail("lane port still taking transfers with every bank full");
+    wait_cycles(200);
+    if (lane_accepts != taken)
+      fail("lane port moved while the L2 was starved");
+    l2_drain_period = 1;
+    wait_stream_idle();
+    wait_beats(mark + 8 * (ENTRIES + QUEUE_DEPTH + 2), 2000);
+    check_once(mark, "after every bank was full");
+    $display("[%0d] released, %0d L2 beats", cycle, l2_beats - mark);
     finish_checks();
   endtask
 
@@ -749,9 +800,9 @@ module vsc_tb;
     end
   endtask
 
-  // one line in every entry of every bank
-  task automatic open_every_entry(input logic [39:0] region);
-    for (int k = 0; k < ENTRIES; k++)
+  // one line in each of the first count entries of every bank
+  task automatic open_lines(input logic [39:0] region, input int count);
+    for (int k = 0; k < count; k++)
       for (int b = 0; b < 8; b++)
         queue_unit(line_address(region, b, k), EW64, 1, 100);
   endtask
@@ -763,19 +814,44 @@ module vsc_tb;
       fail($sformatf("%0d L2 beats %s, %0d expected", l2_beats, what, count));
   endtask
 
+  // every half-line since a mark reached the L2 once
+  task automatic check_once(input longint mark, input string what);
+    bit seen[address_t];
+    for (longint k = mark; k < l2_beats; k++) begin
+      if (seen.exists(l2_beat_addr[k]))
+        fail($sformatf("half-line %h reached the L2 twice %s", l2_beat_addr[k], what));
+      seen[l2_beat_addr[k]] = 1'b1;
+    end
+  endtask
+
+  // L2 beats since a mark from two banks in consecutive cycles, so granted in consecutive cycles
+  function automatic bit granted_back_to_back(longint mark, int first_bank, int second_bank);
+    for (longint k = mark; k + 1 < l2_beats; k++) begin
+      if (int'(l2_beat_addr[k][8:6]) == first_bank && int'(l2_beat_addr[k + 1][8:6]) == second_bank
+          && l2_beat_cycle[k + 1] == l2_beat_cycle[k] + 1)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_flush();
     logic [31:0] status;
     longint mark;
+    int lines;
     l2_slots = 24;
     start_run();
 
-    // Aging and the threshold off. AGE_SHIFT 0 lets ages run up to their limit of 15.
+    // Aging off and THRESHOLD 0. AGE_SHIFT 0 lets ages run up to their limit of 15.
     write_config(REG_AGE, 32'h0);
     write_config(REG_THRESHOLD, 32'h0);
 
-    // Open every entry of every bank, then hit each line again, newest first, so all merge.
-    open_every_entry(40'h20_0000);
-    for (int k = ENTRIES - 1; k >= 0; k--)
+    // A threshold of 0 still closes the oldest line of a bank with no free entry, so the open-line phases below
+    // keep one entry of each bank free.
+    lines = ENTRIES - 1;
+
+    // Open all but one entry of every bank, then hit each line again, newest first, so all merge.
+    open_lines(40'h20_0000, lines);
+    for (int k = lines - 1; k >= 0; k--)
       for (int b = 0; b < 8; b++)
         queue_unit(line_address(40'h20_0000, b, k) + 40'h10, EW32, 3, 100);
     wait_stream_idle();
@@ -791,36 +867,99 @@ module vsc_tb;
     if (!status[1])
       fail("STATUS.BUSY low with open lines");
 
-    // Two FLUSH writes back to back merge into one, and each line drains once.
+    // Two FLUSH writes back to back merge into one, and each line drains once. Every bank is ready at once,
+    // so neighbouring banks are granted in consecutive cycles and must not meet in the gather chain.
     u_ahb.write(REG_CTRL, 32'h1);
     u_ahb.write(REG_CTRL, 32'h1);
     u_ahb.expect_read(REG_CTRL, 32'h0);
-    expect_beats(8 * ENTRIES, 1000, "after FLUSH");
+    expect_beats(8 * lines, 1000, "after FLUSH");
+    check_once(0, "after FLUSH");
+    if (!granted_back_to_back(0, 0, 1) || !granted_back_to_back(0, 3, 4))
+      fail("banks 0 and 1, or 3 and 4, never granted in consecutive cycles after FLUSH");
     read_status(status);
     if (status[1])
       fail("STATUS.BUSY high after the flush drained");
     $display("[%0d] flush drained %0d half-lines", cycle, l2_beats);
 
-    // Fill every entry of every bank to the last byte: each line closes by itself.
+    // Fill all but one entry of every bank to the last byte: each line closes by itself.
     mark = l2_beats;
-    open_every_entry(40'h21_0000);
-    for (int k = 0; k < ENTRIES; k++)
+    open_lines(40'h21_0000, lines);
+    for (int k = 0; k < lines; k++)
       for (int b = 0; b < 8; b++)
         queue_unit(line_address(40'h21_0000, b, k) + 40'h8, EW64, 7, 100);
     wait_stream_idle();
-    expect_beats(mark + 16 * ENTRIES, 1000, "from full lines");
+    expect_beats(mark + 16 * lines, 1000, "from full lines");
+    check_once(mark, "from full lines");
     $display("[%0d] full lines drained %0d half-lines", cycle, l2_beats - mark);
 
     // Let ages reach 15 with aging off, then set AGE_LIMIT 15 with ticks too slow to add any: every line must close.
     mark = l2_beats;
-    open_every_entry(40'h22_0000);
+    open_lines(40'h22_0000, lines);
     wait_stream_idle();
     wait_cycles(100);
     if (l2_beats != mark)
       fail($sformatf("%0d lines closed with aging off", l2_beats - mark));
     set_age(15, 15);
-    expect_beats(mark + 8 * ENTRIES, 1000, "from lines aged past the limit");
+    expect_beats(mark + 8 * lines, 1000, "from lines aged past the limit");
+    check_once(mark, "from aged lines");
     $display("[%0d] aged lines drained %0d half-lines", cycle, l2_beats - mark);
+
+    // Fill all but one entry of every bank newest first, so that each line leaves the tail of its bank's age order.
+    // The oldest-first check below needs that order intact.
+    write_config(REG_AGE, 32'h0);
+    mark = l2_beats;
+    open_lines(40'h24_0000, lines);
+    for (int k = lines - 1; k >= 0; k--)
+      for (int b = 0; b < 8; b++)
+        queue_unit(line_address(40'h24_0000, b, k) + 40'h8, EW64, 7, 100);
+    wait_stream_idle();
+    expect_beats(mark + 16 * lines, 1000, "from full lines filled newest first");
+    check_once(mark, "from full lines filled newest first");
+    $display("[%0d] full lines filled newest first drained %0d half-lines", cycle, l2_beats - mark);
+
+    // With aging off and THRESHOLD 0, one line more than a bank has entries makes the bank close its oldest lines, and
+    // the lane port goes on. A stride-512 store into each bank opens a line an element. The bank closes a line a cycle
+    // until the first closed entry is free again, 9 + column cycles later, so only the oldest few drain.
+    mark = l2_beats;
+    for (int b = 0; b < 8; b++)
+      queue_store(make_desc(line_address(40'h23_0000, b, 0), 512, EW64, ENTRIES + 1), 100);
+    wait_stream_idle(4000);
+    wait_cycles(200);
+    begin
+      int drained[8];
+      int left;
+      for (int b = 0; b < 8; b++)
+        drained[b] = 0;
+      for (longint k = mark; k < l2_beats; k++) begin
+        int b;
+        b = int'(l2_beat_addr[k][8:6]);
+        if (l2_beat_addr[k] != line_address(40'h23_0000, b, drained[b]))
+          fail($sformatf("line %h drained from bank %0d in place %0d, oldest line first expected",
+                         l2_beat_addr[k], b, drained[b]));
+        drained[b]++;
+      end
+      for (int b = 0; b < 8; b++) begin
+        if (drained[b] < 1 || drained[b] > 12)
+          fail($sformatf("%0d lines drained from bank %0d given %0d lines with AGE and THRESHOLD 0, 1 to 12 expected",
+                         drained[b], b, ENTRIES + 1));
+      end
+      $display("[%0d] %0d lines to each bank: %0d to %0d oldest closed for the entry", cycle, ENTRIES + 1,
+               drained.min()[0], drained.max()[0]);
+
+      // Fill the lines left open to the last byte, the last entry's included: each closes by itself.
+      mark = l2_beats;
+      left = 0;
+      for (int b = 0; b < 8; b++) begin
+        for (int k = drained[b]; k <= ENTRIES; k++) begin
+          queue_unit(line_address(40'h23_0000, b, k) + 40'h8, EW64, 7, 100);
+          left++;
+        end
+      end
+      wait_stream_idle();
+      expect_beats(mark + 2 * left, 1000, "from the lines left open, filled");
+      check_once(mark, "from the lines left open, filled");
+      $display("[%0d] filled lines drained %0d half-lines", cycle, l2_beats - mark);
+    end
     finish_checks();
   endtask
 
@@ -837,6 +976,40 @@ module vsc_tb;
     // With AGE_SHIFT 0 every line of every entry ages alike. Lines sent back to back may wait in the lane queue,
     // so their common time may exceed the reference by up to two cycles more than AGE_LIMIT - 1.
     reference_aging(40'h23_0000, reference);
+
+    // Half 0 then half 1 of a line with AGE_LIMIT 1, 0 to 8 idle cycles apart on the lane port. Half 1 either merges
+    // while the entry closes or opens a new entry, and both halves reach the L2 either way.
+    begin
+      bit idle_seen[int];
+      for (int delay = -1; delay <= 8; delay++) begin
+        logic [39:0] line;
+        longint first;
+        int idle;
+        line = 40'h23_4000 + 40'((delay + 1) * 64);
+        mark = l2_beats;
+        first = lane_accepts;
+        queue_unit(line, EW64, 3, 100);
+        if (delay >= 0) begin
+          while (lane_accepts == first)
+            @(posedge clk);
+          wait_cycles(delay);
+        end
+        queue_unit(line + 40'h20, EW64, 3, 100);
+        wait_stream_idle();
+        idle = int'(lane_accept_cycle[first + 1] - lane_accept_cycle[first]) - 1;
+        idle_seen[idle] = 1'b1;
+        wait_beats(mark + 2, 200);
+        wait_cycles(30);
+        if (beats_in(mark, line, line + 40'h40) != 2 || l2_beats != mark + 2)
+          fail($sformatf("line %h with its halves %0d cycles apart: %0d L2 beats, its two halves expected",
+                         line, idle, l2_beats - mark));
+      end
+      for (int idle = 0; idle <= 8; idle++) begin
+        if (!idle_seen.exists(idle))
+          fail($sformatf("no halves sent %0d cycles apart", idle));
+      end
+      $display("[%0d] halves of a closing line sent 0 to 8 cycles apart", cycle);
+    end
     set_age(3, 0);
     mark = l2_beats;
     begin
@@ -905,6 +1078,45 @@ module vsc_tb;
     check_aging(40'h25_0100, 3, 6, reference);
     set_age(1, 2);
     check_aging(40'h25_0140, 1, 2, reference);
+
+    // Age every entry but the last: a stride-512 store opens a line a cycle in one bank, and AGE_LIMIT 15 with
+    // AGE_SHIFT 1 keeps them all open until the last is allocated. The lane queue takes transfers ahead of the
+    // element issue, so element i is timed from the first transfer, i cycles later. The second pass meets the
+    // entries that the first one freed.
+    set_age(15, 1);
+    for (int pass = 0; pass < 2; pass++) begin
+      int shortest;
+      int longest;
+      shortest = 1000;
+      longest = 0;
+      for (int b = 0; b < 8; b++) begin
+        logic [39:0] first_line;
+        longint accept_mark;
+        accept_mark = lane_accepts;
+        mark = l2_beats;
+        first_line = line_address(40'h27_0000 + 40'(pass * 'h1_0000), b, 0);
+        queue_store(make_desc(first_line, 512, EW64, ENTRIES - 1), 100);
+        wait_stream_idle();
+        wait_beats(mark + ENTRIES - 1, 400);
+        if (l2_beats != mark + ENTRIES - 1)
+          fail($sformatf("%0d of %0d lines of bank %0d drained with AGE_LIMIT 15 AGE_SHIFT 1", l2_beats - mark,
+                         ENTRIES - 1, b));
+        for (longint k = mark; k < l2_beats; k++) begin
+          int line;
+          int latency;
+          line = int'((l2_beat_addr[k] - first_line) >> 9);
+          latency = int'(l2_beat_cycle[k] - lane_accept_cycle[accept_mark] - line - reference);
+          if (latency < shortest)
+            shortest = latency;
+          if (latency > longest)
+            longest = latency;
+          if (latency < 28 || latency > 30)
+            fail($sformatf("line %h in entry %0d of bank %0d drains %0d cycles after the reference with AGE_LIMIT 15 AGE_SHIFT 1, 28 to 30 expected",
+                           l2_beat_addr[k], line, b, latency));
+        end
+      end
+      $display("[%0d] every entry aged, pass %0d: %0d to %0d cycles after the reference", cycle, pass, shortest, longest);
+    end
 
     // Use up the L2's credits, so that full lines close but keep their entries for a while.
     write_config(REG_AGE, 32'h0);
@@ -1003,6 +1215,54 @@ module vsc_tb;
     wait_cycles(40);
     check_aging(40'h60_0000, 1, 2, reference);
     wait_cycles(40);
+
+    // A second line to the same bank at each time around the moment the bank stops its clock after the first line
+    // drains, so that the wake meets the stopped gate 0 to 5 cycles later. Each line drains once and on time.
+    set_age(1, 0);
+    for (int bank = 2; bank < 8; bank += 5) begin
+      longint first;
+      longint mark;
+      int rate_first;
+      real rate;
+      for (longint delay = reference - 12; delay <= reference + 2; delay++) begin
+        logic [39:0] line;
+        longint latency;
+        line = 40'h62_0000 + 40'(bank * 64) + 40'((delay - reference + 12) * 512);
+        first = lane_accepts;
+        mark = l2_beats;
+        queue_unit(line, EW32, 3, 100);
+        while (lane_accepts == first)
+          @(posedge clk);
+        wait_cycles(int'(delay));
+        queue_unit(line + 40'h1_0000, EW32, 3, 100);
+        wait_stream_idle();
+        wait_beats(mark + 2, 300);
+        wait_cycles(20);
+        if (l2_beats != mark + 2 || l2_beat_addr[mark + 1] != line + 40'h1_0000) begin
+          fail($sformatf("bank %0d, second line %0d cycles after the first: %0d L2 beats, the two lines expected",
+                         bank, delay, l2_beats - mark));
+          continue;
+        end
+        latency = l2_beat_cycle[mark + 1] - lane_accept_cycle[first + 1];
+        if (latency != reference)
+          fail($sformatf("bank %0d, second line %0d cycles after the first drains after %0d cycles, %0d expected",
+                         bank, delay, latency, reference));
+      end
+      $display("[%0d] bank %0d woken around the stop of its clock", cycle, bank);
+
+      // The bank's credits are all back: a stride-512 store into it runs at one element a cycle.
+      expect_idle($sformatf("after the wakes of bank %0d", bank));
+      first = lane_accepts;
+      queue_store(make_desc(40'h64_0000 + 40'(bank * 64), 512, EW64, 64), 100);
+      mark = l2_beats;
+      wait_stream_idle();
+      wait_beats(mark + 64, 400);
+      rate_first = int'(first) + 2;
+      rate = 100.0 * real'(4 * 12) / real'(lane_accept_cycle[rate_first + 12] - lane_accept_cycle[rate_first]);
+      $display("[%0d] stride-512 store into bank %0d at %.1f elements per 100 cycles", cycle, bank, rate);
+      if (rate < 99.9)
+        fail($sformatf("stride-512 store into bank %0d after its wakes runs at %.1f elements per 100 cycles", bank, rate));
+    end
 
     // every bank woken at once
     for (int b = 0; b < 8; b++)
@@ -1109,7 +1369,8 @@ module vsc_tb;
     start_run();
     reference_aging(40'h93_0000, reference);
 
-    // Aging off with ticks 32768 cycles apart, so the open lines stay young, and the threshold off.
+    // Aging off with ticks 32768 cycles apart, so the open lines stay young, and THRESHOLD 0, which closes nothing
+    // while a bank has a free entry.
     write_config(REG_AGE, 32'h0000_0F00);
     write_config(REG_THRESHOLD, 32'h0);
     for (int k = 0; k < 4; k++)
@@ -1217,7 +1478,11 @@ module vsc_tb;
   endtask
 
   // main sequence
+  // Assert rst_n by a falling edge just after time 0. A random start can hold
+  // it low already, and the reset synchronizer clears only on the edge.
   initial begin
+    rst_n = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));

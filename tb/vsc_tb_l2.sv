@@ -41,6 +41,8 @@ module vsc_tb_l2
       else
         l2_outstanding--;
       l2_occupied++;
+      if (l2_occupied > l2_slots)
+        fail($sformatf("L2 buffer overflows: %0d beats held in %0d slots", l2_occupied, l2_slots));
       if (l2_addr[4:0] != 0)
         fail($sformatf("l2_addr %h is not 32-byte aligned", l2_addr));
       if (l2_be == 0)
