@@ -1,4 +1,4 @@
-# Top flow through placement
+# Top flow
 
 TOP_DIR := build/vsc_top
 ABSTRACT_DIR := build/abstract
@@ -7,9 +7,9 @@ TOP_SDC := constraints/vsc_top.sdc
 TOP_SCRIPTS := flow/top/libraries.tcl $(LAYOUT_HOOK)
 
 # Bank views
-# They come from the placed bank until the routed one exists; give
-# BANK_DB=build/vsc_bank/STAGE.odb to take another stage.
-BANK_DB ?= build/vsc_bank/5_place.odb
+# They come from the routed bank; give BANK_DB=build/vsc_bank/STAGE.odb to
+# take another stage.
+BANK_DB ?= build/vsc_bank/final.odb
 BANK_LEF := $(ABSTRACT_DIR)/vsc_bank.lef
 BANK_VIEWS := $(foreach corner,SS TT FF,$(ABSTRACT_DIR)/vsc_bank_$(corner).lib)
 
@@ -17,6 +17,7 @@ BANK_VIEWS := $(foreach corner,SS TT FF,$(ABSTRACT_DIR)/vsc_bank_$(corner).lib)
 SPINE_HEIGHT ?=
 
 .PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-picture
+.PHONY: top-scan top-cts top-route top-final top-trunk top-signoff
 
 top-abstract: $(BANK_LEF) $(BANK_VIEWS)
 top-synth: $(TOP_NETLIST)
@@ -24,6 +25,10 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
 top-picture: runs/vsc_top_place.png
+top-scan: $(TOP_DIR)/5_scan.odb
+top-cts: $(TOP_DIR)/6_cts.odb
+top-route: $(TOP_DIR)/7_route.odb
+top-final: $(TOP_DIR)/final.gds
 
 # Run one script, keeping its log beside its results
 define top_run
@@ -49,6 +54,56 @@ $(TOP_DIR)/3_pdn.odb: flow/top/3_pdn.tcl $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPT
 $(TOP_DIR)/4_place.odb: flow/top/4_place.tcl $(TOP_DIR)/3_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/4_place.tcl,$(TOP_DIR),4_place)
 
+$(TOP_DIR)/5_scan.odb: flow/top/5_scan.tcl $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_SCRIPTS)
+	$(call top_run,$(LAYOUT_RUN) flow/top/5_scan.tcl,$(TOP_DIR),5_scan)
+
+TOP_CORNERS := flow/top/corners.tcl $(ABSTRACT_DIR)/vsc_bank_SS.lib $(ABSTRACT_DIR)/vsc_bank_FF.lib
+
+$(TOP_DIR)/6_cts.odb: flow/top/6_cts.tcl $(TOP_DIR)/5_scan.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS)
+	$(call top_run,$(LAYOUT_RUN) flow/top/6_cts.tcl,$(TOP_DIR),6_cts)
+
+$(TOP_DIR)/7_route.odb: flow/top/7_route.tcl $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(ROUTE_HOOK)
+	$(call top_run,$(LAYOUT_RUN) flow/top/7_route.tcl,$(TOP_DIR),7_route)
+
+# Sign-off times power at TT, so the typical view is made with the others.
+$(TOP_DIR)/final.def: flow/top/8_finish.tcl $(TOP_DIR)/7_route.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(BANK_VIEWS)
+	$(call top_run,$(LAYOUT_RUN) flow/top/8_finish.tcl,$(TOP_DIR),8_finish)
+
+# Stream the top with the kit's cells and the banks' own layout, once the
+# bank has one; the SRAMs inside the banks stay black boxes. The bank's GDS
+# is taken as it stands and is no prerequisite, because its rule would run
+# the bank's whole flow; the bank database that the views come from stands
+# in for it.
+KIT := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+BANK_GDS := $(wildcard build/vsc_bank/final.gds)
+TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(KIT)/lef/fakeregfile_64x64.lef $(BANK_LEF)
+TOP_LAYOUTS := $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(BANK_GDS)
+
+$(TOP_DIR)/final.gds: flow/top/gds_merge.py $(TOP_DIR)/final.def $(BANK_DB)
+	$(KLAYOUT_PYTHON) flow/top/gds_merge.py $(TOP_DIR)/final.def $@ --tech $(KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --layout ,$(TOP_LAYOUTS)) --black-box 'fakeregfile_.*' \
+	  > $(TOP_DIR)/gds_merge.log 2>&1 || { tail -20 $(TOP_DIR)/gds_merge.log; exit 1; }
+	@grep -E "^gds: " $(TOP_DIR)/gds_merge.log
+
+# Share of the clock trunk on M6 and M7 in the final layout
+top-trunk: $(TOP_DIR)/final.def signoff/checks/trunk_layers.py
+	set -o pipefail; $(PYTHON) signoff/checks/trunk_layers.py $(TOP_DIR)/final.def --layers M6,M7 --block vsc_bank \
+	  | tee $(TOP_DIR)/reports/trunk_layers.rpt
+
+# Whole sign-off of the top; run it alone, since it takes most of the memory
+top-signoff: $(TOP_DIR)/final.gds
+	signoff run signoff/vsc_top.toml
+
+# Picture of the routed top
+runs/vsc_top_route.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ PICTURE_LEFS=$(BANK_LEF) $(PICTURE_RUN) flow/top/picture.tcl
+
 # Picture of the placed top for the README and runs/
 runs/vsc_top_place.png: $(TOP_DIR)/4_place.odb flow/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_PNG=$@ PICTURE_LEFS=$(BANK_LEF) $(PICTURE_RUN) flow/picture.tcl
+
+# Bump feed points for the top's sign-off, from the grid stage's bump sites
+signoff/vsc_top.power.toml: $(TOP_DIR)/3_pdn.odb flow/top/bump_sources.py
+	$(PYTHON) flow/top/bump_sources.py $(TOP_DIR)/bumps.csv $@
