@@ -29,7 +29,7 @@ lock:
 	signoff lock
 
 bench-top:
-	signoff run signoff/vsc_top.toml --only lock,design,bench
+	signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants
 
 bench-bank:
 	signoff run signoff/vsc_bank.toml --only lock,design,bench
