@@ -20,3 +20,4 @@ bank_07_lvt_tree,2026-12-19,vsc_bank,final,25698,4170,55.5,0.052,0.000,0.010,0,0
 bank_08_scan_enable,2026-12-19,vsc_bank,final,25750,4178,55.6,0.055,0.000,0.009,0,0,scan_en freed for repair; full sign-off: every layout and timing check passes; bench does not build; equiv fails on test_mode behind the inferred gates
 bank_09_rebuilt,2026-12-20,vsc_bank,final,26011,4207,55.3,0.079,0.000,0.009,0,0,rebuilt from synthesis on the changed RTL; every layout and timing check passes; trunk 98.9%; bench does not build; equiv fails until test_mode is held at 0
 top_12_signoff,2026-12-20,vsc_top,signoff,31003,4502,80.2,0.016,0.000,0.010,0,0,SLVT moved to LVT and test mode tree rebuilt; 26 checks pass; gatesim (bank assertion) ir (2.04/2.08% of 2.0) levels and record fail
+bank_10_signoff,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,rebuilt after the zero-threshold change; whole sign-off: 23 checks pass; bench idle_bank, coverage and mutants failed on the bench of that hour; gatesim failed on the bank's assertions from random starts; IR 0.56%
