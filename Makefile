@@ -28,10 +28,10 @@ help:
 lock:
 	signoff lock
 
-bench-top:
+bench-top: $(GRADE_CHECK)
 	signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants
 
-bench-bank:
+bench-bank: $(GRADE_CHECK)
 	signoff run signoff/vsc_bank.toml --only lock,design,bench
 
 # constraints and taps before routing
@@ -58,7 +58,7 @@ ci:
 # project's own checks
 SIGNOFF_STEPS ?= signoff-bank signoff-top own-checks
 
-signoff-bank: build/vsc_bank/final.gds
+signoff-bank: build/vsc_bank/final.gds $(GRADE_CHECK)
 	signoff run signoff/vsc_bank.toml
 
 signoff-top: build/vsc_top/final.gds
