@@ -1079,43 +1079,55 @@ module vsc_tb;
     set_age(1, 2);
     check_aging(40'h25_0140, 1, 2, reference);
 
-    // Age every entry but the last: a stride-512 store opens a line a cycle in one bank, and AGE_LIMIT 15 with
-    // AGE_SHIFT 1 keeps them all open until the last is allocated. The lane queue takes transfers ahead of the
-    // element issue, so element i is timed from the first transfer, i cycles later. The second pass meets the
-    // entries that the first one freed.
-    set_age(15, 1);
-    for (int pass = 0; pass < 2; pass++) begin
-      int shortest;
-      int longest;
-      shortest = 1000;
-      longest = 0;
+    // Age every entry but the last. A stride-512 store with every other element inactive opens a line in one bank
+    // every two cycles, and AGE_LIMIT 15 with AGE_SHIFT 2 keeps 31 of them open. Two lines then reach the limit at
+    // each tick and close on consecutive cycles, so once the lane queue runs steady, from the fifth line on, the
+    // lines reach the L2 one and three cycles apart in turn. A line that starts a tick old joins the pair before
+    // and breaks the pattern. Passes put 0 to 3 empty descriptors, a cycle each, after the first element, so that
+    // every entry is allocated at every phase of the tick.
+    set_age(15, 2);
+    for (int pause = 0; pause < 4; pause++) begin
       for (int b = 0; b < 8; b++) begin
         logic [39:0] first_line;
         longint accept_mark;
+        int latency;
         accept_mark = lane_accepts;
         mark = l2_beats;
-        first_line = line_address(40'h27_0000 + 40'(pass * 'h1_0000), b, 0);
-        queue_store(make_desc(first_line, 512, EW64, ENTRIES - 1), 100);
+        first_line = line_address(40'h27_0000 + 40'(pause * 'h2_0000), b, 0);
+        queue_store(make_desc(first_line, 512, EW64, 1), 100);
+        for (int k = 0; k < pause; k++)
+          queue_store(make_desc(first_line, 512, EW64, 0), 100);
+        queue_store(make_desc(first_line + 40'h400, 512, EW64, 2 * ENTRIES - 5), 100, 2);
         wait_stream_idle();
         wait_beats(mark + ENTRIES - 1, 400);
-        if (l2_beats != mark + ENTRIES - 1)
-          fail($sformatf("%0d of %0d lines of bank %0d drained with AGE_LIMIT 15 AGE_SHIFT 1", l2_beats - mark,
+        if (l2_beats != mark + ENTRIES - 1) begin
+          fail($sformatf("%0d of %0d lines of bank %0d drained with AGE_LIMIT 15 AGE_SHIFT 2", l2_beats - mark,
                          ENTRIES - 1, b));
-        for (longint k = mark; k < l2_beats; k++) begin
-          int line;
-          int latency;
-          line = int'((l2_beat_addr[k] - first_line) >> 9);
-          latency = int'(l2_beat_cycle[k] - lane_accept_cycle[accept_mark] - line - reference);
-          if (latency < shortest)
-            shortest = latency;
-          if (latency > longest)
-            longest = latency;
-          if (latency < 28 || latency > 30)
-            fail($sformatf("line %h in entry %0d of bank %0d drains %0d cycles after the reference with AGE_LIMIT 15 AGE_SHIFT 1, 28 to 30 expected",
-                           l2_beat_addr[k], line, b, latency));
+          continue;
+        end
+
+        // the first line within its aging window
+        latency = int'(l2_beat_cycle[mark] - lane_accept_cycle[accept_mark]) - reference;
+        if (latency < 56 || latency > 59)
+          fail($sformatf("first line of bank %0d drains %0d cycles after the reference with AGE_LIMIT 15 AGE_SHIFT 2, 56 to 59 expected",
+                         b, latency));
+
+        // the others in allocation order and in pairs
+        for (int k = 0; k < ENTRIES - 1; k++) begin
+          longint gap;
+          longint previous_gap;
+          if (l2_beat_addr[mark + k] != first_line + 40'(k * 1024))
+            fail($sformatf("line %h of bank %0d drained in place %0d, allocation order expected", l2_beat_addr[mark + k], b, k));
+          if (k < 4)
+            continue;
+          gap = l2_beat_cycle[mark + k] - l2_beat_cycle[mark + k - 1];
+          previous_gap = l2_beat_cycle[mark + k - 1] - l2_beat_cycle[mark + k - 2];
+          if ((gap != 1 && gap != 3) || (k > 4 && gap + previous_gap != 4))
+            fail($sformatf("line %h in entry %0d of bank %0d drains %0d cycles after the line before, pairs of lines at each tick expected",
+                           l2_beat_addr[mark + k], k, b, gap));
         end
       end
-      $display("[%0d] every entry aged, pass %0d: %0d to %0d cycles after the reference", cycle, pass, shortest, longest);
+      $display("[%0d] every entry aged, %0d cycles after the first line", cycle, pause);
     end
 
     // Use up the L2's credits, so that full lines close but keep their entries for a while.

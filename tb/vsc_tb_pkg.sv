@@ -195,8 +195,9 @@ package vsc_tb_pkg;
     line_mark = l2_beats;
   endfunction
 
-  // Queue one store with its lane transfers and enter its bytes in the reference image.
-  function automatic void queue_store(desc_t d, int active_pct);
+  // Queue one store with its lane transfers and enter its bytes in the reference image. Only every spacing-th
+  // element may be active.
+  function automatic void queue_store(desc_t d, int active_pct, int spacing = 1);
     int size;
     int per_transfer;
     int transfers;
@@ -227,7 +228,7 @@ package vsc_tb_pkg;
         slot = e / 4;
         if (index >= int'(d.vl))
           continue;
-        active = random_below(100) < active_pct;
+        active = random_below(100) < active_pct && index % spacing == 0;
         transfer.pred[8 * lane + slot] = active;
         if (!active || misaligned)
           continue;
