@@ -4,8 +4,9 @@ Davenport-VSC design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets (findings R1 to
 R10). The two protocol models then found six more faults (M1 to M6), which are
-reviewed here in the same way. Each finding was fixed, and the specification
-describes the design after the fix.
+reviewed here in the same way. A second review of the plan, after the first
+full layout, found six more cases (P1 to P6). Each finding was fixed or found
+already handled, and the specification describes the design after the fix.
 
 In the last column, bench runs are named by their ``+test`` argument, the
 protocol models by the model (``make model``), and layout runs as in the run
@@ -164,3 +165,58 @@ sign-off scripts.
        edges from grant to ``l2_valid``.
      - drain model, ``+test=flush``, and the gather stages' check that one
        source at most is valid, in all bench runs
+   * - P1
+     - A core reset cut a store after 10 of its 32 lane transfers. The vector
+       processor was not reset and took the low readies for a stall, so it
+       offered the other 22 transfers after the reset, and the collector
+       took them as data of the next descriptor and wrote them to its
+       addresses.
+     - high
+     - A new output, ``lane_active``, is low during a core reset. A source
+       that sees it low abandons every store it has started and then sends
+       only whole stores.
+     - ``+test=core_reset_source``, with a source that is not reset
+   * - P2
+     - A misaligned store's residue carried into the next descriptor, whose
+       lane data came late. Neither aging nor FLUSH reaches the residue
+       register, so the last bytes of the first store could wait for ever.
+     - high
+     - X3 sends a held residue as a beat of its own in any cycle that brings
+       no beat, so it reaches its bank within 9 cycles. Back-to-back
+       transfers keep full rate.
+     - ``+test=residue_late``, reference model tests with gaps
+   * - P3
+     - After a core reset with credits owed, an L2 that added the held-back
+       credits to its free slots granted 13 credits for 8 slots.
+     - high
+     - Already handled by the rule of M4. The interface specification now
+       also states it as the L2's own procedure.
+     - ``+test=l2_credit_reset``, with an L2 of 8 slots that flags overflow
+   * - P4
+     - A FLUSH written right after an AGE write could meet it in one crossing,
+       and a STATUS read right after a flush could return an old snapshot
+       that showed the collector empty before the last stores.
+     - high
+     - Held-back flush writes already kept each flush in its own image. A
+       flush now holds the input ports and keeps closing entries until all
+       earlier work has reached the L2, and STATUS has FLUSH_DONE, cleared by
+       the write and set only by status taken after completion.
+     - ``+test=flush_done``
+   * - P5
+     - Port budgets had no stated clock reference. Counted from the ``clk``
+       pin, an output needs about 1,150 ps of a 1,000 ps cycle, and
+       neighbours balanced to the pin make the inputs miss hold.
+     - medium
+     - Already handled in the constraints, which count the budgets from the
+       mean register arrival of each corner. The integration notes now say
+       that the neighbouring registers must be balanced to that arrival.
+     - sign-off port timing, in every corner
+   * - P6
+     - A core reset of 1 ns fits between two ``hclk`` edges, so a
+       synchronized core-in-reset bit could miss it, and the configuration
+       would not be sent again.
+     - high
+     - Already handled. The core side holds its reset flag until the
+       ``hclk`` side has echoed it, so the image is sent again and
+       CORE_IN_RESET reads 1 until fresh status arrives.
+     - ``+test=short_core_reset``

@@ -112,17 +112,32 @@ Clocks and resets
 
 The two resets are independent and may be released in either order. No port
 takes a transfer while the logic behind it is in reset. ``rst_n`` reaches
-``lane_ready``, ``desc_ready``, ``l2_valid`` and ``l2_active`` within 1 ns,
-without a clock edge.
+``lane_ready``, ``desc_ready``, ``lane_active``, ``l2_valid`` and
+``l2_active`` within 1 ns, without a clock edge.
+
+When ``rst_n`` can be asserted without resetting the vector processor, the
+processor's store unit must follow ``lane_active``. Once it sees it low, it
+abandons every store it has started to send and sends only whole stores after
+it rises (interface specification, section Core reset and the store source).
+The L2 must follow ``l2_active`` in the same way for its credits (interface
+specification, section Credits). A FLUSH closes the lane and descriptor ports
+until every store taken before it has reached the L2, so software that uses
+it must allow the processor's stores to stall for that long.
 
 
 Port timing
 -----------
 
 The budgets are external delays at the pins, counted from the mean arrival of
-the clock at the block's registers. The routed top puts that arrival at a mean
-of 465 ps after the clock pin at SS for the spine's registers, which hold the
-port registers (run top_11_routed_bank). The budgets assume a BUFx4 cell
+the clock at the block's registers, not from the ``clk`` pin. The neighbouring
+registers that drive and capture these ports must be clocked at that arrival
+in each corner, within the skew limit. Registers balanced to the ``clk`` pin
+instead would launch and capture some 450 ps early at SS, so the lane,
+descriptor and credit inputs would miss hold and the outputs would miss
+setup. The hand-off SDC (``constraints/vsc_top.sdc``) sets the delays in the
+same way, from the measured mean arrival of each corner. The routed top puts
+that arrival at a mean of 465 ps after the clock pin at SS for the spine's
+registers, which hold the port registers (run top_11_routed_bank). The budgets assume a BUFx4 cell
 driving each input and a 5 fF load on each output.
 
 .. list-table::

@@ -92,6 +92,11 @@ Lane port
      - out
      - 1
      - The collector can take a transfer.
+   * - ``lane_active``
+     - west
+     - out
+     - 1
+     - The collector's lane and descriptor ports are out of reset.
    * - ``lane_data``
      - west
      - in
@@ -108,7 +113,27 @@ and ``lane_ready`` are both high. ``lane_ready`` is a register ANDed with the
 core reset and does not depend on ``lane_valid``. The source may raise or drop
 ``lane_valid`` in any cycle, and the data is sampled only at a transfer. The
 lane queue holds two transfers, and ``lane_ready`` falls when both places are
-taken.
+taken. ``lane_ready`` and ``desc_ready`` are also low while a FLUSH completes
+(section CTRL and the configuration).
+
+Core reset and the store source
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane transfer carries no mark of the store it belongs to, so after a core
+reset the collector can't tell the rest of a cut store from the next one.
+``lane_active`` tells the source. It is a register ANDed with the core reset,
+like ``l2_active``, so it falls within 1 ns of ``rst_n`` falling, and it rises
+with ``lane_ready`` after edge 3 of the reset release (section Reset
+behaviour). It stays low at three rising edges of ``clk`` at least, however
+short the reset.
+
+When the source sees ``lane_active`` low at a rising edge of ``clk``, it must
+abandon every store of which the descriptor or any lane transfer has been
+taken. It drops the rest of those stores' lane transfers and does not offer
+them again. After ``lane_active`` rises it offers only whole stores, the
+descriptor and every lane transfer from the first. A store of which nothing
+was taken may be held through the reset, and it is then taken whole. The
+stores that were abandoned are lost, as are all stores the collector held.
 
 Element striping
 ~~~~~~~~~~~~~~~~
@@ -254,6 +279,11 @@ With enough L2 credits (section L2 port) and no bank short of free entries:
   its last transfer. A stream of one-transfer descriptors of that kind is
   therefore taken at one every two cycles. A store that ends on a 32-byte
   boundary takes no extra cycle.
+- When a misaligned unit-stride store's residue waits for lane data that is
+  late, the residue is sent as a beat of its own in the first cycle with no
+  beat behind it, and the later bytes of its half-line follow in a second beat
+  to the same address. No lane cycle is lost, and BEAT_COUNT counts both
+  beats.
 
 
 L2 port
@@ -322,6 +352,9 @@ Credits
   slots freed while ``l2_active`` was low are held back, not dropped, and they
   are part of that count. A credit held back and then granted again on top of
   the free slots is granted twice, and the L2 buffer can overflow.
+- An L2 that keeps these rules discards its count of owed credits while
+  ``l2_active`` is low, sets it to its number of free slots when
+  ``l2_active`` rises, and adds one for each slot freed after that.
 
 A credit given in cycle ``j`` pays for an ``l2_valid`` in cycle ``j+11`` at the
 earliest. If the L2 returns the credit of a half-line ``d`` cycles after it
@@ -434,7 +467,7 @@ Register map
      - CTRL
      - W, reads 0
      - 0x0000_0000
-     - [0] FLUSH: writing 1 closes all open entries.
+     - [0] FLUSH: writing 1 sends every store taken so far to the L2.
    * - 0x04
      - AGE
      - RW
@@ -449,8 +482,8 @@ Register map
    * - 0x0C
      - STATUS
      - RO
-     - [2] 1
-     - [0] CORE_IN_RESET, [1] BUSY, [2] CFG_PENDING.
+     - 0x0000_000C
+     - [0] CORE_IN_RESET, [1] BUSY, [2] CFG_PENDING, [3] FLUSH_DONE.
    * - 0x10
      - DESC_COUNT
      - RO
@@ -481,15 +514,33 @@ CTRL and the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to CTRL, AGE or THRESHOLD sends the configuration to the core (section
-Crossings). A FLUSH closes the entries that are open when the flush reaches
-each bank, one a cycle in each bank. The closed lines then drain to
-the L2 as credits allow. At the specified clock frequencies the crossing takes
-longer than the 9-cycle beat pipeline, so a FLUSH also closes the lines of every
-store whose descriptor and lane transfers were all taken before the write. A
-FLUSH written while an earlier one is still on its way is held back and sent
-once the core has taken the earlier one. It is not merged with it or
-cancelled, and CFG_PENDING reads 1 until the core has taken it. An AHB reset
-alone causes no flush.
+Crossings). A FLUSH empties the collector of every store taken before the core
+received it, and so of every store taken before the write.
+
+1. The write clears FLUSH_DONE at once, so a STATUS read right after it reads
+   0.
+2. When the core takes the flush, ``lane_ready`` and ``desc_ready`` fall, so at
+   most one more lane transfer and one more descriptor are taken, at the next
+   edge.
+3. Every bank closes its open entries, one a cycle, and also closes each entry
+   that opens while the flush lasts. The closed lines drain to the L2 as
+   credits allow.
+4. Once every beat that can be formed from the transfers and descriptors taken
+   has left on the L2 port, ``lane_ready`` and ``desc_ready`` rise again.
+   Transfers still waiting for their descriptor, and a descriptor still waiting
+   for transfers, stay in their queues and are not part of the flush.
+5. FLUSH_DONE reads 1 once status taken after that point has reached ``hclk``
+   (section Crossings).
+
+To empty the collector, write FLUSH and read STATUS until FLUSH_DONE reads 1.
+The ports stay closed for as long as the lines take to drain, which is up to
+512 half-lines when every entry holds a line, and longer while the L2 gives no
+credit. A FLUSH written while an earlier one is still on its way is held back
+and sent once the core has taken the earlier one. It is not merged with it or
+cancelled, CFG_PENDING reads 1 until the core has taken it, and FLUSH_DONE
+reads 1 only after the last one has completed. An AHB reset alone causes no
+flush.
+
 
 AGE
 ~~~
@@ -526,6 +577,10 @@ STATUS and counters
 - CFG_PENDING reads 1 from a configuration write, or the release of either
   reset, until the core has taken the latest image, and while a FLUSH is held
   back. It stays 1 through a core reset.
+- FLUSH_DONE reads 0 from a FLUSH write until that FLUSH, and every one held
+  back behind it, has completed and status taken after it has arrived. It
+  reads 1 after ``hresetn``, and 0 while status shows the core still completing
+  a flush that it took before the AHB reset.
 
 The counters are 32 bits wide and wrap. They live in the core, reset with
 ``rst_n`` and keep counting through ``hresetn``. Each counter registers its
@@ -582,14 +637,15 @@ least one rising edge of ``hclk``.
      - AHB reset alone (``hresetn``)
      - Both
    * - at once
-     - ``lane_ready``, ``desc_ready``, ``l2_valid`` and ``l2_active`` fall
-       within 1 ns of ``rst_n`` falling, with no clock edge.
+     - ``lane_ready``, ``desc_ready``, ``lane_active``, ``l2_valid`` and
+       ``l2_active`` fall within 1 ns of ``rst_n`` falling, with no clock edge.
      - No transfer is taken from the first edge with ``hresetn`` low.
      - Both.
    * - lost
      - All stores the core holds: queues, pipeline, residue, bank queues,
        open and closed entries, drains, and a half-line not yet transferred.
-       The counters return to 0, bank credits to 5 and L2 credits to 0.
+       A flush in progress ends. The counters return to 0, bank credits to 5
+       and L2 credits to 0.
      - AGE and THRESHOLD return to their reset values, and a write whose data
        phase ends in reset is lost, as is a FLUSH still held back.
      - All of both.
@@ -599,7 +655,8 @@ least one rising edge of ``hclk``.
        counters go on counting.
      - Nothing.
    * - ports again
-     - ``lane_ready``, ``desc_ready`` and ``l2_active`` rise after edge 3, so
+     - ``lane_ready``, ``desc_ready``, ``lane_active`` and ``l2_active`` rise
+       after edge 3, so
        the first transfer is taken at edge 4, and the L2 may send a credit in
        the cycle after edge 3.
      - A transfer in the first cycle after release is taken.
@@ -618,7 +675,8 @@ least one rising edge of ``hclk``.
      - CORE_IN_RESET reads 1 until fresh status arrives.
 
 A source that holds ``lane_valid`` or ``desc_valid`` high through a core reset
-has its transfer taken at edge 4. An AHB write in the first cycle after
+has its transfer taken at edge 4, which is correct only for a store of which
+nothing was taken before the reset (section Core reset and the store source). An AHB write in the first cycle after
 ``hresetn`` is released, followed by a read of the same register, returns the
 written value. Assert ``rst_n`` in step with ``clk``, or while the L2 ignores
 its port, because ``l2_valid`` falls without regard to the clock and a half-line
@@ -651,30 +709,30 @@ Ordering and collisions
        stores against later traffic, stop the stores and wait for BUSY to read
        0.
    * - FLUSH during traffic
-     - Each bank closes the entries open when the flush reaches it. A beat that
-       hits such an entry before it closes is merged into it. Later beats open
-       new entries, which close under the usual rules. To empty the collector,
-       stop the stores, write FLUSH, and wait until CFG_PENDING reads 0 and
-       then until BUSY reads 0 in a read made at least 16 ``hclk`` plus 16
-       ``clk`` cycles after the last store was taken.
+     - The ports close when the core takes the flush. Every store taken before
+       then reaches the L2 before FLUSH_DONE reads 1, and stores taken after
+       the ports open again close under the usual rules. A beat may merge into
+       an entry that the flush has marked but not yet closed.
    * - Core reset during traffic
      - Lane transfers and descriptors taken at an edge before ``rst_n`` fell
        were accepted, and their stores are lost unless already sent on the L2.
        A half-line was delivered if ``l2_valid`` was high at an edge before
-       ``rst_n`` fell.
+       ``rst_n`` fell. The source abandons the stores it had started, as
+       ``lane_active`` tells it.
    * - L2 credits around a core reset
      - The collector's unspent credits are cleared, and the L2 recounts its
        free slots as described under Credits, so no slot is lost or credited
        twice.
    * - Two FLUSH writes close together
      - The second is held back until the core has taken the first, then sent.
-       Each closes the entries open when it reaches the bank, so each line
-       drains once.
+       If it arrives while the first is still completing, the ports stay
+       closed until both have completed. Each line drains once, and
+       FLUSH_DONE reads 1 only after the second.
    * - Configuration write during a core reset
      - It completes at once and reads back at once. CFG_PENDING stays 1 and
        the core takes the value after it leaves reset. A FLUSH written during
-       a core reset has no effect, and one written after it but before
-       CFG_PENDING first reads 0 may have none.
+       a core reset acts when the core takes that image, on whatever it has
+       taken by then.
    * - AGE changed while entries are open
      - The new values apply from the edge the core takes them, to open entries
        with the age they already have. An entry whose age has reached a

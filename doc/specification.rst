@@ -99,7 +99,8 @@ completes it, when nothing contends for the banks or the L2. The pipeline uses
      - X3
      - ``vsc_pack``
      - Merge with the residue, keep the spill as the new residue, form the beat
-       address ``addr[39:5]`` and drop a beat with no byte enabled.
+       address ``addr[39:5]`` and drop a beat with no byte enabled. Send a held
+       residue alone in a cycle that brings no beat.
    * - n+4
      - S1
      - ``vsc_distributor``
@@ -137,7 +138,9 @@ pops when X1 takes a new transfer.
 The ninth cycle is used by one beat. When the residue of a unit-stride store
 does not carry into the next descriptor, X1 follows the last transfer with a
 flush pseudo beat, and the residue leaves X3 one cycle later, so it is written
-at ``n+9``.
+at ``n+9``. A residue that carries, or that waits for the next transfer of its
+own store, leaves X3 at the same edge when no beat follows it (section Residue
+carry).
 
 
 Residue carry
@@ -158,7 +161,18 @@ The residue carries into it when all of these hold in that cycle:
 A strip-mined loop of misaligned stores then moves one beat a cycle. Otherwise,
 when the end address is not a multiple of 32, X1 inserts one flush pseudo beat
 right after the last transfer. It carries no bytes and the end address, so X3
-sends out the residue alone. Strided and misaligned descriptors do not use the
+sends out the residue alone.
+
+A carried residue must not wait for the next store's lane data, which can be
+late for any length of time, for example when the vector processor makes it
+from bytes that another agent polls in memory. Neither aging nor FLUSH reaches
+the residue register. So in any cycle in which the pipeline advances and X2
+brings no beat, X3 sends a held residue as a beat of its own, to the address
+after the beat it spilled from, and empties the register. The next transfer
+then finds no residue, and its beat to the same address is merged with the
+first in the bank. The same rule covers a gap between two transfers of one
+store. While transfers follow each other, no extra beat is sent, so a
+strip-mined loop still moves one beat a cycle. Strided and misaligned descriptors do not use the
 residue, and a beat with no byte enabled (an empty residue, inactive elements,
 elements past ``vl``) is dropped at X3. A dropped beat takes no bank credit and
 sends no wake.
@@ -424,14 +438,33 @@ with no wait state, whatever the state of the core. The configuration image
 (flush toggle, age limit, age shift, free threshold) then crosses to ``clk`` by
 a four-phase request and acknowledge handshake with the data held. It is sent
 after each register write, after ``hresetn`` is released and after the core
-leaves reset, so the two copies do not disagree for long. The core turns a
-change of the flush toggle into one ``cfg_flush`` pulse, which reaches all banks
-at the same edge. A FLUSH written while an earlier one is still crossing is held
-back in the ``hclk`` domain and sent once the earlier image has been taken, so
-two writes do not meet in one image and cancel. After an AHB reset the core
-compares the toggle with its reset value, so ``hresetn`` alone causes no flush.
+leaves reset, so the two copies do not disagree for long. The core side holds
+a request until it is answered, however short the reset that caused it, so a
+core reset of 1 ns still brings the image again. A FLUSH written while an
+earlier one is still crossing is held back in the ``hclk`` domain and sent once
+the earlier image has been taken, so two writes do not meet in one image and
+cancel.
 
-The status image (busy and four 32-bit counters) returns to ``hclk`` by the
+The core compares each image's flush toggle with the last one it took, and a
+change starts a flush. That reference survives a core reset, so a FLUSH
+written during the reset acts once the image arrives, and it is set to the
+toggle's reset value by ``hresetn``, so an AHB reset alone causes no flush.
+
+A flush (``vsc_flush_control``) is a level that lasts until every store taken
+before it has reached the L2. It holds ``lane_ready`` and ``desc_ready`` low
+and reaches every bank as ``cfg_flush``, which marks each open entry for
+closing in every cycle it is high. The level falls once no work is left: X1
+can issue nothing from what the queues hold, X2 to S2 and the residue register
+are empty, no bank is busy, and the arbiter, the gather chain and the L2
+output register are empty. Completion is judged from registered state one
+edge after the readies have fallen, since one more transfer can be taken at
+that edge. The status image carries the core's flush toggle and the level, and
+the ``hclk`` side reads FLUSH_DONE as 1 when the toggle equals its own, no
+flush is running and none is held back. The FLUSH write changes the ``hclk``
+toggle at once, so no snapshot from before it reads as done.
+
+The status image (flush toggle, flush level, busy and four 32-bit counters)
+returns to ``hclk`` by the
 same handshake, continuously. The counters register their event pulses before
 counting, because the pulses come from both ends of the spine, so a count lags
 its event by a cycle or two. The AHB copy of the image is cleared by
@@ -473,9 +506,11 @@ is taken. Only control state is reset (valid bits, entry states, pointers,
 counters and credit counts). Data registers have no reset and are qualified by
 their valid bits, which keeps the reset off the B1 loop. Each bank registers
 ``core_rst_n`` on its always-on clock, so the banks enter and leave reset one
-cycle after the spine. ``lane_ready``, ``desc_ready``, ``l2_valid`` and
-``l2_active`` are each the AND of a register and ``core_rst_n``, so they fall
-as soon as ``rst_n`` is asserted.
+cycle after the spine. ``lane_ready``, ``desc_ready``, ``lane_active``,
+``l2_valid`` and ``l2_active`` are each the AND of a register and
+``core_rst_n``, so they fall as soon as ``rst_n`` is asserted. ``lane_active``
+tells the store source that a reset has cut its stores, which a low
+``lane_ready`` alone can't, because it also means a stall.
 
 Bank clock gates
 ~~~~~~~~~~~~~~~~

@@ -99,6 +99,21 @@ def test_late_descriptor_gets_a_flush_beat():
     assert outcome.memory == run(descriptors, transfers).memory
 
 
+def test_carried_residue_leaves_alone_when_lane_data_is_late():
+    descriptors, transfers = strip_mined_loop()
+    outcome = run(descriptors, transfers, gaps={7})
+    assert [(b.addr, b.be) for b in outcome.beats] == [(b.addr, b.be) for b in run(descriptors, transfers, late={1}).beats]
+    assert outcome.memory == run(descriptors, transfers).memory
+
+
+def test_residue_leaves_alone_in_a_gap_inside_a_store():
+    descriptors, transfers = strip_mined_loop()
+    outcome = run(descriptors, transfers, gaps={3})
+    assert [(b.addr, b.be) for b in outcome.beats[4:6]] == [(0x1080, 0x0000000F), (0x1080, 0xFFFFFFF0)]
+    assert outcome.beat_count == 26
+    assert outcome.memory == run(descriptors, transfers).memory
+
+
 def test_no_carry_across_width_change():
     descriptors = [Descriptor(0x1004, 4, 2, 8), Descriptor(0x1024, 2, 1, 16)]
     transfers = [stripe(element_values(8, 4), 2), stripe(element_values(16, 2), 1)]

@@ -117,6 +117,7 @@ class Packer:
     def __init__(self):
         self.residue_data = bytearray(BEAT_BYTES)
         self.residue_be = 0
+        self.residue_addr = 0
 
     def pack(self, issue):
         offset = issue.addr & (BEAT_BYTES - 1)
@@ -143,10 +144,19 @@ class Packer:
         # keep the spill for the next beat
         self.residue_be = rotated_be & upper_mask
         self.residue_data = bytearray(rotated[p] if (self.residue_be >> p) & 1 else 0 for p in range(BEAT_BYTES))
+        self.residue_addr = ((issue.addr & ~(BEAT_BYTES - 1)) + BEAT_BYTES) & ADDR_MASK
 
         if out_be == 0:
             return None
         return Beat(issue.addr & ADDR_MASK & ~(BEAT_BYTES - 1), bytes(out_data), out_be)
+
+    def send_residue(self):
+        """Send the residue alone, as X3 does in a cycle that brings no beat."""
+        if self.residue_be == 0:
+            return None
+        beat = Beat(self.residue_addr, bytes(self.residue_data), self.residue_be)
+        self.residue_be = 0
+        return beat
 
 
 # Address generator and crossbar
@@ -187,12 +197,14 @@ def strided_issues(desc, chunk):
             yield Issue("element", addr, bytes(element), be, False)
 
 
-def collect(descriptors, transfers, late=()):
+def collect(descriptors, transfers, late=(), gaps=()):
     """Run descriptors and lane transfers through X1 to X3.
 
     late holds indices of descriptors that were not yet in the descriptor
     queue when the previous descriptor's last transfer entered X1, so no
-    residue can carry into them.
+    residue can carry into them. gaps holds indices of lane transfers that
+    are followed by a cycle with no beat in X2, in which X3 sends a held
+    residue alone.
     """
     result = Result()
     packer = Packer()
@@ -217,22 +229,32 @@ def collect(descriptors, transfers, late=()):
             continue
 
         # issue strided elements one a cycle
+        first = position - count
         if not desc.unit_stride:
             issues = list(strided_issues(desc, chunk))
             carry_in = False
+            gap_after = [False] * len(issues)
         else:
             issues = list(unit_stride_issues(desc, chunk, carry_in))
+            gap_after = [first + k in gaps for k in range(len(issues))]
             following = descriptors[index + 1] if index + 1 < len(descriptors) and index + 1 not in late else None
             carry_in = carries_into(desc, following)
             if not carry_in:
+                # the flush beat follows the last transfer at once
                 issues.append(Issue("flush", desc.end, bytes(BEAT_BYTES), 0, True))
+                gap_after[-1] = False
+                gap_after.append(False)
 
-        # pack and drop empty beats
-        for issue in issues:
+        # pack, drop empty beats and send a residue alone in a gap
+        for issue, gap in zip(issues, gap_after):
             result.issues.append(issue)
             beat = packer.pack(issue)
             if beat is not None:
                 result.beats.append(beat)
+            if gap:
+                beat = packer.send_residue()
+                if beat is not None:
+                    result.beats.append(beat)
 
     if position != len(transfers):
         raise ValueError(f"{len(transfers) - position} lane transfers left without a descriptor")
@@ -398,8 +420,8 @@ class Outcome:
     error_count: int
 
 
-def run(descriptors, transfers, late=(), entries=ENTRIES):
-    result = collect(descriptors, transfers, late)
+def run(descriptors, transfers, late=(), entries=ENTRIES, gaps=()):
+    result = collect(descriptors, transfers, late, gaps)
     halves = merge_and_drain(result.beats, entries)
     check_l2_order(halves)
     return Outcome(result.beats, l2_image(halves), halves, result.desc_count,

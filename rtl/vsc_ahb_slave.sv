@@ -46,6 +46,7 @@ module vsc_ahb_slave
   logic flush_held_q;
   logic flush_owed_q;
   logic flush_toggle_q;
+  logic flush_done;
   logic [3:0] age_limit_q;
   logic [3:0] age_shift_q;
   logic [5:0] free_threshold_q;
@@ -107,6 +108,10 @@ module vsc_ahb_slave
     end
   end
 
+  // A FLUSH is done once status taken after it shows its toggle with no flush running. The
+  // write itself changes the toggle, so an older snapshot never reads as done.
+  assign flush_done = ~flush_owed_q & ~stat_image.flushing & (stat_image.flush_toggle == flush_toggle_q);
+
   // write the configuration registers in the data phase
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -149,7 +154,7 @@ module vsc_ahb_slave
     case (index_q)
       AGE_INDEX: ahb_rdata = {20'b0, age_shift_q, 4'b0, age_limit_q};
       THRESHOLD_INDEX: ahb_rdata = {26'b0, free_threshold_q};
-      STATUS_INDEX: ahb_rdata = {29'b0, cfg_pending | flush_owed_q, stat_image.busy, core_in_reset};
+      STATUS_INDEX: ahb_rdata = {28'b0, flush_done, cfg_pending | flush_owed_q, stat_image.busy, core_in_reset};
       DESC_COUNT_INDEX: ahb_rdata = stat_image.desc_count;
       BEAT_COUNT_INDEX: ahb_rdata = stat_image.beat_count;
       LINE_COUNT_INDEX: ahb_rdata = stat_image.line_count;

@@ -14,7 +14,8 @@ module vsc_cfg_cdc
   output logic [3:0] cfg_age_limit,
   output logic [3:0] cfg_age_shift,
   output logic [5:0] cfg_free_threshold,
-  output logic cfg_flush
+  output logic cfg_flush,
+  output logic flush_toggle
 );
 
   logic request_q;
@@ -30,7 +31,6 @@ module vsc_cfg_cdc
   logic ack_q;
   logic capture;
   logic taken_q;
-  logic seen_q;
   logic toggle_q;
   logic flush_base_q;
 
@@ -128,16 +128,13 @@ module vsc_cfg_cdc
     end
   end
 
-  // turn a change of the flush toggle into one pulse
+  // Turn a change of the flush toggle into one pulse. The reference survives a core reset, so
+  // a FLUSH written while the core was in reset still acts once the image arrives.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seen_q <= 1'b0;
       cfg_flush <= 1'b0;
     end else begin
-      if (taken_q) begin
-        seen_q <= 1'b1;
-      end
-      cfg_flush <= taken_q & seen_q & (toggle_q ^ flush_base_q);
+      cfg_flush <= taken_q & (toggle_q ^ flush_base_q);
     end
   end
 
@@ -150,5 +147,7 @@ module vsc_cfg_cdc
       flush_base_q <= toggle_q;
     end
   end
+
+  assign flush_toggle = flush_base_q;
 
 endmodule

@@ -10,6 +10,8 @@ module vsc_counters
   input  logic line_pulse,
   input  logic error_pulse,
   input  logic busy_in,
+  input  logic flush_toggle,
+  input  logic flushing,
   output stat_image_t stat_image
 );
 
@@ -54,6 +56,8 @@ module vsc_counters
     end
   end
 
+  assign stat_image.flush_toggle = flush_toggle;
+  assign stat_image.flushing = flushing;
   assign stat_image.busy = busy_q;
   assign stat_image.desc_count = desc_count_q;
   assign stat_image.beat_count = beat_count_q;

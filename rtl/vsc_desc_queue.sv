@@ -5,6 +5,7 @@ module vsc_desc_queue
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic hold,
   input  logic in_valid,
   output logic in_ready,
   input  logic [ADDR_W-1:0] in_base,
@@ -62,7 +63,7 @@ module vsc_desc_queue
       write_ptr_q <= write_ptr_q + 2'(push);
       read_ptr_q <= read_ptr_q + 2'(out_pop);
       count_q <= count_next;
-      ready_q <= count_next <= 3'(DEPTH - 1);
+      ready_q <= ~hold & (count_next <= 3'(DEPTH - 1));
       accept_pulse <= push;
     end
   end

@@ -5,6 +5,8 @@ module vsc_lane_queue
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic hold,
+  output logic in_active,
   input  logic in_valid,
   output logic in_ready,
   input  logic [BEAT_W-1:0] in_data,
@@ -24,10 +26,12 @@ module vsc_lane_queue
   logic [1:0] count_q;
   logic [1:0] count_next;
   logic ready_q;
+  logic active_q;
   logic push;
 
   // Handshake
   assign in_ready = ready_q & rst_n;
+  assign in_active = active_q & rst_n;
   assign push = in_valid & in_ready;
   assign count_next = count_q + 2'(push) - 2'(out_pop);
 
@@ -38,11 +42,13 @@ module vsc_lane_queue
       read_ptr_q <= 1'b0;
       count_q <= '0;
       ready_q <= 1'b0;
+      active_q <= 1'b0;
     end else begin
       write_ptr_q <= write_ptr_q ^ push;
       read_ptr_q <= read_ptr_q ^ out_pop;
       count_q <= count_next;
-      ready_q <= count_next <= 2'(DEPTH - 1);
+      ready_q <= ~hold & (count_next <= 2'(DEPTH - 1));
+      active_q <= 1'b1;
     end
   end
 

@@ -22,13 +22,22 @@ module vsc_pack
 
   logic [BEAT_W-1:0] residue_data_q;
   logic [BEAT_BYTES-1:0] residue_be_q;
+  logic [ADDR_W-1:5] residue_addr_q;
+  logic residue_held;
+  logic send_residue;
   logic [BEAT_BYTES-1:0] lower;
   logic [BEAT_W-1:0] merged_data;
   logic [BEAT_BYTES-1:0] merged_be;
   logic load;
 
   assign load = advance & in_valid;
-  assign busy = out_valid;
+  assign residue_held = |residue_be_q;
+  assign busy = out_valid | residue_held;
+
+  // Send a held residue alone in a cycle that brings no beat. The next store's
+  // lane data can be late for any length of time, and until then the residue
+  // would be out of reach of aging and flush.
+  assign send_residue = advance & ~in_valid & residue_held;
 
   // Split at the address offset
   assign lower = {BEAT_BYTES{1'b1}} << in_addr[4:0];
@@ -42,7 +51,17 @@ module vsc_pack
   always_ff @(posedge clk) begin
     if (load) begin
       residue_data_q <= in_data;
+      residue_addr_q <= in_addr[ADDR_W-1:5] + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      residue_be_q <= '0;
+    end else if (load) begin
       residue_be_q <= in_be & ~lower;
+    end else if (send_residue) begin
+      residue_be_q <= '0;
     end
   end
 
@@ -51,7 +70,7 @@ module vsc_pack
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= in_valid & (|merged_be);
+      out_valid <= (in_valid & (|merged_be)) | send_residue;
     end
   end
 
@@ -62,6 +81,12 @@ module vsc_pack
       out_tag <= in_addr[ADDR_W-1:9];
       out_half <= in_addr[5];
       out_bank <= BANKS'(1) << in_addr[8:6];
+    end else if (send_residue) begin
+      out_data <= residue_data_q;
+      out_be <= residue_be_q;
+      out_tag <= residue_addr_q[ADDR_W-1:9];
+      out_half <= residue_addr_q[5];
+      out_bank <= BANKS'(1) << residue_addr_q[8:6];
     end
   end
 

@@ -43,6 +43,8 @@ package vsc_pkg;
 
   // status image, core to AHB
   typedef struct packed {
+    logic flush_toggle;
+    logic flushing;
     logic busy;
     logic [31:0] desc_count;
     logic [31:0] beat_count;

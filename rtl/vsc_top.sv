@@ -13,6 +13,7 @@ module vsc_top
   output logic [TOP_SCAN_CHAINS-1:0] scan_out,
   input  logic lane_valid,
   output logic lane_ready,
+  output logic lane_active,
   input  logic [BEAT_W-1:0] lane_data,
   input  logic [BEAT_BYTES-1:0] lane_pred,
   input  logic desc_valid,
@@ -43,6 +44,11 @@ module vsc_top
 
   logic core_rst_n;
 
+  // Flush
+  logic flushing;
+  logic flush_toggle;
+  logic work_left;
+
   // Input queues
   logic lane_head_valid;
   logic [BEAT_W-1:0] lane_head_data;
@@ -68,6 +74,7 @@ module vsc_top
   logic [4:0] x1_rotate;
   logic x1_carry;
   logic x1_busy;
+  logic x1_idle;
   logic error_pulse;
   logic x2_valid;
   logic [BEAT_W-1:0] x2_data;
@@ -145,6 +152,8 @@ module vsc_top
   vsc_lane_queue u_lane_queue (
     .clk(clk),
     .rst_n(core_rst_n),
+    .hold(flushing),
+    .in_active(lane_active),
     .in_valid(lane_valid),
     .in_ready(lane_ready),
     .in_data(lane_data),
@@ -158,6 +167,7 @@ module vsc_top
   vsc_desc_queue u_desc_queue (
     .clk(clk),
     .rst_n(core_rst_n),
+    .hold(flushing),
     .in_valid(desc_valid),
     .in_ready(desc_ready),
     .in_base(desc_base),
@@ -201,7 +211,8 @@ module vsc_top
     .out_rotate(x1_rotate),
     .out_carry(x1_carry),
     .error_pulse(error_pulse),
-    .busy(x1_busy)
+    .busy(x1_busy),
+    .idle(x1_idle)
   );
 
   // X2 rotate
@@ -369,7 +380,7 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush),
+    .cfg_flush(flushing),
     .stat_busy(bank_busy[0])
   );
   vsc_bank u_bank1 (
@@ -396,7 +407,7 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush),
+    .cfg_flush(flushing),
     .stat_busy(bank_busy[1])
   );
   vsc_bank u_bank2 (
@@ -423,7 +434,7 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush),
+    .cfg_flush(flushing),
     .stat_busy(bank_busy[2])
   );
   vsc_bank u_bank3 (
@@ -450,7 +461,7 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush),
+    .cfg_flush(flushing),
     .stat_busy(bank_busy[3])
   );
   vsc_bank u_bank4 (
@@ -477,7 +488,7 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush),
+    .cfg_flush(flushing),
     .stat_busy(bank_busy[4])
   );
   vsc_bank u_bank5 (
@@ -504,7 +515,7 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush),
+    .cfg_flush(flushing),
     .stat_busy(bank_busy[5])
   );
   vsc_bank u_bank6 (
@@ -531,7 +542,7 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush),
+    .cfg_flush(flushing),
     .stat_busy(bank_busy[6])
   );
   vsc_bank u_bank7 (
@@ -558,7 +569,7 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush),
+    .cfg_flush(flushing),
     .stat_busy(bank_busy[7])
   );
   // Top chains are stitched in layout
@@ -699,6 +710,17 @@ module vsc_top
   assign drain_busy = arbiter_busy | gather_valid[0] | gather_valid[1] | gather_valid[2] | gather_valid[3] | l2_busy;
   assign busy = pipeline_busy | (|bank_busy) | drain_busy;
 
+  // Flush, complete once nothing taken can still reach the L2
+  assign work_left = ~x1_idle | x2_valid | x3_busy | s1_busy | (|beat_valid) | (|bank_busy) | drain_busy;
+
+  vsc_flush_control u_flush_control (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .request(cfg_flush),
+    .work_left(work_left),
+    .flushing(flushing)
+  );
+
   // Status counters
   vsc_counters u_counters (
     .clk(clk),
@@ -708,6 +730,8 @@ module vsc_top
     .line_pulse(line_pulse),
     .error_pulse(error_pulse),
     .busy_in(busy),
+    .flush_toggle(flush_toggle),
+    .flushing(flushing),
     .stat_image(core_stat_image)
   );
 
@@ -758,7 +782,8 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush)
+    .cfg_flush(cfg_flush),
+    .flush_toggle(flush_toggle)
   );
 
 endmodule

@@ -26,7 +26,8 @@ module vsc_unstripe
   output logic [4:0] out_rotate,
   output logic out_carry,
   output logic error_pulse,
-  output logic busy
+  output logic busy,
+  output logic idle
 );
 
   // Byte of the lane transfer that holds byte p of the element-ordered beat
@@ -118,6 +119,9 @@ module vsc_unstripe
   assign lane_pop = take & advance;
   assign desc_pop = load & advance;
   assign busy = active_q | out_valid;
+
+  // Nothing left to issue from what the queues hold
+  assign idle = ~out_valid & ~flush_q & ~(active_q & lane_valid) & ~(~active_q & desc_valid);
 
   // Update descriptor control
   always_ff @(posedge clk) begin
