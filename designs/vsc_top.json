@@ -63,15 +63,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
-      "+test=elements",
+      "+test=registers,short_core_reset",
+      "+test=elements,residue_late",
       "+test=strides",
       "+test=cam_full",
-      "+test=flush",
+      "+test=flush,flush_done",
       "+test=age_threshold",
       "+test=idle_bank",
-      "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=core_reset,core_reset_source",
+      "+test=ahb_reset,l2_credit_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -18,6 +18,7 @@ module vsc_tb;
   logic [TOP_SCAN_CHAINS-1:0] scan_out;
   logic lane_valid;
   logic lane_ready;
+  logic lane_active;
   logic [BEAT_W-1:0] lane_data;
   logic [BEAT_BYTES-1:0] lane_pred;
   logic desc_valid;
@@ -55,6 +56,10 @@ module vsc_tb;
   bit ahb_started = 1'b0;
   bit active_seen = 1'b0;
   longint active_cycle = 0;
+  bit lane_active_seen = 1'b0;
+  longint lane_active_cycle = 0;
+  bit lane_ready_seen = 1'b0;
+  longint lane_ready_cycle = 0;
 
   vsc_top dut (
     .clk(clk),
@@ -67,6 +72,7 @@ module vsc_tb;
     .scan_out(scan_out),
     .lane_valid(lane_valid),
     .lane_ready(lane_ready),
+    .lane_active(lane_active),
     .lane_data(lane_data),
     .lane_pred(lane_pred),
     .desc_valid(desc_valid),
@@ -99,6 +105,7 @@ module vsc_tb;
     .clk(clk),
     .lane_valid(lane_valid),
     .lane_ready(lane_ready),
+    .lane_active(lane_active),
     .lane_data(lane_data),
     .lane_pred(lane_pred),
     .desc_valid(desc_valid),
@@ -166,16 +173,20 @@ module vsc_tb;
   // The reset at time 0 is left out, since the design may start from any state until its first edge.
   always @(negedge rst_n) begin
     #(period_ns * 0.05);
-    if (cycle > 2 && (lane_ready !== 1'b0 || desc_ready !== 1'b0 || l2_valid !== 1'b0 || l2_active !== 1'b0))
-      fail($sformatf("core reset asserted but lane_ready %b desc_ready %b l2_valid %b l2_active %b",
-                     lane_ready, desc_ready, l2_valid, l2_active));
+    if (cycle > 2 && (lane_ready !== 1'b0 || desc_ready !== 1'b0 || l2_valid !== 1'b0 || l2_active !== 1'b0
+                      || lane_active !== 1'b0))
+      fail($sformatf("core reset asserted but lane_ready %b desc_ready %b l2_valid %b l2_active %b lane_active %b",
+                     lane_ready, desc_ready, l2_valid, l2_active, lane_active));
   end
 
   always @(posedge clk) begin
-    if (cycle > 2 && !rst_n && (lane_ready !== 1'b0 || desc_ready !== 1'b0 || l2_valid !== 1'b0 || l2_active !== 1'b0))
+    if (cycle > 2 && !rst_n && (lane_ready !== 1'b0 || desc_ready !== 1'b0 || l2_valid !== 1'b0 || l2_active !== 1'b0
+                                || lane_active !== 1'b0))
       fail("a port is active while rst_n is low");
-    if (core_started && $isunknown({lane_ready, desc_ready, l2_valid, l2_active}))
+    if (core_started && $isunknown({lane_ready, desc_ready, l2_valid, l2_active, lane_active}))
       fail("unknown value on a control output after reset");
+    if (core_started && rst_n && (lane_active !== 1'b1 || l2_active !== 1'b1))
+      fail($sformatf("lane_active %b l2_active %b out of core reset", lane_active, l2_active));
 
     // the L2 outputs are zero between beats
     if (core_started && rst_n && !l2_valid && (l2_addr !== '0 || l2_be !== '0 || l2_data !== '0))
@@ -184,8 +195,19 @@ module vsc_tb;
       active_seen = 1'b1;
       active_cycle = cycle;
     end
-    if (!rst_n)
+    if (rst_n && lane_active && !lane_active_seen) begin
+      lane_active_seen = 1'b1;
+      lane_active_cycle = cycle;
+    end
+    if (rst_n && lane_ready && !lane_ready_seen) begin
+      lane_ready_seen = 1'b1;
+      lane_ready_cycle = cycle;
+    end
+    if (!rst_n) begin
       active_seen = 1'b0;
+      lane_active_seen = 1'b0;
+      lane_ready_seen = 1'b0;
+    end
   end
 
   // check the slave response on every hclk edge
@@ -236,6 +258,10 @@ module vsc_tb;
     if (!active_seen || active_cycle > release_cycle + 3)
       fail($sformatf("l2_active not up by the fourth edge after rst_n rose (seen %b at %0d, release %0d)",
                      active_seen, active_cycle, release_cycle));
+    if (!lane_active_seen || !lane_ready_seen || lane_active_cycle != lane_ready_cycle
+        || lane_active_cycle > release_cycle + 3)
+      fail($sformatf("lane_active (seen %b at %0d) does not rise with lane_ready (seen %b at %0d) by the fourth edge after %0d",
+                     lane_active_seen, lane_active_cycle, lane_ready_seen, lane_ready_cycle, release_cycle));
     if (!expect_transfers)
       return;
     if (lane_accepts == lane_mark || lane_accept_cycle[lane_mark] > release_cycle + 3)
@@ -252,8 +278,8 @@ module vsc_tb;
 
     // the AHB side is up while the core is still held in reset
     read_status(status);
-    if (status[0] !== 1'b1)
-      fail($sformatf("STATUS reads %h with the core in reset, CORE_IN_RESET expected", status));
+    if ((status & 32'hD) !== 32'hD)
+      fail($sformatf("STATUS reads %h with the core in reset, CORE_IN_RESET, CFG_PENDING and FLUSH_DONE expected", status));
     wait_cycles(6);
     release_core_reset();
     check_release(1'b0);
@@ -380,7 +406,7 @@ module vsc_tb;
     u_ahb.read(REG_BEAT_COUNT, value);
     if (value < beats_low || value > beats_high)
       fail($sformatf("BEAT_COUNT %0d outside %0d to %0d", value, beats_low, beats_high));
-    u_ahb.expect_read(REG_STATUS, 32'h0, 32'h7);
+    u_ahb.expect_read(REG_STATUS, 32'h8, 32'hF);
     $display("[%0d] counters: %0d descriptors, %0d errors, %0d beats, %0d lines", cycle,
              desc_accepts - desc_mark, error_accepts - error_mark, value, l2_beats - line_mark);
   endtask
@@ -498,7 +524,7 @@ module vsc_tb;
     u_ahb.expect_read(REG_CTRL, 32'h0);
     u_ahb.expect_read(REG_AGE, 32'h0000_0408);
     u_ahb.expect_read(REG_THRESHOLD, 32'h0000_000E);
-    u_ahb.expect_read(REG_STATUS, 32'h0);
+    u_ahb.expect_read(REG_STATUS, 32'h8);
     u_ahb.expect_read(REG_DESC_COUNT, 32'h0);
     u_ahb.expect_read(REG_BEAT_COUNT, 32'h0);
     u_ahb.expect_read(REG_LINE_COUNT, 32'h0);
@@ -1489,6 +1515,569 @@ module vsc_tb;
     finish_checks();
   endtask
 
+  // core reset, residue, credit and flush cases
+
+  // Check that every tracked byte of the stores complete from one cycle to before another is in the L2 image now.
+  task automatic check_stores_landed(input longint from_cycle, input longint cutoff, input string what);
+    int missing;
+    int checked;
+    missing = 0;
+    checked = 0;
+    foreach (tracked_address[k]) begin
+      int id;
+      id = tracked_store[k];
+      if (!store_done_cycle.exists(id) || store_done_cycle[id] < from_cycle || store_done_cycle[id] >= cutoff)
+        continue;
+      checked++;
+      if (!memory_byte.exists(tracked_address[k]) || memory_byte[tracked_address[k]] != tracked_value[k]) begin
+        missing++;
+        if (missing <= 4)
+          fail($sformatf("byte %h of store %0d, taken at %0d, not in the L2 %s", tracked_address[k], id,
+                         store_done_cycle[id], what));
+      end
+    end
+    if (missing > 0)
+      fail($sformatf("%0d of %0d bytes taken from cycle %0d to %0d not in the L2 %s", missing, checked, from_cycle,
+                     cutoff, what));
+    else if (checked == 0)
+      fail($sformatf("no store taken from cycle %0d to %0d to check %s", from_cycle, cutoff, what));
+    else
+      $display("[%0d] %0d bytes of the stores taken from cycle %0d to %0d are in the L2 %s", cycle, checked, from_cycle,
+               cutoff, what);
+  endtask
+
+  // cycle at which the last tracked byte of the stores complete from one cycle to before another reached the L2
+  function automatic longint last_landed(longint from_cycle, longint cutoff);
+    longint last;
+    last = 0;
+    foreach (tracked_address[k]) begin
+      int id;
+      id = tracked_store[k];
+      if (store_done_cycle.exists(id) && store_done_cycle[id] >= from_cycle && store_done_cycle[id] < cutoff
+          && memory_cycle.exists(tracked_address[k])
+          && memory_cycle[tracked_address[k]] > last)
+        last = memory_cycle[tracked_address[k]];
+    end
+    return last;
+  endfunction
+
+  // Poll STATUS until FLUSH_DONE reads 1. FLUSH_DONE with CFG_PENDING means a FLUSH still held back was counted.
+  task automatic wait_flush_done(input int polls, input string what, output longint done_cycle);
+    logic [31:0] status;
+    done_cycle = 0;
+    for (int poll = 0; poll < polls; poll++) begin
+      read_status(status);
+      if (status[3]) begin
+        if (status[2])
+          fail($sformatf("STATUS %h: FLUSH_DONE with CFG_PENDING %s", status, what));
+        done_cycle = cycle;
+        $display("[%0d] FLUSH_DONE read 1 %s", cycle, what);
+        return;
+      end
+    end
+    fail($sformatf("FLUSH_DONE never reads 1 %s", what));
+  endtask
+
+  task automatic expect_flush_pending(input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[3] !== 1'b0)
+      fail($sformatf("STATUS reads %h right after FLUSH %s, FLUSH_DONE 0 expected", status, what));
+  endtask
+
+  // Watch the lane and descriptor ports over a window of edges. The flush holds both low.
+  longint ready_high_cycle[$];
+
+  always @(posedge clk) begin
+    if (lane_ready === 1'b1 || desc_ready === 1'b1)
+      ready_high_cycle.push_back(cycle);
+  end
+
+  task automatic expect_ports_held(input longint first, input longint last, input string what);
+    int count;
+    count = 0;
+    foreach (ready_high_cycle[k]) begin
+      if (ready_high_cycle[k] >= first && ready_high_cycle[k] <= last)
+        count++;
+    end
+    if (count > 0)
+      fail($sformatf("lane_ready or desc_ready high at %0d edges from %0d to %0d %s", count, first, last, what));
+    else
+      $display("[%0d] lane_ready and desc_ready low from %0d to %0d %s", cycle, first, last, what);
+  endtask
+
+  // The source abandons the store cut by a core reset and offers later stores whole.
+  task automatic test_core_reset_source();
+    int cuts[3] = '{10, 1, 31};
+    lane_gap_pct = 0;
+    desc_gap_pct = 0;
+    l2_slots = 16;
+    track_bytes = 1'b1;
+    start_run();
+
+    for (int round = 0; round < 3; round++) begin
+      logic [39:0] region;
+      int first_id;
+      int cut_id;
+      int after_id;
+      int taken;
+      longint transfers_out;
+      region = 40'h7A_0000 + 40'(round * 'h1_0000);
+
+      // A: 128 elements of 64 bits, 32 transfers, with one more store queued behind it in rounds 1 and 2
+      first_id = store_count;
+      cut_id = store_count;
+      queue_store(make_desc(region, 8, EW64, 128), 100);
+      if (round != 0)
+        queue_store(make_desc(region + 40'h800, 8, EW64, 16), 100);
+      while (!store_lanes_taken.exists(cut_id) || store_lanes_taken[cut_id] < cuts[round]) begin
+        @(posedge clk);
+        #(period_ns * 0.1);
+      end
+      taken = store_lanes_taken[cut_id];
+
+      // Assert rst_n alone before the next edge. The source keeps its queue.
+      #(period_ns * (0.2 + 0.1 * real'(round)));
+      rst_n = 1'b0;
+      core_started = 1'b0;
+      begin_phase(1'b1);
+      $display("[%0d] core reset after %0d of 32 transfers of store %0d", cycle, taken, cut_id);
+      wait_cycles(2);
+      if (!store_dropped.exists(cut_id))
+        fail($sformatf("source did not abandon store %0d cut by the core reset", cut_id));
+      if (store_lanes_taken[cut_id] != taken)
+        fail($sformatf("store %0d: %0d transfers taken, %0d when rst_n fell", cut_id, store_lanes_taken[cut_id], taken));
+
+      // Stores queued before the reset and not started are held and must land exactly.
+      foreach (tracked_address[k]) begin
+        if (tracked_store[k] > cut_id && tracked_store[k] < store_count && !store_started.exists(tracked_store[k]))
+          expect_byte(tracked_address[k], tracked_value[k]);
+      end
+      for (int id = cut_id + 1; id < store_count; id++) begin
+        if (!store_started.exists(id)) begin
+          beats_low += store_transfers[id];
+          beats_high += store_transfers[id];
+          $display("[%0d] store %0d held through the reset", cycle, id);
+        end else begin
+          $display("[%0d] store %0d started before the reset and abandoned", cycle, id);
+        end
+      end
+
+      // B and later stores offered through the reset
+      after_id = store_count;
+      queue_store(make_desc(region + 40'h1000, 8, EW64, 40), 100);
+      queue_store(make_desc(region + 40'h1800, 4, EW32, 100), 100);
+      queue_store(make_desc(region + 40'h2000, 64, EW64, 12), 100);
+      wait_cycles(4);
+      release_core_reset();
+      check_release(1'b1);
+      queue_store(make_desc(region + 40'h3000, 8, EW64, 64), 100);
+      finish_checks();
+
+      // Nothing of the abandoned transfers reaches the L2, and every store from B on landed whole.
+      transfers_out = 0;
+      foreach (tracked_address[k]) begin
+        int id;
+        id = tracked_store[k];
+        if (id < first_id || !store_dropped.exists(id) || tracked_transfer[k] < store_lanes_taken[id])
+          continue;
+        transfers_out++;
+        if (memory_byte.exists(tracked_address[k]))
+          fail($sformatf("byte %h of an abandoned transfer of store %0d written", tracked_address[k], id));
+      end
+      for (int id = after_id; id < store_count; id++) begin
+        if (store_dropped.exists(id) || !store_done_cycle.exists(id))
+          fail($sformatf("store %0d offered after the reset not taken whole", id));
+      end
+      $display("[%0d] round %0d: %0d bytes of abandoned transfers never written", cycle, round, transfers_out);
+    end
+    track_bytes = 1'b0;
+  endtask
+
+  // Find the cycle of the first L2 beat to a half-line since a mark.
+  function automatic longint beat_cycle_of(longint mark, logic [39:0] address);
+    for (longint k = mark; k < l2_beats; k++) begin
+      if (l2_beat_addr[k] == address)
+        return l2_beat_cycle[k];
+    end
+    return -1;
+  endfunction
+
+  // A residue whose next lane data is late leaves X3 as a beat of its own.
+  task automatic test_residue_late();
+    longint reference;
+    l2_slots = 16;
+    start_run();
+
+    // With AGE_LIMIT 1 and AGE_SHIFT 0 a line drains a fixed time after its allocation. An aligned beat, written
+    // 8 edges after its transfer, gives the reference, so a residue written by the ninth edge drains at most one
+    // cycle later. Its first half has no active element, so the residue allocates the line.
+    reference_aging(40'h1_8000, reference);
+    for (int variant = 0; variant < 2; variant++) begin
+      lane_t held[$];
+      logic [39:0] base;
+      longint mark;
+      longint first;
+      longint accepted;
+      longint drained;
+      base = 40'h1_9010 + 40'(variant * 'h1000);
+      mark = l2_beats;
+      first = lane_accepts;
+      if (variant == 0) begin
+        // the residue carries into the next descriptor, whose lane data is withheld
+        queue_store(make_desc(base, 8, EW64, 4), 100, 1, 2);
+        queue_store(make_desc(base + 40'h20, 8, EW64, 4), 100);
+        held.push_back(lane_queue.pop_back());
+
+        // The withheld data makes the residue a beat of its own, so the carry saves no beat.
+        beats_low += 1;
+      end else begin
+        // the residue waits for the second transfer of its own store, which is withheld
+        queue_store(make_desc(base, 8, EW64, 8), 100, 1, 2);
+        held.push_back(lane_queue.pop_back());
+        beats_low += 1;
+        beats_high += 1;
+      end
+      while (lane_accepts == first)
+        @(posedge clk);
+      accepted = lane_accept_cycle[first];
+      wait_cycles(100);
+      drained = beat_cycle_of(mark, base + 40'h10);
+      if (drained < 0)
+        fail($sformatf("residue %h not drained 100 cycles after its transfer while the next lane data is withheld",
+                       base + 40'h10));
+      else if (drained - accepted > reference + 1)
+        fail($sformatf("residue %h drains %0d cycles after its transfer, %0d at most for a write by the ninth edge",
+                       base + 40'h10, drained - accepted, reference + 1));
+      else
+        $display("[%0d] residue %h drained %0d cycles after its transfer, reference %0d", cycle, base + 40'h10,
+                 drained - accepted, reference);
+      if (lane_accepts != first + 1)
+        fail("withheld lane data taken");
+      while (held.size() != 0)
+        lane_queue.push_back(held.pop_front());
+      wait_stream_idle();
+      wait_cycles(60);
+    end
+
+    // Aging off: the carried residue stays in its line until FLUSH, which must bring it out while the next
+    // store's data is still withheld. Store A covers 0x1010 to 0x102F, B starts where A ends.
+    write_config(REG_AGE, 32'h0);
+    expect_idle("before the residue stores");
+    wait_cycles(160);
+    begin
+      lane_t held[$];
+      logic [31:0] beats_before;
+      logic [31:0] beats_after;
+      longint first;
+      longint accepted;
+      longint done;
+      u_ahb.read(REG_BEAT_COUNT, beats_before);
+      track_bytes = 1'b1;
+      first = lane_accepts;
+      queue_store(make_desc(40'h1010, 8, EW64, 4), 100);
+      queue_store(make_desc(40'h1030, 8, EW64, 4), 100);
+      held.push_back(lane_queue.pop_back());
+      beats_low += 1;
+      while (lane_accepts == first)
+        @(posedge clk);
+      accepted = lane_accept_cycle[first];
+      wait_cycles(20);
+      u_ahb.write(REG_CTRL, 32'h1);
+      wait_flush_done(60, "with the next store's data withheld", done);
+      check_stores_landed(accepted, cycle, "after FLUSH with the next store's data withheld");
+      for (int b = 0; b < 16; b++) begin
+        if (!memory_byte.exists(40'h1020 + 40'(b)))
+          fail($sformatf("residue byte %h not in the L2 after FLUSH", 40'h1020 + 40'(b)));
+      end
+      if (cycle - accepted >= 200)
+        fail("FLUSH_DONE took longer than the lane data was withheld");
+      while (cycle < accepted + 200)
+        @(posedge clk);
+      $display("[%0d] lane data of the next store released", cycle);
+      while (held.size() != 0)
+        lane_queue.push_back(held.pop_front());
+      track_bytes = 1'b0;
+      drain_everything();
+      wait_cycles(160);
+      u_ahb.read(REG_BEAT_COUNT, beats_after);
+      if (beats_after - beats_before != 4)
+        fail($sformatf("BEAT_COUNT rose by %0d for the two stores, 4 expected with the residue sent alone",
+                       beats_after - beats_before));
+      else
+        $display("[%0d] BEAT_COUNT rose by 4, the residue counted as a beat of its own", cycle);
+    end
+    finish_checks();
+  endtask
+
+  // Reset the core with the L2 holding count beats, after the L2 granted three credits and held back five.
+  task automatic credit_reset(input int count, input int drained, output int free_slots);
+    longint mark;
+    assert_core_reset();
+    l2_drain_period = 0;
+    l2_credit_allowance = 3;
+    wait_cycles(4);
+    release_core_reset();
+    check_release(1'b0);
+    wait_cycles(10);
+    if (l2_outstanding != 3)
+      fail($sformatf("L2 model granted %0d credits, 3 expected", l2_outstanding));
+
+    // spend count of the three credits on full lines
+    mark = l2_beats;
+    for (int k = 0; k < count; k++)
+      queue_unit(40'hA0_0000 + 40'((k + 8 * int'(phase)) * 'h200), EW64, 4, 100);
+    wait_stream_idle();
+    wait_beats(mark + count, 400);
+    wait_cycles(20);
+    $display("[%0d] L2 holds %0d beats, %0d credits with the core, %0d owed", cycle, l2_occupied, l2_outstanding,
+             l2_slots - l2_occupied - l2_outstanding);
+
+    // Reset with credits owed, free drained slots while l2_active is low, then queue full lines for after.
+    assert_core_reset();
+    l2_credit_allowance = -1;
+    for (int k = 0; k < 12; k++)
+      queue_unit(40'hA1_0000 + 40'((k + 16 * int'(phase)) * 'h100), EW64, 8, 100);
+    wait_cycles(4);
+    l2_drain_period = 1;
+    while (l2_occupied > count - drained)
+      @(posedge clk);
+    l2_drain_period = 0;
+    free_slots = l2_slots - l2_occupied;
+    $display("[%0d] releasing core reset with %0d slots free", cycle, free_slots);
+    release_core_reset();
+    check_release(1'b1);
+  endtask
+
+  // The L2 recounts its free slots at each rise of l2_active, held-back credits included.
+  task automatic test_l2_credit_reset();
+    int free_slots;
+    longint beats;
+    l2_slots = 8;
+    l2_drain_period = 0;
+    start_run();
+
+    for (int round = 0; round < 2; round++) begin
+      credit_reset(round == 0 ? 0 : 3, round == 0 ? 0 : 2, free_slots);
+      wait_stream_idle();
+      wait_cycles(300);
+      beats = l2_beats - line_mark;
+      if (beats != free_slots || l2_occupied != l2_slots)
+        fail($sformatf("%0d L2 beats with %0d slots free after the reset, L2 holds %0d", beats, free_slots, l2_occupied));
+      else
+        $display("[%0d] %0d L2 beats fill the %0d free slots, no overflow", cycle, beats, free_slots);
+      l2_drain_period = 3;
+      finish_checks();
+      l2_drain_period = 0;
+    end
+
+    // Self-test of the overflow check: an L2 that grants its held-back credits on top must overflow.
+    $display("[%0d] overflow self-test with an L2 that breaks the credit rule", cycle);
+    l2_double_credit = 1'b1;
+    l2_expect_overflow = 1'b1;
+    credit_reset(3, 2, free_slots);
+    wait_stream_idle();
+    wait_cycles(300);
+    if (l2_overflows == 0)
+      fail("overflow check did not fire for an L2 that grants held-back credits twice");
+    else
+      $display("[%0d] overflow check fired %0d times for the rule-breaking L2, as it must", cycle, l2_overflows);
+    l2_expect_overflow = 1'b0;
+    l2_double_credit = 1'b0;
+  endtask
+
+  // partial lines over every bank, each store in a line of its own
+  task automatic queue_partial_lines(input logic [39:0] region, input int count);
+    for (int k = 0; k < count; k++)
+      queue_unit(region + 40'(k * 64) + 40'(8 * (k % 4)), EW32, 2 + k % 5, 100);
+  endtask
+
+  // FLUSH_DONE falls at the FLUSH write and rises once every store taken before it has left on the L2 port.
+  task automatic test_flush_done();
+    logic [31:0] status;
+    longint cutoff;
+    longint done;
+    longint taken;
+    longint last;
+    l2_slots = 16;
+    start_run();
+    u_ahb.expect_read(REG_STATUS, 32'h8, 32'hF);
+
+    // Aging off and THRESHOLD at its reset value, so open lines leave only by FLUSH.
+    write_config(REG_AGE, 32'h0);
+    track_bytes = 1'b1;
+
+    // FLUSH right behind an AGE write that starts a configuration transfer
+    queue_partial_lines(40'hB0_0000, 24);
+    wait_stream_idle();
+    wait_cycles(20);
+    u_ahb.write(REG_AGE, 32'h0000_0F00);
+    u_ahb.write(REG_CTRL, 32'h1);
+    cutoff = cycle;
+    expect_flush_pending("behind an AGE write");
+    wait_flush_done(80, "after FLUSH behind an AGE write", done);
+    check_stores_landed(0, cutoff, "when FLUSH_DONE reads 1");
+
+    // Two FLUSH writes back to back, with a store taken between them
+    queue_partial_lines(40'hB1_0000, 16);
+    wait_stream_idle();
+    wait_cycles(20);
+    u_ahb.write(REG_CTRL, 32'h1);
+    queue_partial_lines(40'hB1_8000, 2);
+    u_ahb.write(REG_CTRL, 32'h1);
+    cutoff = cycle;
+    expect_flush_pending("written twice");
+    wait_flush_done(120, "after two FLUSH writes", done);
+    check_stores_landed(0, cutoff, "after two FLUSH writes");
+
+    // FLUSH under heavy traffic with the L2 credits withheld: the ports stay low and FLUSH_DONE 0 until the lines drain.
+    l2_credit_hold = 1'b1;
+    for (int k = 0; k < 24; k++)
+      queue_unit(40'hB2_0000 + 40'(k * 'h100), EW64, 16, 100);
+    queue_partial_lines(40'hB2_8000, 24);
+    for (int k = 0; k < 24; k++)
+      queue_unit(40'hB3_0000 + 40'(k * 'h100) + 40'(4 * (k % 3)), EW32, 20, 90);
+    wait_cycles(30);
+    u_ahb.write(REG_CTRL, 32'h1);
+    cutoff = cycle;
+    expect_flush_pending("under traffic");
+    wait_config_taken();
+    taken = cycle;
+    for (int poll = 0; poll < 30; poll++) begin
+      read_status(status);
+      if (status[3])
+        fail($sformatf("FLUSH_DONE reads 1 while the L2 gives no credit (STATUS %h)", status));
+    end
+    if (lane_queue.size() == 0)
+      fail("no lane transfer waiting while the flush is held by the L2");
+    $display("[%0d] flush held %0d cycles by the L2 with %0d transfers waiting", cycle, cycle - taken, lane_queue.size());
+    l2_credit_hold = 1'b0;
+    wait_flush_done(120, "once the L2 gives credits", done);
+    check_stores_landed(0, cutoff, "after the flush under traffic");
+    last = last_landed(0, cutoff);
+    expect_ports_held(taken, last, "while the flush drained");
+    wait_stream_idle();
+
+    // FLUSH during a core reset: it acts once the core takes the configuration after the reset, and closes the
+    // lines of the stores offered through the reset.
+    drain_everything();
+    assert_core_reset();
+    queue_partial_lines(40'hB4_0000, 3);
+    wait_cycles(4);
+    u_ahb.write(REG_CTRL, 32'h1);
+    expect_flush_pending("during a core reset");
+    wait_cycles(4);
+    release_core_reset();
+    check_release(1'b1);
+    wait_flush_done(120, "after FLUSH written during a core reset", done);
+    check_stores_landed(release_cycle, release_cycle + 8, "after FLUSH written during a core reset");
+    track_bytes = 1'b0;
+    finish_checks();
+  endtask
+
+  // A core reset of 1 ns still brings the programmed configuration back to the core.
+  task automatic test_short_core_reset();
+    logic [31:0] status;
+    longint reference;
+    l2_slots = 16;
+    start_run();
+    reference_aging(40'hC0_0000, reference);
+    u_ahb.write(REG_AGE, 32'h0000_0302);
+    u_ahb.write(REG_THRESHOLD, 32'd20);
+    wait_config_taken();
+    check_aging(40'hC0_0040, 2, 3, reference);
+
+    for (int round = 0; round < 4; round++) begin
+      bit in_reset_seen;
+      // a partial line lost in the reset
+      queue_unit(40'hC1_0000 + 40'(round * 64), EW32, 3, 100);
+      wait_cycles(10 + 3 * round);
+
+      // Pulse rst_n for 1 ns, a quarter of an hclk period.
+      @(posedge clk);
+      #(period_ns * (0.15 + 0.2 * real'(round)));
+      rst_n = 1'b0;
+      core_started = 1'b0;
+      begin_phase();
+      #1.0;
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      $display("[%0d] rst_n pulsed low for 1 ns", cycle);
+
+      // CORE_IN_RESET reads 1 until fresh status arrives
+      in_reset_seen = 1'b0;
+      for (int poll = 0; poll < 8 && !in_reset_seen; poll++) begin
+        read_status(status);
+        in_reset_seen = status[0];
+      end
+      if (!in_reset_seen)
+        fail("CORE_IN_RESET never reads 1 after a 1 ns core reset");
+      check_release(1'b0);
+
+      // the programmed values reach the core again
+      wait_cycles(100);
+      wait_config_taken();
+      u_ahb.expect_read(REG_STATUS, 32'h0, 32'h5);
+      u_ahb.expect_read(REG_AGE, 32'h0000_0302);
+      u_ahb.expect_read(REG_THRESHOLD, 32'd20);
+      check_aging(40'hC2_0000 + 40'(round * 64), 2, 3, reference);
+      $display("[%0d] round %0d: CORE_IN_RESET seen, AGE 2/3 in force after the short reset", cycle, round);
+    end
+    finish_checks();
+  endtask
+
+  // Bring the bench back to its starting state for the next test of a run: both resets, empty images, defaults.
+  task automatic restart_bench(input string next);
+    l2_drain_period = 1;
+    l2_credit_hold = 1'b0;
+    l2_credit_allowance = -1;
+    wait_cycles(20);
+    while (l2_occupied != 0)
+      @(posedge clk);
+    u_ahb.reset_assert();
+    ahb_started = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    core_started = 1'b0;
+    begin_phase();
+    loose_set.delete();
+    memory_byte.delete();
+    memory_phase.delete();
+    memory_cycle.delete();
+    lane_gap_pct = 0;
+    desc_gap_pct = 0;
+    l2_credit_gap_pct = 0;
+    l2_slots = 16;
+    assume_carry = 1'b0;
+    track_bytes = 1'b0;
+    test_name = next;
+    $display("[%0d] bench restarted for test %s", cycle, next);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "elements": test_elements();
+      "strides": test_strides();
+      "cam_full": test_cam_full();
+      "flush": test_flush();
+      "age_threshold": test_age_threshold();
+      "idle_bank": test_idle_bank();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "random": test_random();
+      "core_reset_source": test_core_reset_source();
+      "residue_late": test_residue_late();
+      "l2_credit_reset": test_l2_credit_reset();
+      "flush_done": test_flush_done();
+      "short_core_reset": test_short_core_reset();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    $display("[%0d] test %s done, %0d errors so far", cycle, name, errors);
+  endtask
+
   // main sequence
   // Assert rst_n by a falling edge just after time 0. A random start can hold
   // it low already, and the reset synchronizer clears only on the edge.
@@ -1501,20 +2090,28 @@ module vsc_tb;
     seed_random(seed);
     $display("[0] test %s, seed %0d", test_name, seed);
 
-    case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "elements": test_elements();
-      "strides": test_strides();
-      "cam_full": test_cam_full();
-      "flush": test_flush();
-      "age_threshold": test_age_threshold();
-      "idle_bank": test_idle_bank();
-      "core_reset": test_core_reset();
-      "ahb_reset": test_ahb_reset();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas, each started from both resets.
+    begin
+      string names[$];
+      string list;
+      int start;
+      list = test_name;
+      start = 0;
+      for (int k = 0; k <= list.len(); k++) begin
+        if (k == list.len() || list[k] == ",") begin
+          names.push_back(list.substr(start, k - 1));
+          start = k + 1;
+        end
+      end
+      foreach (names[k]) begin
+        if (k > 0)
+          restart_bench(names[k]);
+        else
+          test_name = names[k];
+        run_test(names[k]);
+      end
+      test_name = list;
+    end
     finish_run();
   end
 

@@ -22,11 +22,31 @@ module vsc_tb_l2
   // The L2 only drives a credit while l2_active is high, so one that is pending when the core reset falls is withdrawn.
   assign l2_credit = credit_q && l2_active;
 
-  // Slots are free, credited to the core, or holding a beat, so the credits owed are what is left.
+  logic active_q;
+
+  initial active_q = 1'b0;
+
+  // Slots are free, credited to the core, or holding a beat, so the credits owed are what is left. An L2 that
+  // breaks the credit rule (l2_double_credit) also grants the credits it held back while l2_active was low.
   always @(posedge clk) begin
     // deliver the credit of this cycle
-    if (credit_q && l2_active)
+    if (credit_q && l2_active) begin
       l2_outstanding++;
+      if (l2_credit_allowance > 0)
+        l2_credit_allowance--;
+    end
+
+    // hold back what is owed while the core is in reset
+    if (l2_active === 1'b0 && active_q)
+      l2_held_back = l2_slots - l2_occupied - l2_outstanding + l2_bonus;
+    if (l2_active === 1'b1 && !active_q) begin
+      if (l2_double_credit && l2_held_back > 0) begin
+        l2_bonus += l2_held_back;
+        $display("[%0d] L2 grants %0d held-back credits on top of its free slots", cycle, l2_held_back);
+      end
+      l2_held_back = 0;
+    end
+    active_q = (l2_active === 1'b1);
 
     // a core in reset has lost its credits, which are owed again
     if (!l2_active)
@@ -41,8 +61,13 @@ module vsc_tb_l2
       else
         l2_outstanding--;
       l2_occupied++;
-      if (l2_occupied > l2_slots)
-        fail($sformatf("L2 buffer overflows: %0d beats held in %0d slots", l2_occupied, l2_slots));
+      if (l2_occupied > l2_slots) begin
+        l2_overflows++;
+        if (l2_expect_overflow)
+          $display("[%0d] L2 buffer overflow detected: %0d beats held in %0d slots", cycle, l2_occupied, l2_slots);
+        else
+          fail($sformatf("L2 buffer overflows: %0d beats held in %0d slots", l2_occupied, l2_slots));
+      end
       if (l2_addr[4:0] != 0)
         fail($sformatf("l2_addr %h is not 32-byte aligned", l2_addr));
       if (l2_be == 0)
@@ -59,11 +84,15 @@ module vsc_tb_l2
     end
 
     // free one slot at the drain rate
-    if (l2_drain_period > 0 && l2_occupied > 0 && cycle % l2_drain_period == 0)
+    if (l2_drain_period > 0 && l2_occupied > 0 && cycle % l2_drain_period == 0) begin
       l2_occupied--;
+      if (!active_q)
+        l2_held_back++;
+    end
 
     // offer a credit for the next cycle
-    credit_q <= (l2_slots - l2_occupied - l2_outstanding > 0) && !gap_chance(l2_credit_gap_pct);
+    credit_q <= (l2_slots - l2_occupied - l2_outstanding + l2_bonus > 0) && !gap_chance(l2_credit_gap_pct)
+                && !l2_credit_hold && l2_credit_allowance != 0;
   end
 
   // Check each byte against the values queued in this phase, so stale or foreign data fails at once.
@@ -78,6 +107,7 @@ module vsc_tb_l2
       fail($sformatf("l2 writes %h to byte %h, a value no store of this phase writes", value, address));
     memory_byte[address] = value;
     memory_phase[address] = phase;
+    memory_cycle[address] = cycle;
   endfunction
 
 endmodule

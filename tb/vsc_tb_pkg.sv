@@ -26,11 +26,13 @@ package vsc_tb_pkg;
     logic [31:0] stride;
     logic [1:0] ew;
     logic [15:0] vl;
+    int store;
   } desc_t;
 
   typedef struct {
     logic [255:0] data;
     logic [31:0] pred;
+    int store;
   } lane_t;
 
   typedef bit [39:0] address_t;
@@ -58,15 +60,40 @@ package vsc_tb_pkg;
   longint desc_accept_cycle[$];
   longint last_lane_accept = 0;
 
+  // Store history kept by the source. A store is started once its descriptor or one of its transfers is taken,
+  // and complete once all of them are.
+  int store_count = 0;
+  int store_transfers[int];
+  bit store_started[int];
+  bit store_desc_taken[int];
+  int store_lanes_taken[int];
+  longint store_done_cycle[int];
+  bit store_dropped[int];
+  longint source_drops = 0;
+
+  // bytes of each store, kept while track_bytes is set
+  bit track_bytes = 0;
+  int tracked_store[$];
+  int tracked_transfer[$];
+  address_t tracked_address[$];
+  byte unsigned tracked_value[$];
+
   // L2 model settings, kept by the test
   int l2_slots = 16;
   int l2_drain_period = 1;
   int l2_credit_gap_pct = 0;
+  bit l2_credit_hold = 0;
+  int l2_credit_allowance = -1;
+  bit l2_double_credit = 0;
+  bit l2_expect_overflow = 0;
 
   // L2 model state and history
   int l2_occupied = 0;
   int l2_outstanding = 0;
   longint l2_beats = 0;
+  longint l2_overflows = 0;
+  int l2_held_back = 0;
+  int l2_bonus = 0;
   longint l2_beat_cycle[$];
   address_t l2_beat_addr[$];
 
@@ -79,6 +106,7 @@ package vsc_tb_pkg;
   // L2 image
   byte unsigned memory_byte[address_t];
   int unsigned memory_phase[address_t];
+  longint memory_cycle[address_t];
 
   // history at the last core reset
   longint lane_mark = 0;
@@ -174,7 +202,8 @@ package vsc_tb_pkg;
   endfunction
 
   // Start a new phase at a core reset: stores queued before it may or may not land, later ones must land exactly.
-  function automatic void begin_phase();
+  // A source that follows lane_active keeps its queues and drops only the stores it started.
+  function automatic void begin_phase(bit keep_stream = 0);
     foreach (value_set[address]) begin
       if (!loose_set.exists(address))
         loose_set[address] = '0;
@@ -187,8 +216,10 @@ package vsc_tb_pkg;
     beats_high = 0;
     previous_unit = 0;
     previous_windows.delete();
-    desc_queue.delete();
-    lane_queue.delete();
+    if (!keep_stream) begin
+      desc_queue.delete();
+      lane_queue.delete();
+    end
     lane_mark = lane_accepts;
     desc_mark = desc_accepts;
     error_mark = error_accepts;
@@ -196,8 +227,8 @@ package vsc_tb_pkg;
   endfunction
 
   // Queue one store with its lane transfers and enter its bytes in the reference image. Only every spacing-th
-  // element may be active.
-  function automatic void queue_store(desc_t d, int active_pct, int spacing = 1);
+  // element may be active, and the first skip elements are inactive.
+  function automatic void queue_store(desc_t d, int active_pct, int spacing = 1, int skip = 0);
     int size;
     int per_transfer;
     int transfers;
@@ -213,11 +244,15 @@ package vsc_tb_pkg;
     misaligned = is_misaligned(d);
     unit = is_unit(d);
     active_elements = 0;
+    d.store = store_count;
+    store_transfers[store_count] = transfers;
+    store_count++;
 
     // build transfers, element e in lane e % 4 and slot e / 4
     for (int k = 0; k < transfers; k++) begin
       transfer.data = {random64(), random64(), random64(), random64()};
       transfer.pred = 32'(random64());
+      transfer.store = d.store;
       for (int e = 0; e < per_transfer; e++) begin
         int index;
         int lane;
@@ -228,7 +263,7 @@ package vsc_tb_pkg;
         slot = e / 4;
         if (index >= int'(d.vl))
           continue;
-        active = random_below(100) < active_pct && index % spacing == 0;
+        active = random_below(100) < active_pct && index % spacing == 0 && index >= skip;
         transfer.pred[8 * lane + slot] = active;
         if (!active || misaligned)
           continue;
@@ -237,6 +272,12 @@ package vsc_tb_pkg;
           address_t address;
           address = element_address(d, index, b);
           expect_byte(address, transfer.data[64 * lane + slot * size * 8 + 8 * b +: 8]);
+          if (track_bytes) begin
+            tracked_store.push_back(d.store);
+            tracked_transfer.push_back(k);
+            tracked_address.push_back(address);
+            tracked_value.push_back(transfer.data[64 * lane + slot * size * 8 + 8 * b +: 8]);
+          end
           windows[address >> 5] = 1'b1;
         end
       end
@@ -257,6 +298,10 @@ package vsc_tb_pkg;
     end
     beats_low += windows.size();
     beats_high += windows.size();
+
+    // A gap in the lane data sends the residue alone, ahead of the rest of its half-line.
+    if (d.base[4:0] != 0 && transfers > 1)
+      beats_high += transfers - 1;
     first_window = d.base >> 5;
     if (d.vl != 0 && previous_unit && previous_spill && previous_ew == d.ew
         && previous_end == d.base && windows.exists(first_window)
@@ -278,6 +323,7 @@ package vsc_tb_pkg;
     d.stride = 32'(stride);
     d.ew = ew;
     d.vl = 16'(vl);
+    d.store = -1;
     return d;
   endfunction
 
