@@ -118,11 +118,30 @@ proc report_arrivals {stage} {
 # Repair the slew of the test mode tree
 # Case analysis holds test_mode constant, and repair leaves constant nets
 # alone, so the case is lifted while repair_design mends its tree, whose
-# buffers span the die from the centre pin to every clock gate. A fifth of
-# the limit is kept for the routes, since on global routes the repair
-# buffers every net that crosses a bank as well.
+# buffers span the die from the centre pin to every clock gate. Later
+# repairs then shrank its buffers to the smallest size, since no path is
+# timed through them, and once routed 110 gate enables reached 168 ps. So the
+# tree's buffers are made BUFx6f and held.
 proc repair_test_mode {} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 20
   set_case_analysis 0 [get_ports test_mode]
+  set block [ord::get_db_block]
+  set nets [list [$block findNet test_mode]]
+  set held 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        replace_cell [get_cells [$inst getName]] BUFx6f_ASAP7_75t_R
+        set_dont_touch [get_cells [$inst getName]]
+        incr held
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set nets $next
+  }
+  puts "test mode tree: $held buffers made BUFx6f and held"
 }
