@@ -35,6 +35,7 @@
       "rtl/vsc_gather_stage.sv",
       "rtl/vsc_l2_port.sv",
       "rtl/vsc_counters.sv",
+      "rtl/vsc_flush_control.sv",
       "rtl/vsc_ahb_slave.sv",
       "rtl/vsc_cfg_cdc.sv",
       "rtl/vsc_stat_cdc.sv",
@@ -51,15 +52,15 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=registers",
-      "+test=elements",
+      "+test=registers,short_core_reset",
+      "+test=elements,residue_late",
       "+test=strides",
       "+test=cam_full",
-      "+test=flush",
+      "+test=flush,flush_done",
       "+test=age_threshold",
       "+test=idle_bank",
-      "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=core_reset,core_reset_source",
+      "+test=ahb_reset,l2_credit_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
