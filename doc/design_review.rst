@@ -100,9 +100,10 @@ sign-off scripts.
        B0 needed some 13,000 buffers.
      - high
      - The top's tree balances to the registers behind each bank pin. Buffers
-       in front of each bank's clock buffer bring the bank registers' mean to
-       the spine's.
-     - flat timing check, top_11_routed_bank
+       in front of each bank's clock buffer bring the bank registers' mean
+       nearest the spine's, with the bank's latency timed on its extracted
+       wires.
+     - clock and flat timing checks, top_13_clock
    * - R10
      - A reset on every flop added about 2,900 gates a bank and 4,800 at the
        top, and put a gate on the B1 loop.

@@ -303,8 +303,7 @@ view are estimates.
      - top_08_bank_98um. The die follows the bank's outline, which is derived
        again from each synthesis.
    * - clock arrival at the registers
-     - top_11_routed_bank, on the bank's timing view and the flow's
-       extraction. Flat timing across the hierarchy has not been run.
+     - top_13_clock, flat across the hierarchy
    * - power and supply current
      - not run. The current is an estimate from the plan.
    * - IR drop

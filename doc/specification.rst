@@ -796,27 +796,31 @@ below, and the runs give the figures beside it.
      - Figure
    * - ``clk`` pin to a bank clock pin
      - 250 ps
-     - 333 to 346 ps late, mean 317 ps (run top_11_routed_bank)
+     - 237 to 248 ps late, mean 225 ps (run top_13_clock)
    * - bank clock pin to a bank register
      - 300 ps
-     - 217 to 247 ps to the latest register, from the timing view of run
-       bank_09_rebuilt
+     - 215 to 243 ps to the latest register, from the bank's timing view in
+       run top_13_clock
    * - margin
      - 45 ps
-     - 29 ps
+     - 97 ps
    * - insertion delay
      - 595 ps
-     - 409 to 566 ps, bank registers included (run top_11_routed_bank)
+     - 464 to 498 ps over every register, flat (run top_13_clock)
 
 The top's tree is balanced to the registers behind each bank pin, not to the
 pins. The tree builder balances each bank pin against the bank's latest
-register, from the clock tree path in the bank's timing view, which left the
-bank registers on average 65 ps ahead of the spine's. The tree stage then puts
-buffers in front of each bank's clock buffer until the two means meet. Two
-stages brought the bank registers' mean to 13 ps from the spine's in run
-top_11_routed_bank, so the top takes more of the budget than planned and the
-bank less. The root gate and the always-on gate of a bank stand at the same
-depth, so the bank's reset and wake registers arrive with the rest.
+register, from the clock tree path in the bank's timing view. The tree stage
+then takes the bank registers' mean as the bank pins' mean arrival plus the
+bank's own mean latency, and compares it with the spine registers' mean.
+Where the banks are ahead, it puts in front of each bank's clock buffer the
+number of buffer stages that brings the two means closest. In run
+top_13_clock the banks were 17.4 ps ahead and one stage gives 38.6 ps, so
+none was kept. The bank's latency and timing views must be timed with the
+bank's extracted wires. Without them the latency read 150 ps instead of
+200 ps at SS, and two needless stages put the bank registers 60 to 85 ps
+after the spine's. The root gate and the always-on gate of a bank stand at
+the same depth, so the bank's reset and wake registers arrive with the rest.
 
 In the bank, the root gate and the always-on gate stand in the lowest row on
 either side of the clock pin, locked and kept at their cell (run
@@ -840,8 +844,9 @@ bank clock pin has a copy of its column's clock buffer beside it, so the
 run across the spine lies on that buffer's input net. ``hclk`` feeds only the
 south end of the west column, and its tree stays local.
 
-The top's figures rest on the bank's timing view and the flow's extraction.
-Flat timing across the hierarchy has not been run.
+Flat timing across the hierarchy, on both levels' final netlists and
+parasitics, gives a skew of 33.6 ps over every register from ``clk``, 46.4 ps
+of setup slack at SS and 9.5 ps of hold slack at FF (run top_13_clock).
 
 
 Power grid
@@ -1087,11 +1092,11 @@ Targets
    * - clock skew
      - at most 100 ps
      - flat timing across the hierarchy
-     - bank 18.6 ps (run bank_09_rebuilt). Flat timing not run.
+     - 33.6 ps over every register, flat (run top_13_clock)
    * - insertion delay
      - at most 595 ps from the top clock pin
      - flat timing across the hierarchy
-     - 566 ps on the bank's timing view (run top_11_routed_bank)
+     - 497.6 ps, flat (run top_13_clock)
    * - trunk wire on trunk layers
      - at least 95%
      - trunk-layer report from the routed databases

@@ -21,3 +21,4 @@ bank_08_scan_enable,2026-12-19,vsc_bank,final,25750,4178,55.6,0.055,0.000,0.009,
 bank_09_rebuilt,2026-12-20,vsc_bank,final,26011,4207,55.3,0.079,0.000,0.009,0,0,rebuilt from synthesis on the changed RTL; every layout and timing check passes; trunk 98.9%; bench does not build; equiv fails until test_mode is held at 0
 top_12_signoff,2026-12-20,vsc_top,signoff,31003,4502,80.2,0.016,0.000,0.010,0,0,SLVT moved to LVT and test mode tree rebuilt; 26 checks pass; gatesim (bank assertion) ir (2.04/2.08% of 2.0) levels and record fail
 bank_10_signoff,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,rebuilt after the zero-threshold change; whole sign-off: 23 checks pass; bench idle_bank, coverage and mutants failed on the bench of that hour; gatesim failed on the bank's assertions from random starts; IR 0.56%
+top_13_clock,2026-12-20,vsc_top,final,30864,4511,80.2,0.030,0.000,0.009,0,0,bank views timed with their extracted wires (latency 200.3 ps at SS for 150.1); no delay stage on the bank clocks; flat skew 33.6 ps and insertion 497.6 ps; flat setup +46.4 ps and hold +9.5 ps; sign-off slack +34.4/+10.6 ps

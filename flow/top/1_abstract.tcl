@@ -35,6 +35,14 @@ read_sdc $view_sdc
 if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # Time with the extracted wires
+  # The extraction reaches the timer only once it is written and read back.
+  # Without that the bank's mean latency read 150 ps at SS instead of 200 ps,
+  # and the top's tree put the bank registers some 60 ps after the spine's.
+  set spef $abstract_dir/vsc_bank_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

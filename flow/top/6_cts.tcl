@@ -114,10 +114,10 @@ report_stage cts "tree"
 
 # Bring the banks' registers to the spine's
 # The tree balances each bank pin against the bank's latest register, the
-# clock tree path of its view, which leaves the bank's registers on average
-# well ahead of the spine's. Buffers in front of each bank's own clock
+# clock tree path of its view, which can leave the bank's registers on
+# average ahead of the spine's. Buffers in front of each bank's own clock
 # buffer take up the difference: one stage on every bank measures what a
-# stage gives, and the rest follow at once.
+# stage gives, and the stages that bring the means closest follow at once.
 proc delay_bank_clocks {stages} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -137,6 +137,29 @@ proc delay_bank_clocks {stages} {
   estimate_parasitics -placement
 }
 
+# Take the last delay stage off every bank clock again
+proc remove_bank_delay {} {
+  set block [ord::get_db_block]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vsc_bank"} {
+      lappend banks [$inst getName]
+    }
+  }
+  foreach name $banks {
+    set pin [[$block findInst clkbuf_$name] findITerm A]
+    set stage_net [$pin getNet]
+    set stage [[$stage_net getFirstOutput] getInst]
+    set feed [[$stage findITerm A] getNet]
+    $pin disconnect
+    $pin connect $feed
+    $stage setDoNotTouch 0
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
+  }
+  estimate_parasitics -placement
+}
+
 set found [measure_arrivals]
 set gap [expr {[dict get $found spine_mean] - [dict get $found bank_registers]}]
 puts [format "cts: bank registers %.1f ps ahead of the spine's" $gap]
@@ -148,10 +171,12 @@ if {$gap > 10.0} {
   if {$step < 5.0} {
     error "cts: a delay stage moved the bank registers by only $step ps"
   }
-  set more [expr {min(5, int(round($left / $step)))}]
-  puts [format "cts: one stage gives %.1f ps, %d more follow" $step $more]
-  if {$more > 0} {
-    delay_bank_clocks $more
+  set stages [expr {min(6, int(round($gap / $step)))}]
+  puts [format "cts: one stage gives %.1f ps, %d in all" $step $stages]
+  if {$stages == 0} {
+    remove_bank_delay
+  } elseif {$stages > 1} {
+    delay_bank_clocks [expr {$stages - 1}]
   }
 }
 report_arrivals cts

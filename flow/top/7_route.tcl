@@ -85,7 +85,13 @@ write_def $results/7_route.def
 puts "route: wrote $results/7_route.odb"
 
 # Time the extracted routes
+# The extraction is written and read back at each corner, because the
+# timer keeps the global-route estimates until then.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $results/7_route.spef
+}
 report_stage route "extracted"
 set report $reports/7_route.rpt
 file delete $report

@@ -15,9 +15,9 @@ one hardened partition (`vsc_bank`) placed eight times.
 
 **Status: not signed off.** Both levels are routed and streamed to GDS, and
 both pass every timing, layout and deck check of the sign-off. The open items
-(gate-level simulation, the top's share of the IR drop, skew and flat timing
-across the hierarchy, and the run record) stand in `signoff/pending` and in
-the table below.
+(gate-level simulation, the
+top's share of the IR drop and the run record) stand in `signoff/pending` and
+in the table below.
 
 **RTL freeze** is declared at this landing. The outline it fixes is a bank of
 98.874 x 99.090 um (core 96.714 x 96.930 um) at 55.3% utilization and a top
@@ -44,12 +44,12 @@ an estimate.
 | channels | at most 12 um | 6.4 to 6.9 um | top_08_bank_98um, top_12_signoff | met |
 | layers | M1-M6 bank, M1-M7 top, M8/M9 power | sign-off `routing` passes | bank_10_signoff, top_12_signoff | met |
 | SLVT | at most 28% of cells | 0.36% over the top and eight banks | own-slvt on the top_11 layout | met |
-| clock skew | at most 100 ps | 120.8 ps over every register from `clk` (21 ps over the top's own) | own-clock on the top_11 layout | **open** |
-| insertion | at most 595 ps from `clk` | 570.4 ps | own-clock on the top_11 layout | met |
+| clock skew | at most 100 ps | 33.6 ps over every register from `clk`, banks' included | own-clock on the top_13_clock layout | met |
+| insertion | at most 595 ps from `clk` | 497.6 ps | own-clock on the top_13_clock layout | met |
 | trunk layers | at least 95% | 98.9% bank (M5/M6), 98.75% top (M6/M7) | bank_09_rebuilt, top_12_signoff | met |
 | idle power | at most 15% of full load | 13.9% (6.93 of 50.00 mW, standard cells, TT) | own-idle on the top_11 layout | met |
 | static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56%; top 2.04% VDD, 2.08% VSS | bank_10_signoff, top_12_signoff | **open** (top share) |
-| flat timing | slack >= 0 across the hierarchy | func/SS setup -22.2 ps on one port path | own-flat on the top_11 layout | **open** |
+| flat timing | slack >= 0 across the hierarchy | setup +46.4 ps (func/SS), hold +9.5 ps (FF) | own-flat on the top_13_clock layout | met |
 | throughput | 100% in, out and strided | 100.00, 100.00, 100.00 | bench `+test=workload` | met |
 | gate-level simulation | every run from random starts | failed on the bank's assertions; fixed in RTL and bench, not yet rerun whole | bank_10_signoff, top_12_signoff | **open** |
 | size | bank 24,000 planned (48,000 limit), top 18,000 (36,000) | bank 21,495 synthesized, 26,161 placed; top 19,578 synthesized | bank_10_signoff, top_12_signoff | met |
