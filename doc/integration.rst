@@ -223,9 +223,9 @@ feed these points.
 
 The block's static IR drop is held to 3% a rail, 1.0% in the bank and 2.0% at
 the top, with each SRAM taken at 2 mW. The drop outside the block is the SoC's.
-The full-load current is estimated at about 190 mA at TT, about 3 mA a VDD
-bump. The power run of the workload on the routed netlist gives the figure, and
-neither it nor the drop analysis has run yet.
+The workload draws 283 mW at TT, about 404 mA or 6 mA a VDD bump (run
+top_13_grid). With that current the top drops 1.07% on VDD and 1.10% on VSS,
+and the bank 0.56% (run bank_10_signoff).
 
 
 Scan
@@ -305,8 +305,8 @@ view are estimates.
    * - clock arrival at the registers
      - top_13_clock, flat across the hierarchy
    * - power and supply current
-     - not run. The current is an estimate from the plan.
+     - top_13_grid, with each bank at the power of its own run
    * - IR drop
-     - not run
+     - top_13_grid for the top, bank_10_signoff for the bank
    * - Liberty arcs through the SRAMs
      - They stay estimates, because the SRAM has a typical view only.

@@ -880,14 +880,16 @@ Power grid
    * - top
      - M7
      - 0.544 um
-     - 10.8 um
-     - vertical straps, VDD and VSS 5.4 um apart, joining M8 to
-       the bank M6 pins and to the spine's rails
+     - 11.712 um, a ninth of the column pitch
+     - vertical straps in VDD and VSS pairs 0.864 um apart, one pair over
+       the middle of each bank, joining M8 to the bank M6 pins and to the
+       spine's rails
    * - top
      - M8
      - 1.6 um
-     - 8 um
-     - horizontal straps on the bump plan, VDD and VSS 4 um apart
+     - 5.4 um, the bank's pin pitch
+     - horizontal straps, VDD and VSS 2.7 um apart, the VSS straps over
+       the banks' VSS pin rows
    * - top
      - M9
      - 1.6 um
@@ -899,9 +901,23 @@ VDD bumps stand at ``(20 + 40i, 20 + 40j)`` um and VSS bumps at
 form a checkerboard with neighbours about 28 um apart. Each bump has a 16 um
 pad, which lands on the two M9 straps of its net beneath it, 4 um either side
 of its centre. A bump is placed wherever its pad fits on the die, which gives
-66 VDD and 55 VSS bumps on the die of run top_08_bank_98um. The bumps are the
-block's supply pins, and the power grid stage writes their centres for the
-IR-drop analysis.
+66 VDD and 55 VSS bumps on the die of 451.818 x 235.440 um (run top_13_grid).
+The bumps are the block's supply pins, and the power grid stage writes their
+centres for the IR-drop analysis.
+
+The top's M7 and M8 follow the banks, not the bumps. The drop analysis draws
+a bank's current at the middle of each of its M6 supply pins, and a 0.288 um
+M6 pin has about 1.3 ohm per um, so the top must pick that current up close
+to the bank's middle. The grid stage therefore finds the bank columns and the
+rows of the bank's M6 pins by query. It places a VDD and a VSS strap on M7
+0.432 um either side of the middle of every bank, and repeats the pair nine
+times across a column, which leaves M7 about nine tenths of its tracks for
+signals. The M8 straps repeat at the pin pitch of 5.4 um. The north and south
+rows are mirrored, so their pin rows do not line up, and the VSS straps sit
+on the mean of both rows' VSS pins. Each VSS pin is then within 0.5 um of a
+VSS strap and each VDD pin within 1.9 um of a VDD strap. VSS takes the better
+place because it has fewer bumps. The M8 straps are 1.1 um apart, above the
+1 um that the kit requires between long M8 wires.
 
 The static IR-drop limit of 3% a rail is split between the levels, since their
 drops add. The top takes 2.0%, because it carries the current of all 32 SRAMs
@@ -910,31 +926,51 @@ over the longest distances, and the bank takes 1.0%. At TT (0.70 V) that is
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 18 30
+   :widths: 40 20 40
 
-   * - Current estimate at TT, full load
-     - Value
-     - Basis
-   * - SRAMs of a bank
-     - 8 mW
-     - 4 x 2 mW
-   * - standard cells of a bank
-     - about 7 mW
-     - 5,100 flops clocked each cycle
+   * - Power at TT, full load
+     - Plan
+     - Measured
+   * - each bank, SRAMs included
+     - about 15 mW
+     - 33.1 mW (run bank_10_signoff)
    * - top standard cells and spine wires
      - about 13 mW
-     - 6,000 flops and 710 long wires
+     - 17.6 mW (run top_13_grid)
    * - whole block
      - about 135 mW, 190 mA
-     -
+     - 283 mW, 404 mA (run top_13_grid)
    * - per VDD bump
      - about 3 mA
-     - 190 mA over 66 bumps
+     - about 6 mA over 66 bumps
 
-These are estimates from the plan. The power run of the workload on the routed
-netlist gives the figures, and the sign-off's drop analysis at each level gives
-the drop. Neither has run yet.
+The top's drop is worst at the middle of a bank, where the analysis feeds in
+the bank's current. In run top_12_signoff the M7 straps stood on their own
+10.8 um pitch and the M8 straps on the 8 um bump plan. At u_bank4 the nearest
+VDD straps stood 3.4 and 7.4 um along each M6 pin from the bank's middle, and
+each pin's 2.6 mA gave about 8 mV on that M6 alone. The grid of run
+top_13_grid halves the drop on both rails.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - VDD
+     - VSS
+     - Grid
+   * - top_12_signoff
+     - 2.04%, 14.3 mV at u_bank4
+     - 2.08%, 14.6 mV at u_bank7
+     - M7 every 10.8 um, M8 every 8 um
+   * - top_13_grid
+     - 1.07%, 7.51 mV at u_bank0
+     - 1.10%, 7.67 mV at u_bank5
+     - M7 pairs over the bank middles, M8 on the bank pin rows
+
+With the bank's own drop of 0.56% (run bank_10_signoff) the block drops at
+most 1.66% of the 3% a rail. The top has 0.9% of its 2.0% share in hand,
+which covers about 1.8 times the present current.
 
 Scan
 ----
@@ -1112,7 +1148,8 @@ Targets
    * - static IR drop
      - 3% a rail (bank 1.0%, top 2.0%), SRAM at 2 mW
      - sign-off drop analysis
-     - not run
+     - bank 0.56% (run bank_10_signoff), top 1.07% VDD and 1.10% VSS (run
+       top_13_grid)
    * - unit-stride throughput
      - one beat a cycle in and out
      - ``+test=workload`` (``in_beats_pct``, ``out_beats_pct``)

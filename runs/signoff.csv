@@ -1,0 +1,17 @@
+name,figure,value
+vsc_bank,bench_cycles,3988
+vsc_bank,bench_in_beats_pct,100
+vsc_bank,bench_out_beats_pct,100
+vsc_bank,bench_strided_elements_pct,100
+vsc_bank,cell_area_um2,4202.86
+vsc_bank,core_area_um2,9374.49
+vsc_bank,die_area_um2,9797.42
+vsc_bank,excepted_endpoints,0
+vsc_bank,exceptions,4
+vsc_bank,hold_slack_ns,0.009472
+vsc_bank,period_ns,1
+vsc_bank,power_mw,33.1097
+vsc_bank,setup_slack_ns,0.048632
+vsc_bank,synth_cells,21499
+vsc_bank,timed_endpoints,27038
+vsc_bank,wire_length_um,180720

@@ -15,8 +15,7 @@ one hardened partition (`vsc_bank`) placed eight times.
 
 **Status: not signed off.** Both levels are routed and streamed to GDS, and
 both pass every timing, layout and deck check of the sign-off. The open items
-(gate-level simulation, the
-top's share of the IR drop and the run record) stand in `signoff/pending` and
+(gate-level simulation and the run record) stand in `signoff/pending` and
 in the table below.
 
 **RTL freeze** is declared at this landing. The outline it fixes is a bank of
@@ -48,7 +47,7 @@ an estimate.
 | insertion | at most 595 ps from `clk` | 497.6 ps | own-clock on the top_13_clock layout | met |
 | trunk layers | at least 95% | 98.9% bank (M5/M6), 98.75% top (M6/M7) | bank_09_rebuilt, top_12_signoff | met |
 | idle power | at most 15% of full load | 13.9% (6.93 of 50.00 mW, standard cells, TT) | own-idle on the top_11 layout | met |
-| static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56%; top 2.04% VDD, 2.08% VSS | bank_10_signoff, top_12_signoff | **open** (top share) |
+| static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56%; top 1.07% VDD, 1.10% VSS | bank_10_signoff, top_13_grid | met |
 | flat timing | slack >= 0 across the hierarchy | setup +46.4 ps (func/SS), hold +9.5 ps (FF) | own-flat on the top_13_clock layout | met |
 | throughput | 100% in, out and strided | 100.00, 100.00, 100.00 | bench `+test=workload` | met |
 | gate-level simulation | every run from random starts | failed on the bank's assertions; fixed in RTL and bench, not yet rerun whole | bank_10_signoff, top_12_signoff | **open** |
