@@ -16,6 +16,7 @@ module vsc_reset_x_tb;
   logic [TOP_SCAN_CHAINS-1:0] scan_out;
   logic lane_valid;
   logic lane_ready;
+  logic lane_active;
   logic [BEAT_W-1:0] lane_data;
   logic [BEAT_BYTES-1:0] lane_pred;
   logic desc_valid;
@@ -54,6 +55,7 @@ module vsc_reset_x_tb;
     .scan_out(scan_out),
     .lane_valid(lane_valid),
     .lane_ready(lane_ready),
+    .lane_active(lane_active),
     .lane_data(lane_data),
     .lane_pred(lane_pred),
     .desc_valid(desc_valid),
@@ -142,6 +144,7 @@ module vsc_reset_x_tb;
     if (checking) begin
       checked++;
       judge("lane_ready", lane_ready);
+      judge("lane_active", lane_active);
       judge("desc_ready", desc_ready);
       judge("l2_valid", l2_valid);
       judge("l2_active", l2_active);
