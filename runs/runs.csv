@@ -24,3 +24,5 @@ bank_10_signoff,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,
 top_13_clock,2026-12-20,vsc_top,final,30864,4511,80.2,0.030,0.000,0.009,0,0,bank views timed with their extracted wires (latency 200.3 ps at SS for 150.1); no delay stage on the bank clocks; flat skew 33.6 ps and insertion 497.6 ps; flat setup +46.4 ps and hold +9.5 ps; sign-off slack +34.4/+10.6 ps
 top_13_grid,2026-12-20,vsc_top,final,30348,4475,80.2,0.023,0.000,0.010,0,0,M7 VDD/VSS pairs over every bank middle at a ninth of the column pitch and M8 at the bank pin pitch; sign-off drop 1.07% VDD and 1.10% VSS (was 2.04% and 2.08%); ir drc lvs grid routing slack electrical pass in partial runs; sign-off setup +15.9 ps hold +10.9 ps
 top_14_review_cases,2026-12-20,vsc_top,final,30901,4507,80.2,0.038,0.000,0.008,0,,lane_active, lone residue beats and flush control in the spine; test mode tree held at BUFx6f after 109 enables over the slew limit; sign-off slack +37.8/+8.0 ps in partial runs
+bank_11_signoff,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,whole sign-off on the bench with the review tests: SIGNOFF PASS (27 checks); gatesim 24 of 24
+top_15_signoff,2026-12-20,vsc_top,final,30314,4474,80.2,0.023,0.000,0.011,0,0,review RTL with the bank-middle grid and the corrected bank latency; whole sign-off: SIGNOFF OPEN, 28 pass, mutants 25 of 30 open; IR 1.10%
