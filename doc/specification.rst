@@ -846,7 +846,14 @@ south end of the west column, and its tree stays local.
 
 Flat timing across the hierarchy, on both levels' final netlists and
 parasitics, gives a skew of 33.6 ps over every register from ``clk``, 46.4 ps
-of setup slack at SS and 9.5 ps of hold slack at FF (run top_13_clock).
+of setup slack at SS and 9.5 ps of hold slack at FF (run top_13_clock). With
+the review changes the tree stage found the banks 21.5 ps ahead and kept one
+stage of 39.5 ps, so in run top_15_signoff the skew is 58.2 ps, the insertion
+delay 543.7 ps, setup slack 2.8 ps and hold slack 9.5 ps. The worst setup path
+is the descriptor port's stride compare into ``u_desc_queue``, whose budget
+counts from the mean register arrival, which the banks' 48,000 registers
+set. Classifying the descriptor one cycle after entry would take that path
+off the port.
 
 
 Power grid
@@ -1081,9 +1088,8 @@ Targets
    * - core clock
      - 1.0 GHz at SS, 0.63 V, 100 C, graded
      - sign-off timing
-     - bank setup +79.1 ps, hold +9.5 ps (run bank_09_rebuilt). Top
-       +69.3 ps and +8.7 ps on the flow's extraction (run
-       top_11_routed_bank).
+     - bank setup +48.6 ps, hold +9.5 ps (run bank_11_signoff). Top
+       +23.3 ps and +10.7 ps (run top_15_signoff).
    * - AHB-Lite clock
      - 250 MHz, asynchronous
      - sign-off timing
@@ -1099,11 +1105,12 @@ Targets
    * - modes
      - ``func``, ``shift`` at 100 MHz
      - sign-off timing
-     - bank passes both (run bank_09_rebuilt)
+     - both levels pass both (runs bank_11_signoff and top_15_signoff)
    * - input and output delay
      - lane and descriptor 400 ps, L2 500 ps, AHB-Lite 1.8 ns
      - sign-off port budgets
-     - bank port skew 13.1 ps (run bank_09_rebuilt). Top not signed off.
+     - port skew 8.7 ps in the bank (run bank_11_signoff) and 11.0 ps at
+       the top (run top_15_signoff)
    * - pin sides
      - lane and descriptor west, L2 east, AHB-Lite south
      - floorplan check in CI
@@ -1112,7 +1119,7 @@ Targets
      - near-square, 54% utilization
      - floorplan check in CI
      - 53.5% placed (run bank_04_sram_corners), 55.3% routed (run
-       bank_09_rebuilt)
+       bank_11_signoff)
    * - channels
      - at most 12 um
      - top floorplan
@@ -1120,58 +1127,58 @@ Targets
    * - routing layers
      - M1 to M6 in the bank, M1 to M7 at the top, M8 and M9 for power
      - sign-off routing
-     - bank passes (run bank_09_rebuilt)
+     - both levels pass (runs bank_11_signoff and top_15_signoff)
    * - SLVT cells
      - at most 28%
      - project script
-     - not yet reported
+     - 0.00% over the top and eight banks (layout of run top_15_signoff)
    * - clock skew
      - at most 100 ps
      - flat timing across the hierarchy
-     - 33.6 ps over every register, flat (run top_13_clock)
+     - 58.2 ps over every register, flat (layout of run top_15_signoff)
    * - insertion delay
      - at most 595 ps from the top clock pin
      - flat timing across the hierarchy
-     - 497.6 ps, flat (run top_13_clock)
+     - 543.7 ps, flat (layout of run top_15_signoff)
    * - trunk wire on trunk layers
      - at least 95%
      - trunk-layer report from the routed databases
-     - bank 98.9% (run bank_09_rebuilt), top 98.5% (run top_11_routed_bank)
+     - bank 98.9% (run bank_11_signoff), top 98.5% (run top_15_signoff)
    * - maximum transition
      - 150 ps data, 80 ps clock
      - sign-off electrical
-     - bank passes (run bank_09_rebuilt)
+     - both levels pass (runs bank_11_signoff and top_15_signoff)
    * - idle standard-cell power
      - at most 15% of full load
      - project script on the power runs
-     - not run
+     - 14.7% (7.34 of 49.99 mW at TT, layout of run top_15_signoff)
    * - static IR drop
      - 3% a rail (bank 1.0%, top 2.0%), SRAM at 2 mW
      - sign-off drop analysis
-     - bank 0.56% (run bank_10_signoff), top 1.07% VDD and 1.10% VSS (run
-       top_13_grid)
+     - bank 0.56% (run bank_11_signoff), top 1.07% VDD and 1.10% VSS (run
+       top_15_signoff), 1.65% together
    * - unit-stride throughput
      - one beat a cycle in and out
      - ``+test=workload`` (``in_beats_pct``, ``out_beats_pct``)
-     - not yet recorded
+     - 100 and 100 (run top_15_signoff)
    * - strided throughput
      - one element a cycle
      - ``+test=workload`` (``strided_elements_pct``)
-     - not yet recorded
+     - 100 (run top_15_signoff)
    * - beat latency
      - at most 9 cycles without contention
      - the stage table above
-     - 8 cycles, 9 for a residue after its flush beat
+     - 8 cycles, 9 for a residue sent alone (``+test=residue_late``)
    * - cells
      - bank about 24,000, top about 18,000 of its own
      - sign-off
-     - bank 26,011 placed (run bank_09_rebuilt). Top 19,585 synthesized and
-       29,714 placed (run top_11_routed_bank).
+     - bank 21,499 synthesized and 26,161 placed (run bank_11_signoff). Top
+       19,738 synthesized and 30,314 placed (run top_15_signoff).
    * - scan and clock gating
      - full scan, gated bank clocks
      - scan shift simulation through all chains
-     - bank chains whole (run bank_02_kept_logic). Shift simulation not yet
-       recorded.
+     - every chain of both levels shifts 128 bits (layouts of runs
+       bank_11_signoff and top_15_signoff)
 
 The bank has passed all layout and timing checks of sign-off (run
 bank_09_rebuilt), but it is not signed off. In that run the bench did not
