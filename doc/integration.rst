@@ -7,8 +7,8 @@ cells and 32 SRAMs. Its lane and descriptor ports face the processor on the
 west, its L2 port is on the east and its AHB-Lite port on the south. Inside it
 the bank ``vsc_bank`` is hardened once and placed eight times. The die is
 449.712 x 234.360 um in run top_08_bank_98um and follows the bank's outline.
-The cell count is eight banks of 26,011 cells (run bank_09_rebuilt) and 29,714
-cells of the top (run top_11_routed_bank).
+The cell count is eight banks of 26,161 cells (run bank_11_signoff) and 30,314
+cells of the top (run top_15_signoff).
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +136,9 @@ instead would launch and capture some 450 ps early at SS, so the lane,
 descriptor and credit inputs would miss hold and the outputs would miss
 setup. The hand-off SDC (``constraints/vsc_top.sdc``) sets the delays in the
 same way, from the measured mean arrival of each corner. The routed top puts
-that arrival at a mean of 465 ps after the clock pin at SS for the spine's
-registers, which hold the port registers (run top_11_routed_bank). The budgets assume a BUFx4 cell
+that arrival at a mean of 462 ps after the clock pin at SS, over the top's
+registers, which hold the port registers (run top_15_signoff). The budgets
+assume a BUFx4 cell
 driving each input and a 5 fF load on each output.
 
 .. list-table::
@@ -225,7 +226,7 @@ The block's static IR drop is held to 3% a rail, 1.0% in the bank and 2.0% at
 the top, with each SRAM taken at 2 mW. The drop outside the block is the SoC's.
 The workload draws 283 mW at TT, about 404 mA or 6 mA a VDD bump (run
 top_13_grid). With that current the top drops 1.07% on VDD and 1.10% on VSS,
-and the bank 0.56% (run bank_10_signoff).
+and the bank 0.56% (run bank_11_signoff).
 
 
 Scan
@@ -307,6 +308,6 @@ view are estimates.
    * - power and supply current
      - top_13_grid, with each bank at the power of its own run
    * - IR drop
-     - top_13_grid for the top, bank_10_signoff for the bank
+     - top_15_signoff for the top, bank_11_signoff for the bank
    * - Liberty arcs through the SRAMs
      - They stay estimates, because the SRAM has a typical view only.
