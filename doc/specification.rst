@@ -291,7 +291,7 @@ An open entry is closed for one of four reasons:
    * - full
      - All 64 byte-valid bits are set.
    * - flush
-     - The entry was open when a flush pulse reached the bank.
+     - The entry was open in a cycle in which ``cfg_flush`` was high at the bank.
    * - age
      - ``AGE_LIMIT`` is not 0 and the entry's age has reached it.
    * - free threshold
