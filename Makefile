@@ -12,6 +12,7 @@ export THREADS
 -include flow/bank.mk
 -include flow/top.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include model/model.mk
 -include signoff/checks/checks.mk
 

@@ -1,0 +1,44 @@
+# Release 1.1: the credit-overflow change as an ECO on the routed 1.0 top
+
+ECO_SRC := build/eco/src
+ECO_DIR := build/vsc_top_1_1
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_STAMP := $(ECO_SRC)/patched.txt
+
+.PHONY: eco-source eco-synth eco-layout eco-final
+
+eco-source: $(ECO_STAMP)
+eco-synth: $(ECO_NETLIST)
+eco-layout: $(ECO_DIR)/final.def
+eco-final: $(ECO_DIR)/final.gds
+
+# Copy the released sources and apply the patches
+# The copy is read from the project's root through build/eco/src/..., and
+# from its own folder by synthesis, so it links the build folder and the
+# constraints back.
+$(ECO_STAMP): $(ECO_PATCHES) designs/vsc_top_1_1.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/designs
+	cp -r rtl tb model $(ECO_SRC)/
+	set -e; for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch; \
+	done
+	cp designs/vsc_top_1_1.json $(ECO_SRC)/designs/vsc_top.json
+	ln -s $(CURDIR)/constraints $(ECO_SRC)/constraints
+	ln -s $(abspath build) $(ECO_SRC)/build
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied" | tee $@
+
+# The ECO stage on the routed 1.0 top
+# It reads the start's database and extraction, adds the cells, routes the
+# touched nets and writes the 1.1 layout, its netlist and scan chains.
+$(ECO_DIR)/final.def: flow/eco/eco.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/scan_chains.txt \
+  $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(ROUTE_HOOK)
+	$(call top_run,$(LAYOUT_RUN) flow/eco/eco.tcl,$(ECO_DIR),eco)
+
+# Stream the 1.1 top as the 1.0 top is streamed
+$(ECO_DIR)/final.gds: flow/top/gds_merge.py $(ECO_DIR)/final.def $(BANK_DB) $(BANK_GDS)
+	$(KLAYOUT_PYTHON) flow/top/gds_merge.py $(ECO_DIR)/final.def $@ --tech $(KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --layout ,$(TOP_LAYOUTS)) --black-box 'fakeregfile_.*' \
+	  > $(ECO_DIR)/gds_merge.log 2>&1 || { tail -20 $(ECO_DIR)/gds_merge.log; exit 1; }
+	@grep -E "^gds: " $(ECO_DIR)/gds_merge.log
