@@ -26,6 +26,8 @@ help:
 	@echo "make top-place   top through placement"
 	@echo "make model       protocol and pipeline models"
 	@echo "make handoff     views of both levels for chip integration"
+	@echo "make eco-final   release 1.1 ECO on the routed top, to GDS"
+	@echo "make handoff-1-1 views of release 1.1"
 
 # sign-off groups used while working
 lock:
@@ -37,6 +39,11 @@ bench-top: $(GRADE_CHECK)
 bench-bank: $(GRADE_CHECK)
 	signoff run signoff/vsc_bank.toml --only lock,design,bench
 
+# The release 1.1 bench runs on the patched copy. Coverage, mutants and
+# gate-level runs of release 1.1 are left to make signoff.
+bench-top-1-1: build/eco/src/patched.txt $(GRADE_CHECK)
+	signoff run signoff/vsc_top_1_1.toml --only lock,design,bench
+
 # constraints and taps before routing
 early-bank: build/vsc_bank/5_place.odb
 	signoff run signoff/vsc_bank.toml --early build/vsc_bank/5_place.def
@@ -45,7 +52,7 @@ early-top: build/synth/vsc_top/synth.v
 	signoff run signoff/vsc_top.toml --early build/synth/vsc_top/synth.v
 
 # landing checks, counted so that a failed step never hides behind a later one
-CI_STEPS ?= lock bench-top bench-bank bank-place bank-check bank-equiv early-bank early-top
+CI_STEPS ?= lock bench-top bench-top-1-1 bench-bank bank-place bank-check bank-equiv early-bank early-top
 
 ci:
 	@pass=0; fail=0; \

@@ -42,3 +42,8 @@ $(ECO_DIR)/final.gds: flow/top/gds_merge.py $(ECO_DIR)/final.def $(BANK_DB) $(BA
 	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --layout ,$(TOP_LAYOUTS)) --black-box 'fakeregfile_.*' \
 	  > $(ECO_DIR)/gds_merge.log 2>&1 || { tail -20 $(ECO_DIR)/gds_merge.log; exit 1; }
 	@grep -E "^gds: " $(ECO_DIR)/gds_merge.log
+
+# Pictures of the two ECO regions, the added cells in red and their nets in yellow
+runs/vsc_top_1_1_eco_status.png runs/vsc_top_1_1_eco_arbiter.png &: $(ECO_DIR)/final.def flow/eco/picture.tcl
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_CELLS=$(ECO_DIR)/eco_cells.txt PICTURE_PREFIX=runs/vsc_top_1_1_eco \
+	  PICTURE_LEFS=$(BANK_LEF) $(PICTURE_RUN) flow/eco/picture.tcl

@@ -1,6 +1,10 @@
 # Hand-off views of both levels
 
-HANDOFF_DIR := build/handoff
+# A release other than 1.0 gives its own folder and the layout run of its
+# top, as make handoff-1-1 does.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP_RUN ?= vsc_top
+HANDOFF_CHECK_DIR ?= build/checks/handoff
 HANDOFF_LEVELS := vsc_bank vsc_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -12,17 +16,27 @@ HANDOFF_BANK_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(ABSTRACT_DIR)/vsc_ba
 # The layouts are taken as they stand, as the top takes the bank's GDS, so
 # that a hand-off never reruns a layout flow. The parasitics are those of
 # the last sign-off run of each level, which timed the layout with them.
-HANDOFF_DB = build/$(1)/final.odb
-HANDOFF_NETLIST = build/$(1)/final.v
-HANDOFF_GDS = build/$(1)/final.gds
-HANDOFF_SPEF = build/signoff/$(1)/parasitics/SS.spef
+HANDOFF_RUN = $(if $(filter vsc_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
+HANDOFF_DB = build/$(call HANDOFF_RUN,$(1))/final.odb
+HANDOFF_NETLIST = build/$(call HANDOFF_RUN,$(1))/final.v
+HANDOFF_GDS = build/$(call HANDOFF_RUN,$(1))/final.gds
+HANDOFF_SPEF = build/signoff/$(call HANDOFF_RUN,$(1))/parasitics/SS.spef
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
   $(addprefix $(HANDOFF_DIR)/$(level)/$(level),.odb .gds .lef .v .spef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
-.PHONY: handoff handoff-check handoff-selftest
+.PHONY: handoff handoff-check handoff-selftest handoff-1-1 handoff-check-1-1
+
+# Release 1.1 views come from the ECO layout and its sign-off run
+HANDOFF_1_1 := HANDOFF_DIR=build/handoff_1_1 HANDOFF_TOP_RUN=vsc_top_1_1 HANDOFF_CHECK_DIR=build/checks_1_1/handoff
+
+handoff-1-1:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_1_1)
+
+handoff-check-1-1:
+	$(MAKE) --no-print-directory handoff-check $(HANDOFF_1_1)
 
 handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF_DIR) && md5sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > manifest.md5
@@ -97,7 +111,6 @@ $(HANDOFF_DIR)/vsc_top/vsc_top_%.lib: flow/top/9_views.tcl $(HANDOFF_DIR)/vsc_to
 HANDOFF_TIMER := $(LAYOUT_RUN)
 HANDOFF_TOP_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vsc_top/vsc_top_$(mode)_$(corner).sdc))
 HANDOFF_TOP_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vsc_top/vsc_top_$(corner).lib)
-HANDOFF_CHECK_DIR := build/checks/handoff
 HANDOFF_BANK_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vsc_bank/vsc_bank_$(mode)_$(corner).sdc))
 HANDOFF_SDC_CHECK = $(PYTHON) signoff/checks/handoff_sdc.py --timer "$(HANDOFF_TIMER)" \
   --netlist $(HANDOFF_DIR)/vsc_top/vsc_top.v --spef $(HANDOFF_DIR)/vsc_top/vsc_top.spef

@@ -114,8 +114,10 @@ proc add_cell {name master_name} {
   return $inst
 }
 
+# A net is named after the cell that drives it, with _net behind, since
+# Verilog keeps cells and nets in one name space.
 proc add_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  return [odb::dbNet_create [ord::get_db_block] ${name}_net]
 }
 
 set touched [dict create]
@@ -563,6 +565,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $new_cells cells added in all, none of the start cells moved"
+
+# List the added cells for the record and the picture
+set handle [open $results/eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    puts $handle [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+close $handle
 
 # Save the layout before extraction
 write_db $results/final.odb
