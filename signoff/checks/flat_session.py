@@ -83,7 +83,8 @@ def run(work, name, preamble, script, extra="", timeout=7200):
     session = work / f"{name}.tcl"
     session.write_text(f"{preamble}\n{extra}\nsource {CHECKS / script}\nputs \"flat: done\"\n")
     log = work / f"{name}.log"
-    print(f"flat: running {session}, log in {log}", flush=True)
+    # Print the line in one write, since sessions can start side by side
+    print(f"flat: running {session}, log in {log}\n", end="", flush=True)
     with open(log, "w") as stream:
         status = subprocess.run(["sta", "-no_init", "-exit", str(session)], stdout=stream,
                                 stderr=subprocess.STDOUT, timeout=timeout).returncode
