@@ -374,7 +374,10 @@ With no store in flight, every line buffer is empty and each bank's root gate
 stays closed (specification, section Bank clock gates). Only the spine's
 registers, the banks' few always-on registers, the clock tree ahead of the bank
 gates and leakage draw power. The standard cells then draw 7.372 mW, 14.7% of
-the 50.095 mW that they draw at full load, against a limit of 15%.
+the 50.095 mW that they draw at full load, against a limit of 15%, which is
+judged at TT. With the same activity, SS gives 16.8% (6.859 of 40.717 mW)
+because the cells leak 11.6 times as much at 100 C, and FF gives 14.5% (9.432
+of 65.001 mW). SS stands in ``signoff/pending`` (run idle_power).
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +411,10 @@ standard-cell figure is the total less the macros, so the SRAMs, whose model is
 typical only, are not part of the ratio. These flat figures don't compare with
 the 283 mW above, which counts each bank at the power of its own sign-off run.
 
-``make own-idle`` makes the activity dumps (about 10 minutes) and runs the
-power session (about 25 minutes). ``make idle-report`` then writes its figures
-with these conditions to ``build/reports/idle_power.rpt``.
+``make own-idle`` makes the activity dumps (about 10 minutes) and runs one
+power session at each of SS, TT and FF, side by side (about 28 minutes).
+``make idle-report`` then writes the figures of all three corners with these
+conditions to ``build/reports/idle_power.rpt``.
 
 
 Scan
@@ -549,7 +553,8 @@ typical view are estimates.
    * - power and supply current
      - top_17_closure, with each bank at the power of bank_12_closure
    * - idle power
-     - top_17_closure and bank_12_closure, flat (own idle check)
+     - top_17_closure and bank_12_closure, flat (own idle check), at SS, TT
+       and FF in run idle_power
    * - IR drop
      - top_17_closure for the top, bank_12_closure for the bank
    * - Liberty arcs through the SRAMs
@@ -561,7 +566,8 @@ What was not run or is an estimate:
   die's 10 um windows), not on every window. The bank's is whole.
 - Every timing figure on an SRAM path, and the SRAMs' power, rest on the
   SRAM's typical-only view with the grade applied to it.
-- Idle power was analysed at TT only.
+- Idle power at SS is 16.8%, above the limit, and stands in
+  ``signoff/pending``. The limit is judged at TT.
 - The top's LEF has not been read by a router outside this repository.
 - The bank's timing views are handed over as the top used them and are not
   checked against the routed bank by a check of their own; the top's views

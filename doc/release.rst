@@ -1,19 +1,26 @@
 Davenport-VSC release 1.0
 =========================
 
-Release 1.0 is the design of commit 4174ded, signed off at both levels
-by one ``make signoff`` from a clean checkout (runs bank_12_closure and
-top_17_closure). The commit is tagged ``v1.0``. Later commits on the same
-line change documents and records only, unless the run table says otherwise.
+Release 1.0 is the design of commit 4174ded
+(``4174ded678e46be87129de9aeb964436673eb568``), signed off at both levels by
+one ``make signoff`` from a clean checkout of that commit (runs
+bank_12_closure and top_17_closure). A release is named by its commit alone.
+Later commits change documents, records, test cases and the project's own
+checks, never the RTL, the constraints or the flow, unless the run table says
+otherwise.
 
 What you get
 ------------
 
-``make handoff`` on a clean checkout of ``v1.0`` rebuilds both levels and
+``make handoff`` on a clean checkout of commit 4174ded rebuilds both levels and
 writes the views below into ``build/handoff/vsc_bank`` and
 ``build/handoff/vsc_top`` (the integration notes, section Views handed over,
 describe each file). It needs the sign-off runs of both levels first, so run
-``make signoff``, which makes the views as its last steps.
+``make signoff``, which makes the views as its last steps. In a clone of the
+repository::
+
+    git checkout 4174ded678e46be87129de9aeb964436673eb568
+    make signoff
 
 .. list-table::
    :header-rows: 1
@@ -90,12 +97,14 @@ The README's table gives every target with the figure of the closure run.
 Open items and estimates
 ------------------------
 
-No row stands in ``signoff/pending``. The following are not measured or rest
+At commit 4174ded no row stood in ``signoff/pending``. Idle power was later
+analysed at SS and FF on the same layouts (run idle_power). SS gives 16.8%,
+above the 15% limit, which is judged at TT, and stands in ``signoff/pending``
+as ``idle_power_ss``. FF gives 14.5%. The following are not measured or rest
 on estimates:
 
 - Every figure on an SRAM path rests on the SRAM's typical-only view.
 - The top's DRC runs on the command's sample of windows, not on the whole die.
-- Idle power was analysed at TT only.
 - Seven mutants of the top's default and control draws survive, within the
   check's bars, and the command's own
   proofs did not finish on them. One of them, a bank root gate's test pin

@@ -21,10 +21,12 @@ and the L2 port on the east edge.
 **Status: signed off.** One `make signoff` from a clean checkout of commit
 4174ded gave SIGNOFF PASS at both levels, the bank with 28 checks (run
 bank_12_closure) and the top with 29 (run top_17_closure), and every own
-check passed on those layouts. No row stands in `signoff/pending`.
+check passed on those layouts. One row of the project's own stands in
+`signoff/pending`: idle power at SS is 16.8% of full load, above the 15%
+limit, which is judged at TT (run idle_power).
 
-**Release 1.0** is commit 4174ded, tagged `v1.0`: both levels signed off,
-with the hand-off views that `make handoff` builds from it
+**Release 1.0** is commit 4174ded: both levels signed off, with the
+hand-off views that `make handoff` builds on a clean checkout of that commit
 (`doc/release.rst`).
 
 The outline was frozen at RTL freeze: a bank of 98.874 x 99.090 um (core
@@ -56,7 +58,7 @@ an SRAM path is an estimate.
 | clock skew | at most 100 ps | 47.1 ps over every register from `clk`, banks' included | own-clock | met |
 | insertion | at most 595 ps from `clk` | 501.8 ps | own-clock | met |
 | trunk layers | at least 95% | 98.91% bank (M5/M6), 98.20% top (M6/M7) | own-trunk, `make trunk-report` | met |
-| idle power | at most 15% of full load | 14.7% (7.372 of 50.095 mW, standard cells, TT) | own-idle, `make idle-report` | met |
+| idle power | at most 15% of full load, judged at TT | 14.7% at TT (7.372 of 50.095 mW, standard cells), 16.8% at SS and 14.5% at FF (run idle_power) | own-idle, `make idle-report` | met at TT, SS listed in `signoff/pending` |
 | static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56%; top 1.07% VDD, 1.10% VSS; 1.65% together | sign-off `ir`, own-ir | met |
 | flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +28.7 ps (func, SS), hold +9.5 ps (FF), in all four sessions | own-flat | met |
 | hand-off views | stand-alone SDC and top Liberty match the routed top | port slacks under the stand-alone SDC within 0.07 ps of the project's constraints at both levels; the top's views within 7.2 ps of the routed top (8 ps allowed) | handoff-check | met |
