@@ -47,3 +47,18 @@ $(ECO_DIR)/final.gds: flow/top/gds_merge.py $(ECO_DIR)/final.def $(BANK_DB) $(BA
 runs/vsc_top_1_1_eco_status.png runs/vsc_top_1_1_eco_arbiter.png &: $(ECO_DIR)/final.def flow/eco/picture.tcl
 	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_CELLS=$(ECO_DIR)/eco_cells.txt PICTURE_PREFIX=runs/vsc_top_1_1_eco \
 	  PICTURE_LEFS=$(BANK_LEF) $(PICTURE_RUN) flow/eco/picture.tcl
+
+# Own checks of the 1.1 layout
+# Every own check runs on the ECO layout, its sign-off run and the 1.1
+# views, with the bank as in 1.0. The four-state check reads the patched
+# sources and their synthesis, and the workload comes from the 1.1 bench.
+OWN_CHECKS_1_1 := CHECKS_DIR=build/checks_1_1 REPORTS_DIR=build/reports_1_1 \
+  TOP_FINAL_DEF=$(ECO_DIR)/final.def TOP_FINAL_NETLIST=build/signoff/vsc_top_1_1/layout/final.v \
+  TOP_PARASITICS=build/signoff/vsc_top_1_1/parasitics/{corner}.spef TOP_REPORT=build/signoff/vsc_top_1_1/report.json \
+  TOP_CHAINS=$(ECO_DIR)/scan_chains.txt XRESET_ROOT=$(ECO_SRC) XRESET_TOP_NETLIST=$(ECO_NETLIST) \
+  ACTIVITY_DESIGN=designs/vsc_top_1_1.json $(HANDOFF_1_1)
+
+.PHONY: own-checks-1-1 trunk-report-1-1 idle-report-1-1
+
+own-checks-1-1 trunk-report-1-1 idle-report-1-1: %-1-1:
+	$(MAKE) --no-print-directory $* $(OWN_CHECKS_1_1)

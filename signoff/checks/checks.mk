@@ -20,6 +20,10 @@ TOP_CHAINS ?= build/vsc_top/scan_chains.txt
 # Synthesized netlists for the four-state check
 XRESET_TOP_NETLIST ?= build/synth/vsc_top/synth.v
 XRESET_BANK_NETLIST ?= build/synth/vsc_bank/synth.v
+XRESET_ROOT ?= .
+
+# Design file whose bench gives the workload's activity
+ACTIVITY_DESIGN ?= designs/vsc_top.json
 
 # Idle run length in core cycles, after each of its three resets
 IDLE_CYCLES ?= 2000
@@ -48,7 +52,8 @@ own-checks:
 	test $$fail -eq 0
 
 own-xreset:
-	$(call own_check,own-xreset,tools/xcheck.sh rtl && tools/xcheck.sh netlist $(XRESET_TOP_NETLIST) $(XRESET_BANK_NETLIST))
+	$(call own_check,own-xreset,tools/xcheck.sh --root $(XRESET_ROOT) --work $(CHECKS_DIR)/xreset/rtl rtl \
+	  && tools/xcheck.sh --work $(CHECKS_DIR)/xreset/netlist netlist $(XRESET_TOP_NETLIST) $(XRESET_BANK_NETLIST))
 
 own-slvt:
 	$(call own_check,own-slvt,$(PYTHON) $(CHECKS)/slvt_share.py $(TOP_FINAL_DEF) $(BANK_FINAL_DEF))
@@ -90,7 +95,7 @@ mutant-proofs: $(GRADE_CHECK)
 
 # Activity of the final netlists
 ACTIVITY := $(PYTHON) $(CHECKS)/activity.py --netlist $(TOP_FINAL_NETLIST) --block vsc_bank=$(BANK_FINAL_NETLIST) \
-	--model tb/fakeregfile_64x64.sv
+	--model tb/fakeregfile_64x64.sv --design $(ACTIVITY_DESIGN)
 
 $(CHECKS_DIR)/power/workload.vcd: $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) $(CHECKS)/activity.py
 	$(ACTIVITY) $@ --bench vsc_tb --plusarg=+test=workload --plusarg=+period_ns=1
