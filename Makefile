@@ -16,7 +16,8 @@ export THREADS
 -include model/model.mk
 -include signoff/checks/checks.mk
 
-.PHONY: all help ci lock bench-top bench-bank early-bank early-top signoff signoff-bank signoff-top
+.PHONY: all help ci lock bench-top bench-top-1-1 bench-bank early-bank early-top
+.PHONY: signoff signoff-bank signoff-top signoff-top-1-1
 
 all: top-place
 
@@ -63,10 +64,11 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-# whole sign-off: both levels rebuilt to GDS, the sign-off command on each
-# level alone (the partition first, since the top reads its run), then the
-# project's own checks, the hand-off views and the two reports
-SIGNOFF_STEPS ?= signoff-bank signoff-top own-checks handoff trunk-report idle-report
+# whole sign-off: the bank, the 1.0 top and the 1.1 ECO rebuilt to GDS, the
+# sign-off command on each alone (the partition first, since the tops read
+# its run), then the 1.1 views, every own check on the 1.1 layout and the
+# two reports. make handoff still builds the 1.0 views.
+SIGNOFF_STEPS ?= signoff-bank signoff-top signoff-top-1-1 handoff-1-1 own-checks-1-1 trunk-report-1-1 idle-report-1-1
 
 # The whole runs renew runs/signoff.csv, which is committed with their figures.
 SIGNOFF_RECORD ?= --record
@@ -77,7 +79,10 @@ signoff-bank: build/vsc_bank/final.gds $(GRADE_CHECK)
 signoff-top: build/vsc_top/final.gds
 	signoff run signoff/vsc_top.toml $(SIGNOFF_RECORD)
 
-signoff: build/vsc_bank/final.gds build/vsc_top/final.gds
+signoff-top-1-1: build/vsc_top_1_1/final.gds $(ECO_NETLIST)
+	signoff run signoff/vsc_top_1_1.toml $(SIGNOFF_RECORD)
+
+signoff: build/vsc_bank/final.gds build/vsc_top/final.gds build/vsc_top_1_1/final.gds $(ECO_NETLIST)
 	@pass=0; fail=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== signoff step $$step"; \
