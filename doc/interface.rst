@@ -361,6 +361,15 @@ earliest. If the L2 returns the credit of a half-line ``d`` cycles after it
 receives it, it needs at least ``11 + d`` credits in circulation to take one
 half-line a cycle.
 
+From release 1.1 the count saturates at 255. A credit given in cycle ``j`` that
+finds 255 unspent credits is kept only if the collector spends one in the same
+cycle, which shows as ``l2_valid`` in cycle ``j+10``. Otherwise the credit is
+dropped, the count stays at 255, and CREDIT_ERROR (STATUS[4]) is set until the
+next core reset. The dropped credit is lost. An L2 that counts the credits it
+has granted therefore counts one more than the collector holds, until the next
+core reset makes it recount its free slots. In release 1.0 such a credit
+wrapped the count to 0.
+
 
 AHB-Lite port
 -------------
@@ -483,7 +492,9 @@ Register map
      - STATUS
      - RO
      - 0x0000_000C
-     - [0] CORE_IN_RESET, [1] BUSY, [2] CFG_PENDING, [3] FLUSH_DONE.
+     - [0] CORE_IN_RESET, [1] BUSY, [2] CFG_PENDING, [3] FLUSH_DONE,
+       [4] CREDIT_ERROR (from release 1.1). After ``hresetn``, BUSY and
+       CREDIT_ERROR read 0 until status arrives.
    * - 0x10
      - DESC_COUNT
      - RO
@@ -507,8 +518,8 @@ Register map
    * - 0x20
      - ID
      - RO
-     - 0x5653_0001
-     - Block identifier.
+     - 0x5653_0002
+     - Block identifier. Release 1.0 reads 0x5653_0001.
 
 CTRL and the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -581,13 +592,20 @@ STATUS and counters
   back behind it, has completed and status taken after it has arrived. It
   reads 1 after ``hresetn``, and 0 while status shows the core still completing
   a flush that it took before the AHB reset.
+- CREDIT_ERROR (from release 1.1) reads 1 once status taken after a dropped L2
+  credit has arrived (section Credits). Only ``rst_n`` clears it. Traffic,
+  register writes, FLUSH and ``hresetn`` leave it set in the core.
 
 The counters are 32 bits wide and wrap. They live in the core, reset with
 ``rst_n`` and keep counting through ``hresetn``. Each counter registers its
 event before counting it, so a count lags its event by a cycle or two. While
-CORE_IN_RESET reads 1, BUSY and the counters are stale. After ``hresetn``, BUSY
-and the counters read 0, not unknown, until the first status image arrives,
-and CORE_IN_RESET reads 0 unless the core is in reset.
+CORE_IN_RESET reads 1, BUSY, CREDIT_ERROR and the counters are stale. After
+``hresetn``, BUSY, CREDIT_ERROR and the counters read 0, not unknown, until the
+first status image arrives, which is at most 16 ``hclk`` plus 16 ``clk`` cycles
+after the release, and CORE_IN_RESET reads 0 unless the core is in reset. A
+STATUS read right after an AHB reset can therefore show CREDIT_ERROR as 0 while
+the core holds it set. To check for a dropped credit after ``hresetn``, you
+read STATUS again once that time has passed.
 
 
 Crossings
@@ -606,9 +624,9 @@ Crossings
        after the data phase of the write. CFG_PENDING reads 1 until then.
    * - status image
      - ``clk`` to ``hclk``
-     - A read returns BUSY and counters at most 16 ``hclk`` plus 16 ``clk``
-       cycles old, and the counters lag their events by up to two more
-       ``clk`` cycles.
+     - A read returns BUSY, CREDIT_ERROR and counters at most 16 ``hclk``
+       plus 16 ``clk`` cycles old, and the counters lag their events by up
+       to two more ``clk`` cycles.
    * - CORE_IN_RESET
      - ``clk`` to ``hclk``
      - Reads 1 at most 1 ``clk`` plus 4 ``hclk`` cycles after ``rst_n``
@@ -645,7 +663,7 @@ least one rising edge of ``hclk``.
      - All stores the core holds: queues, pipeline, residue, bank queues,
        open and closed entries, drains, and a half-line not yet transferred.
        A flush in progress ends. The counters return to 0, bank credits to 5
-       and L2 credits to 0.
+       and L2 credits to 0, and CREDIT_ERROR is cleared.
      - AGE and THRESHOLD return to their reset values, and a write whose data
        phase ends in reset is lost, as is a FLUSH still held back.
      - All of both.
@@ -671,7 +689,8 @@ least one rising edge of ``hclk``.
    * - status
      - CORE_IN_RESET reads 1 until the first status image taken after the
        reset arrives.
-     - BUSY and the counters read 0 until the first status image arrives.
+     - BUSY, CREDIT_ERROR and the counters read 0 until the first status
+       image arrives (section STATUS and counters).
      - CORE_IN_RESET reads 1 until fresh status arrives.
 
 A source that holds ``lane_valid`` or ``desc_valid`` high through a core reset
@@ -723,6 +742,9 @@ Ordering and collisions
      - The collector's unspent credits are cleared, and the L2 recounts its
        free slots as described under Credits, so no slot is lost or credited
        twice.
+   * - An L2 credit and a grant in one cycle
+     - The count stays as it was. At 255 credits the credit is kept and
+       nothing is dropped (from release 1.1, section Credits).
    * - Two FLUSH writes close together
      - The second is held back until the core has taken the first, then sent.
        If it arrives while the first is still completing, the ports stay

@@ -429,6 +429,17 @@ are part of that count, not added to it. The rules the L2 must follow, and the
 number of credits it needs for full rate, are given in the interface
 specification, section L2 port.
 
+From release 1.1 the counter saturates. A credit pulse that finds the count at
+255 in a cycle with no grant is dropped (``credit_dropped``), and it sets the
+sticky flag ``credit_error_q``, which only the core reset clears. A credit and
+a grant in the same cycle leave the count as it was, at 255 too, so they never
+count as an overflow. The flag reaches the AHB side as ``credit_error``, the
+most significant field of the status image, and STATUS[4] reads it. The
+assertion of release 1.0 that no credit arrives at a full count without a grant
+is replaced by one that no credit is counted at a full count without a grant.
+The change is an ECO on the routed 1.0 top, and it changes no port, latency or
+throughput.
+
 
 Configuration and status
 ------------------------
@@ -463,14 +474,15 @@ the ``hclk`` side reads FLUSH_DONE as 1 when the toggle equals its own, no
 flush is running and none is held back. The FLUSH write changes the ``hclk``
 toggle at once, so no snapshot from before it reads as done.
 
-The status image (flush toggle, flush level, busy and four 32-bit counters)
-returns to ``hclk`` by the
+The status image (flush toggle, flush level, busy and four 32-bit counters,
+and from release 1.1 the credit error flag) returns to ``hclk`` by the
 same handshake, continuously. The counters register their event pulses before
 counting, because the pulses come from both ends of the spine, so a count lags
 its event by a cycle or two. The AHB copy of the image is cleared by
-``hresetn``, so status reads 0, not unknown, until the first image arrives. The
-register map, the crossing latencies and the reset behaviour are given in the
-interface specification.
+``hresetn``, so status reads 0, not unknown, until the first image arrives. A
+credit error set before an AHB reset therefore reads 0 until then, as BUSY
+does. The register map, the crossing latencies and the reset behaviour are
+given in the interface specification.
 
 
 Clocks and resets
@@ -1018,6 +1030,44 @@ placement order. In the RTL each module ties its ``scan_out`` to 0.
      - about 190 flops (estimate)
 
 At 100 MHz the longest chain shifts in about 30 us.
+
+Release 1.1 chains
+~~~~~~~~~~~~~~~~~~
+
+The release 1.1 ECO adds three flops to the top: ``credit_error_q`` and the
+credit error bit of the status image held in ``vsc_stat_cdc`` on ``clk``, and
+that bit of the AHB copy on ``hclk``. The ECO stage stitches each new flop into
+the nearest chain of its clock, which puts them on chains 16, 18 and 19. The
+release 1.0 lengths below are those of run top_17_closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Chain
+     - Clock
+     - Release 1.0
+     - Release 1.1
+   * - 0 to 15
+     - ``clk``
+     - 3,010 flops each
+     - unchanged
+   * - 16
+     - ``clk``
+     - 2,037 flops
+     - 2,038 flops
+   * - 17
+     - ``clk``
+     - 2,037 flops
+     - unchanged
+   * - 18
+     - ``clk``
+     - 2,038 flops
+     - 2,039 flops
+   * - 19
+     - ``hclk``
+     - 185 flops
+     - 186 flops
 
 
 Protocol models
