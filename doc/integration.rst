@@ -35,6 +35,45 @@ specification. The floorplan, clock tree and power grid are derived in the
 specification.
 
 
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour of the L2 credit port and leaves the ports,
+pins, outline, bank, latency and throughput of release 1.0 as they were. It was
+made as an ECO on the routed 1.0 top, so the 1.0 views of the bank still hold
+and those of the top are replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - credit at 255 unspent credits, no grant in that cycle
+     - the count wraps to 0 and the drain stops
+     - the credit is dropped and the count stays 255
+   * - STATUS[4]
+     - reads 0
+     - CREDIT_ERROR: 1 once status taken after a dropped credit has arrived,
+       cleared only by ``rst_n``
+   * - ID
+     - 0x5653_0001
+     - 0x5653_0002
+   * - scan chains 16, 18 and 19
+     - 2,037, 2,038 and 185 flops
+     - 2,038, 2,039 and 186 flops
+
+The L2 must still never give more than 255 credits ahead of the beats it has
+received. CREDIT_ERROR reports a credit that broke that rule, and the count
+then lags the L2's by one for each dropped credit, so a set CREDIT_ERROR calls
+for a core reset with the L2 credit procedure below. After ``hresetn`` alone,
+CREDIT_ERROR reads 0, like BUSY, until the first status image arrives, within
+16 ``hclk`` and 16 ``clk`` cycles of the release: read STATUS again after
+that before you act on it. A test program built from the 1.0 views shifts the
+wrong number of bits on chains 16, 18 and 19 and must be rebuilt from the 1.1
+netlist and chain lengths (section Scan).
+
 Views handed over
 -----------------
 
@@ -435,19 +474,21 @@ Scan
    * - 16 to 18
      - ``clk``
      - top
-     - 2,037, 2,037 and 2,038
+     - 2,038, 2,037 and 2,039 (release 1.0: 2,037, 2,037 and 2,038)
    * - 19
      - ``hclk``
      - top, AHB side
-     - 185
+     - 186 (release 1.0: 185)
 
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, which opens all
 clock gates. Each chain stays in one clock domain, so no lock-up latch is needed
 between domains. The kit's scan flop has only an inverted output, so the chains
 invert between flops. The chain order is read from the routed netlist. The
-SRAMs are not on any chain. The lengths are those of the closure run, and the
-own scan check shifted 128 bits through every chain of the routed netlists
-in simulation (run top_17_closure). The two flops of the core reset
+SRAMs are not on any chain. The 1.0 lengths are those of the closure run,
+and the own scan check shifted 128 bits through every chain of the routed
+netlists in simulation (run top_17_closure). The ECO stitched its three flops
+into chains 16, 18 and 19 behind their neighbours (run top_18_eco_1_1), and
+the 1.1 lengths are those of its chain list. The two flops of the core reset
 synchronizer have no scan twin and stay off the chains.
 
 

@@ -587,11 +587,18 @@ STATUS and counters
   L2 output register.
 - CFG_PENDING reads 1 from a configuration write, or the release of either
   reset, until the core has taken the latest image, and while a FLUSH is held
-  back. It stays 1 through a core reset.
+  back. It stays 1 through a core reset. After a core reset it rises one
+  ``hclk`` cycle after CORE_IN_RESET, so a read in the first cycle in which
+  CORE_IN_RESET reads 1 can still show CFG_PENDING 0.
 - FLUSH_DONE reads 0 from a FLUSH write until that FLUSH, and every one held
   back behind it, has completed and status taken after it has arrived. It
   reads 1 after ``hresetn``, and 0 while status shows the core still completing
-  a flush that it took before the AHB reset.
+  a flush that it took before the AHB reset. It is taken from the status image
+  like BUSY, so it is stale while CORE_IN_RESET reads 1. An image taken before
+  a short ``hresetn`` can also arrive just after it. It still shows the flush
+  toggle that the AHB reset cleared on this side, so FLUSH_DONE can read 0
+  until status taken after the core has taken the configuration sent at the
+  release has arrived.
 - CREDIT_ERROR (from release 1.1) reads 1 once status taken after a dropped L2
   credit has arrived (section Credits). Only ``rst_n`` clears it. Traffic,
   register writes, FLUSH and ``hresetn`` leave it set in the core.
