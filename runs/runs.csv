@@ -29,3 +29,5 @@ top_15_signoff,2026-12-20,vsc_top,final,30314,4474,80.2,0.023,0.000,0.011,0,0,re
 top_16_spine_terms,2026-12-20,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,,redundant residue carry and credit busy terms removed with assertions; route hold margin 12 ps (sign-off hold was +9.3 ps at 8 ps); mutants 26 of 30; sign-off slack and electrical in partial runs
 bank_12_closure,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,one make signoff from a clean checkout of 4174ded with --record: SIGNOFF PASS (28 checks); DEF identical to bank_11_signoff; mutants 28 of 30
 top_17_closure,2026-12-20,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,0,one make signoff from a clean checkout of 4174ded with --record: SIGNOFF PASS (29 checks); IR 1.09%; mutants 27 of 30; own checks in the same run
+top_18_eco_1_1,2026-12-20,vsc_top,final,30658,4492,80.2,0.030,0.000,0.011,0,0,release 1.1 ECO on the routed 1.0 top: 39 cells added (24 logic; 15 repair buffers), none moved or removed; 193 nets rerouted; frozen and equiv pass
+top_19_signoff_1_1,2026-12-20,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,whole sign-off of the 1.1 configuration with --record: SIGNOFF PASS (30 checks); mutants 28 of 30 and 17 of 20 on the patched sources

@@ -32,3 +32,20 @@ vsc_top,setup_slack_ns,0.029109
 vsc_top,synth_cells,19719
 vsc_top,timed_endpoints,32240
 vsc_top,wire_length_um,442460
+vsc_top_1_1,bench_cycles,3988
+vsc_top_1_1,bench_in_beats_pct,100
+vsc_top_1_1,bench_out_beats_pct,100
+vsc_top_1_1,bench_strided_elements_pct,100
+vsc_top_1_1,cell_area_um2,4492.4
+vsc_top_1_1,core_area_um2,103426
+vsc_top_1_1,die_area_um2,106376
+vsc_top_1_1,excepted_endpoints,628
+vsc_top_1_1,exceptions,10
+vsc_top_1_1,hold_slack_ns,0.010845
+vsc_top_1_1,max_delays_ns,1
+vsc_top_1_1,period_ns,1
+vsc_top_1_1,power_mw,282.752
+vsc_top_1_1,setup_slack_ns,0.030032
+vsc_top_1_1,synth_cells,19747
+vsc_top_1_1,timed_endpoints,32252
+vsc_top_1_1,wire_length_um,443143
