@@ -1,5 +1,67 @@
-Davenport-VSC release 1.0
-=========================
+Davenport-VSC releases
+======================
+
+A release is named by its commit alone. Release 1.1 is an ECO on the routed
+top of release 1.0, and the bank is the same in both.
+
+Release 1.1
+-----------
+
+Release 1.1 drops an L2 credit that arrives with 255 credits unspent and no
+grant in that cycle, keeps the count at 255, and reports it in a sticky
+CREDIT_ERROR that reads as STATUS[4]; ID reads 0x5653_0002. Ports, pins,
+outline, bank, latency and throughput are those of 1.0. The interface
+specification gives the behaviour, marked as from release 1.1, and the
+integration notes, section Release 1.1, what an integrator must change.
+
+The RTL, model and bench changes are the patches in ``eco/``, which make
+applies to a copy of the released sources in ``build/eco/src``; ``rtl/`` stays
+as released. The ECO stage (``flow/eco/eco.tcl``, ``make eco-final``) adds 39
+cells to the routed 1.0 top that make rebuilds, moves or removes none, and
+reroutes 193 nets (run top_18_eco_1_1). Chains 16, 18 and 19 grow by one
+flop each, to 2,038, 2,039 and 186 flops.
+
+``make handoff-1-1`` writes the 1.1 views into ``build/handoff_1_1``: the
+bank's views as in 1.0, and the top's database, GDS, LEF, netlist, SPEF,
+Liberty at SS, TT and FF and stand-alone SDC from the ECO layout and its
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off of the top)
+     - Release 1.0 (top_17_closure)
+     - Release 1.1 (top_19_signoff_1_1)
+   * - setup slack, graded SS, both modes
+     - +29.1 ps
+     - +30.0 ps
+   * - hold slack, FF
+     - +10.8 ps
+     - +10.8 ps
+   * - static IR drop
+     - 1.09%
+     - 1.09%
+   * - cells placed
+     - 30,619
+     - 30,658
+   * - mutants caught, default and control draws
+     - 27 of 30, 16 of 20
+     - 28 of 30, 17 of 20
+
+The whole sign-off of the 1.1 configuration (``signoff/vsc_top_1_1.toml``,
+with the same locked limits, a ``[frozen]`` table whose start is the 1.0
+routed top, and goals on the cells added, removed, moved and resized and on
+the nets rerouted) gave SIGNOFF PASS with 30 checks (run
+top_19_signoff_1_1). Every own check passed on the 1.1 layout: the four-state
+check on the patched sources and their synthesis, SLVT 0.00%, clock
+insertion 501.8 ps and skew 47.1 ps, flat setup +27.6 ps and hold +9.5 ps,
+trunk layers 98.91% and 98.20%, idle power 14.7% at TT (16.8% at SS, 14.5% at
+FF), the IR split, all 20 chains shifting and the hand-off checks (run
+own_checks_1_1).
+
+Release 1.0
+-----------
 
 Release 1.0 is the design of commit 4174ded
 (``4174ded678e46be87129de9aeb964436673eb568``), signed off at both levels by
@@ -10,7 +72,7 @@ checks, never the RTL, the constraints or the flow, unless the run table says
 otherwise.
 
 What you get
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` on a clean checkout of commit 4174ded rebuilds both levels and
 writes the views below into ``build/handoff/vsc_bank`` and
@@ -50,7 +112,7 @@ repository::
      - ``build/reports/trunk_layers.rpt`` and ``build/reports/idle_power.rpt``
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels give SIGNOFF PASS in the closure run and again with
 ``signoff run --release``, which allows nothing open and compares the figures
@@ -64,7 +126,7 @@ Every own check of ``make signoff`` passed on the same layouts, and CI
 commit: 8 of 8 steps.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +157,7 @@ Figures
 The README's table gives every target with the figure of the closure run.
 
 Open items and estimates
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 At commit 4174ded no row stood in ``signoff/pending``. Idle power was later
 analysed at SS and FF on the same layouts (run idle_power). SS gives 16.8%,

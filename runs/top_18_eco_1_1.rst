@@ -106,3 +106,27 @@ compare (#109).
 
 The top's DRC ran on the command's sample of 221 of 1104 windows, as for
 1.0.
+
+Own checks on the 1.1 layout
+----------------------------
+
+``make own-checks-1-1`` ran every own check on the ECO layout (run
+own_checks_1_1), reading the netlist and extraction of the partial sign-off
+run of the same layout, before the 1.1 bench patch was merged, so the idle
+check's workload came from the 1.0 bench on the 1.1 netlist::
+
+    PASS reset x (rtl): no control output unknown after reset
+    PASS clock tree: insertion 501.8 ps, skew 47.1 ps over 54276 registers
+    FIGURE flat_setup_slack_func_SS_ps 27.6
+    FIGURE flat_hold_slack_func_FF_ps 9.5
+    FIGURE idle_power_pct_ss 16.8
+    FIGURE idle_power_pct 14.7
+    FIGURE idle_power_pct_ff 14.5
+    PASS scan shift: 20 chains shift 128 bits each after their length
+    PASS handoff liberty: every port slack of the views within 8 ps of the routed level
+    own checks: 9 passed, 0 failed
+
+Flat setup fell from +28.7 to +27.6 ps on the 1.0 worst path, which the ECO
+did not touch; the extraction of its neighbourhood changed with the rerouted
+nets. The scan check traced the ECO's chain list, with chains 16, 18 and 19
+one flop longer.
