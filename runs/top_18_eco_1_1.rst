@@ -126,7 +126,7 @@ check's workload came from the 1.0 bench on the 1.1 netlist::
     PASS handoff liberty: every port slack of the views within 8 ps of the routed level
     own checks: 9 passed, 0 failed
 
-Flat setup fell from +28.7 to +27.6 ps on the 1.0 worst path, which the ECO
-did not touch; the extraction of its neighbourhood changed with the rerouted
-nets. The scan check traced the ECO's chain list, with chains 16, 18 and 19
+Flat setup fell from +28.7 to +27.6 ps on the same path as in 1.0, from
+``desc_stride[6]`` into ``u_desc_queue.single_q[0]``, which has no ECO cell
+on it. Where the 1.1 ps came from was not traced. The scan check traced the ECO's chain list, with chains 16, 18 and 19
 one flop longer.
