@@ -18,16 +18,27 @@ cells coloured by unit from the lane and descriptor queues on the west edge,
 through the crossbar, distributor and column registers, to the gather chain
 and the L2 port on the east edge.
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit
-4174ded gave SIGNOFF PASS at both levels, the bank with 28 checks (run
-bank_12_closure) and the top with 29 (run top_17_closure), and every own
-check passed on those layouts. One row of the project's own stands in
+**Status: release 1.0 signed off; release 1.1 signed off at the top, with
+one whole run from a clean checkout still to come.** One `make signoff` from
+a clean checkout of commit 4174ded gave SIGNOFF PASS at both levels, the bank
+with 28 checks (run bank_12_closure) and the top with 29 (run
+top_17_closure), and every own check passed on those layouts. The release
+1.1 top, an ECO on that routed top, gave SIGNOFF PASS with 30 checks, its
+frozen check included (run top_19_signoff_1_1), and every own check passed
+on its layout (run own_checks_1_1). `make signoff` now builds and signs off
+the bank, the 1.0 top and the 1.1 top in one run; that run has not yet been
+made from a clean checkout. One row of the project's own stands in
 `signoff/pending`: idle power at SS is 16.8% of full load, above the 15%
 limit, which is judged at TT (run idle_power).
 
 **Release 1.0** is commit 4174ded: both levels signed off, with the
-hand-off views that `make handoff` builds on a clean checkout of that commit
-(`doc/release.rst`).
+hand-off views that `make handoff` builds on a clean checkout of that commit.
+**Release 1.1** drops an L2 credit that would wrap the count and reports it
+in STATUS[4] (CREDIT_ERROR); ID reads 0x5653_0002. It is the patches in
+`eco/` and the ECO stage `flow/eco/eco.tcl`, which adds 39 cells to the routed
+1.0 top and moves none (run top_18_eco_1_1; pictures
+`runs/vsc_top_1_1_eco_arbiter.png` and `runs/vsc_top_1_1_eco_status.png`).
+`make handoff-1-1` builds its views (`doc/release.rst`).
 
 The outline was frozen at RTL freeze: a bank of 98.874 x 99.090 um (core
 96.714 x 96.930 um) and a top of 451.818 x 235.440 um (core 447.498 x
@@ -37,36 +48,39 @@ P1 to P6 and C1 to C5).
 
 ## Targets and results
 
-Every figure comes from the closure run of commit 4174ded: the
-sign-off command on each level (`runs/signoff.csv`) and the own checks that
-`make signoff` runs after it. Runs are recorded in `runs/runs.csv` and
+Each figure names the release that it is of. Release 1.0 figures come from
+the closure run of commit 4174ded (runs bank_12_closure and top_17_closure),
+release 1.1 figures of the top from its sign-off run top_19_signoff_1_1 and
+the own checks on its layout (run own_checks_1_1); the bank is the same in
+both. The sign-off figures are recorded in `runs/signoff.csv`. Runs are recorded in `runs/runs.csv` and
 `runs/NAME.rst`. The SRAM has only a typical timing view, so every figure on
 an SRAM path is an estimate.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, graded SS | 1.0 GHz, setup slack >= 0 | bank +48.6 ps, top +29.1 ps (sign-off, both modes) | sign-off | met |
-| hold, FF | slack >= 0 | bank +9.5 ps, top +10.8 ps | sign-off | met |
+| core clock, graded SS | 1.0 GHz, setup slack >= 0 | bank +48.6 ps; top +30.0 ps in 1.1 (+29.1 ps in 1.0) (sign-off, both modes) | sign-off | met |
+| hold, FF | slack >= 0 | bank +9.5 ps; top +10.8 ps in 1.1 and 1.0 | sign-off | met |
 | AHB-Lite clock | 250 MHz, asynchronous | timed in the top's slack above; crossings pass | sign-off | met |
 | modes | `func`, `shift` at 100 MHz | slack passes in both | sign-off | met |
-| port budgets | lane, descriptor 400 ps, L2 500 ps, AHB 1.8 ns | sign-off `sdc` passes; port skew 8.7 ps (bank), 12.5 ps (top) | sign-off | met |
+| port budgets | lane, descriptor 400 ps, L2 500 ps, AHB 1.8 ns | sign-off `sdc` passes; port skew 8.7 ps (bank), 12.4 ps (top, 1.1) | sign-off | met |
 | pin sides | lane, descriptor west; L2 east; AHB south | 383 west, 331 east, 159 south; bank pins on the spine edge | floorplan check, sign-off `placement` | met |
 | outline | frozen: bank 9,800 um2, top 106,400 um2 | bank 9,797 um2 at 55.3%, top 106,376 um2 | sign-off `goals` | met |
 | channels | at most 12 um | 6.534 um | floorplan | met |
 | layers | M1-M6 bank, M1-M7 top, M8/M9 power | sign-off `routing` passes | sign-off | met |
 | SLVT | at most 28% of cells | 0.00% over the top and eight banks | own-slvt | met |
-| clock skew | at most 100 ps | 47.1 ps over every register from `clk`, banks' included | own-clock | met |
-| insertion | at most 595 ps from `clk` | 501.8 ps | own-clock | met |
+| clock skew | at most 100 ps | 47.1 ps over every register from `clk`, banks' included (1.1 and 1.0) | own-clock | met |
+| insertion | at most 595 ps from `clk` | 501.8 ps (1.1 and 1.0) | own-clock | met |
 | trunk layers | at least 95% | 98.91% bank (M5/M6), 98.20% top (M6/M7) | own-trunk, `make trunk-report` | met |
 | idle power | at most 15% of full load, judged at TT | 14.7% at TT (7.372 of 50.095 mW, standard cells), 16.8% at SS and 14.5% at FF (run idle_power) | own-idle, `make idle-report` | met at TT, SS listed in `signoff/pending` |
-| static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56%; top 1.07% VDD, 1.10% VSS; 1.65% together | sign-off `ir`, own-ir | met |
-| flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +28.7 ps (func, SS), hold +9.5 ps (FF), in all four sessions | own-flat | met |
+| static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56%; top 1.09% in 1.1 (1.0: 1.07% VDD, 1.10% VSS); 1.65% together in 1.0 | sign-off `ir`, own-ir | met |
+| flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +27.6 ps in 1.1 (+28.7 ps in 1.0) (func, SS), hold +9.5 ps (FF), in all four sessions | own-flat | met |
 | hand-off views | stand-alone SDC and top Liberty match the routed top | port slacks under the stand-alone SDC within 0.07 ps of the project's constraints at both levels; the top's views within 7.2 ps of the routed top (8 ps allowed) | handoff-check | met |
-| scan | every chain shifts | the bank's 2 chains alone, and all 20 chains of the top (16 through the banks with 3,010 flops each, 3 of 2,037 to 2,038, and 185 on `hclk`), shift 128 bits | own-scan | met |
+| scan | every chain shifts | the bank's 2 chains alone, and all 20 chains of the 1.1 top (16 through the banks with 3,010 flops each, 3 of 2,037 to 2,039, and 186 on `hclk`), shift 128 bits | own-scan | met |
 | throughput | 100% in, out and strided | 100.00, 100.00, 100.00 | bench `+test=workload` | met |
 | gate-level simulation | every run from random starts | 24 of 24 at each level | sign-off `gatesim` | met |
 | bench quality | coverage 90%, mutants 26 of 30 | coverage 99.7% of lines and branches at the top; mutants 27 of 30 at the top, 28 of 30 at the bank | sign-off | met |
-| size | bank 24,000 planned (48,000 limit), top 18,000 (36,000) | bank 21,499 synthesized, 26,161 placed; top 19,719 synthesized, 30,619 placed | sign-off `size` | met |
+| size | bank 24,000 planned (48,000 limit), top 18,000 (36,000) | bank 21,499 synthesized, 26,161 placed; top 19,719 synthesized and 30,619 placed in 1.0, 19,747 and 30,658 in 1.1 | sign-off `size` | met |
+| ECO | cells added only, none moved, removed or resized; nets rerouted at most 250 | 39 added, 0 moved, 0 removed, 0 resized, 193 nets rerouted | sign-off `frozen`, `goals` of `vsc_top_1_1` | met |
 
 Both bars of the mutants check pass, but seven of the top's mutants
 survive, and the command's own proofs did not finish on them. What is known
@@ -92,9 +106,11 @@ of each, and how it was shown:
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: lock, design and bench sign-off of both levels, the bank's flow through placement with its floorplan and scan check, equivalence of the placed bank to the RTL, and the early sign-off of both levels (the test command that CI runs) |
+| `make ci` | the landing checks: lock, design and bench sign-off of both levels and of the 1.1 top on its patched copy, the bank's flow through placement with its floorplan and scan check, equivalence of the placed bank to the RTL, and the early sign-off of both levels (the test command that CI runs) |
 | `make bank-final`, `make top-final` | each level from the RTL to its routed database and GDS |
-| `make signoff` | every level rebuilt to GDS, then the sign-off command on each level (recorded in `runs/signoff.csv`), the project's own checks, the hand-off views and the two reports |
+| `make signoff` | the bank, the 1.0 top and the 1.1 top rebuilt to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the 1.1 views, every own check on the 1.1 layout and the two reports |
+| `make eco-final` | the release 1.1 ECO: the patched copy in `build/eco/src`, its synthesis, and the ECO stage on the routed 1.0 top to GDS |
+| `make handoff-1-1`, `make own-checks-1-1` | the 1.1 views in `build/handoff_1_1`, and every own check on the 1.1 layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (database, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, stand-alone SDC for each mode and corner), from the routed databases and the last sign-off runs |
 | `make trunk-report`, `make idle-report` | the trunk-layer report and the idle-power figure in `build/reports` |
 | `make mutant-proofs` | equivalence proofs and lockstep traces of the listed mutations that the sign-off command left undecided (about 25 minutes; it fails as it stands, see run top_16_mutant_proofs) |
@@ -115,6 +131,6 @@ Verilator and Python 3 with pytest, and the ASAP7 platform under
 - `doc/interface.rst`: everything seen at the ports and registers.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
-- `doc/release.rst`: release 1.0, its commit, views and open items.
+- `doc/release.rst`: releases 1.1 and 1.0, their commits, views and open items.
 - `runs/`: the table of layout runs (`runs/runs.csv`), a record of each run
   that decided something, and the layout pictures.
