@@ -58,7 +58,14 @@ check on the patched sources and their synthesis, SLVT 0.00%, clock
 insertion 501.8 ps and skew 47.1 ps, flat setup +27.6 ps and hold +9.5 ps,
 trunk layers 98.91% and 98.20%, idle power 14.7% at TT (16.8% at SS, 14.5% at
 FF), the IR split, all 20 chains shifting and the hand-off checks (run
-own_checks_1_1).
+own_checks_1_1). ``signoff run --release`` on the 1.1 configuration, which
+allows nothing open and compares the figures recorded in
+``runs/signoff.csv``, passed too (run release_1_1)::
+
+    SIGNOFF PASS vsc_top_1_1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The own row ``idle_power_ss`` in ``signoff/pending`` is the project's, not
+the command's, so the release run does not judge it.
 
 Release 1.0
 -----------

@@ -31,3 +31,4 @@ bank_12_closure,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,
 top_17_closure,2026-12-20,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,0,one make signoff from a clean checkout of 4174ded with --record: SIGNOFF PASS (29 checks); IR 1.09%; mutants 27 of 30; own checks in the same run
 top_18_eco_1_1,2026-12-20,vsc_top,final,30658,4492,80.2,0.030,0.000,0.011,0,0,release 1.1 ECO on the routed 1.0 top: 39 cells added (24 logic; 15 repair buffers), none moved or removed; 193 nets rerouted; frozen and equiv pass
 top_19_signoff_1_1,2026-12-20,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,whole sign-off of the 1.1 configuration with --record: SIGNOFF PASS (30 checks); mutants 28 of 30 and 17 of 20 on the patched sources
+release_1_1,2026-12-20,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,signoff run --release on the 1.1 configuration at commit 790c6c7 (later commits to f6db383 change documents only): SIGNOFF PASS (31 checks; record included)
