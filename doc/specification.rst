@@ -553,6 +553,36 @@ stopped holds no entry for them to act on, and the edge at which B0 takes a
 woken bank's first beat also loads them, one edge before that beat's merge.
 
 
+Idle gating rules
+~~~~~~~~~~~~~~~~~
+
+The idle power figure rests on the three rules below. Cycle *k* is the cycle
+that ends at edge *k*, and ``rst_n``, ``wake``, ``beat_valid`` and
+``stat_busy`` are the bank's ports.
+
+- With ``test_mode`` low and outside reset, a bank's root gate passes edge *k*
+  exactly when ``stat_busy`` is high in cycle *k* or ``wake`` is high in cycle
+  *k-1*. A bank whose ``stat_busy`` and ``wake`` have been low for two cycles
+  gets no clock edge until ``wake`` rises again. In reset the gate passes every
+  edge from the second after ``rst_n`` falls to the second after it rises.
+- ``wake`` is high in the cycles in which S1 or S2 holds a beat for the bank
+  and in no other. It is high in the cycle before each cycle of
+  ``beat_valid``, and the root gate passes the edge that ends that cycle of
+  ``beat_valid``, at which B0 takes the beat.
+- A column register loads ``beat_tag``, ``beat_half``, ``beat_data`` and
+  ``beat_be`` only at the edge after a cycle in which ``north_load`` or
+  ``south_load`` is high. At every other edge they hold, so the beat wires of
+  an idle column do not toggle.
+
+The gating checks of the testbench (``make gating-check``) check the first rule
+outside reset, and the third, in every bench run on the RTL. They check the
+second where the bank sees it, as a cycle of ``wake`` before every cycle of
+``beat_valid``, and as a whole: once STATUS reads BUSY low, no root gate may
+pass an edge until the next transfer at the lane or descriptor port. The checks
+attach to the gate cells, the bank ports and the column registers, which the
+sign-off bench may not reach, so they run beside it and not in it.
+
+
 Modes, corners and the long-life grade
 --------------------------------------
 

@@ -34,7 +34,7 @@ define own_check
 	set -o pipefail; $(2) 2>&1 | tee $(CHECKS_DIR)/$(1).log
 endef
 
-OWN_CHECKS := own-xreset own-slvt own-clock own-flat own-trunk own-idle own-ir own-scan handoff-check
+OWN_CHECKS := own-xreset own-slvt own-clock own-flat own-trunk own-idle own-ir own-scan handoff-check gating-check
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
@@ -94,6 +94,17 @@ MUTANT_TRACER := tools/mutant_trace.sh
 mutant-proofs: $(GRADE_CHECK)
 	$(call own_check,mutant-proofs,$(PYTHON) $(CHECKS)/mutant_proofs.py $(MUTANTS)/mutants.list \
 	  --prover $(MUTANT_PROVER) --tracer $(MUTANT_TRACER) --work $(CHECKS_DIR)/mutants)
+
+# Gating checks of the bench
+# The checks attach to the gate cells, the bank ports and the column
+# registers by bind, which the sign-off command's bench may not do, so they
+# run here: every bench run on the RTL, then each listed mutation, which
+# they must catch.
+GATING_CASES := $(CASES)/gating
+GATING_CHECK = $(PYTHON) $(CHECKS)/gating_check.py --bench-file tb/vsc_tb_gating.sv
+
+gating-check:
+	$(call own_check,gating-check,$(GATING_CHECK) $(GATING_CASES)/cases.list --work $(CHECKS_DIR)/gating)
 
 # Activity of the final netlists
 ACTIVITY := $(PYTHON) $(CHECKS)/activity.py --netlist $(TOP_FINAL_NETLIST) --block vsc_bank=$(BANK_FINAL_NETLIST) \
@@ -212,5 +223,6 @@ own-checks-selftest:
 	  --work $(SELFTEST)/mutants; \
 	expect fail mutants_bad_trace $(PYTHON) $(CHECKS)/mutant_proofs.py $(MUTANTS)/bad_trace.list \
 	  --prover $(MUTANT_PROVER) --tracer $(MUTANT_TRACER) --work $(SELFTEST)/mutants_trace; \
+	expect fail gating_bad $(GATING_CHECK) $(GATING_CASES)/bad.list --work $(SELFTEST)/gating; \
 	echo "own checks selftest: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0

@@ -1,0 +1,124 @@
+Gating checks of the bench
+==========================
+
+The idle power figure (14.7% of full load at TT) holds only while each bank's
+root gate closes when the bank idles and each column register holds its beat
+while no beat is valid. No test checked either, and the mutants that break
+them survived the sign-off command's default draws: at the top #9 and #96 (a
+column register's load enable stuck on), #18 (the distributor's wake held on),
+#22 (a root gate's test pin inverted) and #106 (a gate enable's reset terms
+stuck on), and in the bank's own draw #17 (its gate enable's reset term
+inverted).
+
+The rules were read from the RTL of ``vsc_bank``, ``vsc_clock_gate``,
+``vsc_distributor`` and ``vsc_column_reg`` and are stated in the
+specification (section Idle gating rules). ``tb/vsc_tb_gating.sv`` checks
+them:
+
+==================================  ======================  ====================================
+check                               attached to             fails when
+==================================  ======================  ====================================
+root gate rule                      ``vsc_bank`` ports and  an edge passes or stops against
+                                    the root gate cell      ``stat_busy`` one cycle and ``wake``
+                                                            two cycles before it, outside reset
+beat taken in time                  ``vsc_bank`` ports      ``beat_valid`` without ``wake`` the
+                                                            cycle before, or without the edge
+                                                            that takes the beat
+idle windows                        the bench, each gate    a root gate edge after STATUS reads
+                                    cell                    BUSY and CORE_IN_RESET low, before
+                                                            the next lane or descriptor transfer
+test pins                           each gate cell          the test enable differs from
+                                                            ``test_mode``
+column hold                         ``vsc_column_reg``      a beat output changes after a cycle
+                                                            without ``north_load`` or
+                                                            ``south_load``
+==================================  ======================  ====================================
+
+A STATUS read opens an idle window only 64 cycles or more after the last
+transfer or reset, because the status image that it returns is older than
+the read. The largest age seen in the bench was 49 cycles
+(``idle_bank``, ``workload``, ``ahb_reset,l2_credit_reset``), and the
+handshake's round trip bounds it near 53.
+
+The checks cannot stand in the sign-off bench. With the file added to the
+bench lists of both design files, the design check failed::
+
+    fail bench/inside: 4 places where the bench reaches inside the design:
+        tb/vsc_tb_gating.sv:291 bind vsc_tb, tb/vsc_tb_gating.sv:312 bind
+        ICGx2_ASAP7_75t_R, tb/vsc_tb_gating.sv:318 bind vsc_bank,
+        tb/vsc_tb_gating.sv:327 bind vsc_column_reg
+
+The design files keep their bench lists, and ``make gating-check`` runs the
+bench with the checks instead: all 12 runs on the RTL in the simulator, which
+must pass, then each mutation of ``tests/cases/gating/cases.list`` on a copy
+of ``rtl/``, which must fail with the listed message. It is one of the own
+checks of ``make signoff``, and its bad input (a caught mutation claimed to
+pass) fails in ``make own-checks-selftest``.
+
+In that run, Verilator failed 4 of the 12 runs on "root gate passes 2 edges
+in one cycle". It had skipped the checker's falling-edge process at
+the instant when the bench's ``rst_n`` rose with the falling clock edge (a
+release delay of exactly half a cycle), so one sample covered two cycles. A
+sample that does not follow the last by one bench cycle now restarts the
+history. All 12 runs then passed in Verilator (18.7 s together) and in the
+simulator, and four runs each of ``core_reset,core_reset_source``,
+``ahb_reset,l2_credit_reset``, ``registers,short_core_reset`` and
+``idle_bank`` passed from random starts (seeds 1 to 3).
+
+Outcome of ``make gating-check``::
+
+    gating check: design +test=idle_bank: passes, 4 idle windows
+    gating check: column_be_load_stuck_high +test=workload: caught, [68] ERROR
+        vsc_tb.dut.u_column1.u_gating_check: beat outputs change after a cycle without a load
+    gating check: wake_advance_stuck_high +test=idle_bank: caught, [92] ERROR bank 1:
+        root gate passes an edge in an idle window
+    gating check: root_gate_test_enable_inverted +test=idle_bank: caught, [1] ERROR
+        vsc_tb.dut.u_bank0.u_root_gate.u_icg.u_gating_probe: test enable 1 with test_mode 0
+    PASS gating check: 23 of 23 runs as listed
+
+====================================  ========  ==================================
+mutation (sed on every instance)      draw      caught by
+====================================  ========  ==================================
+column byte enables load every cycle  top 9     column hold
+column tag loads every cycle          top 96    column hold
+wake of X3's beat stuck on            top 18    idle windows
+root gate test pin inverted           top 22    test pins, idle windows
+gate enable reset terms stuck on      top 106   root gate rule, idle windows
+gate enable reset term inverted       bank 17   root gate rule, idle windows
+gate enable without the wake          none      beat taken in time
+wake registered from S1 alone         none      beat taken in time
+====================================  ========  ==================================
+
+The sign-off command's default draws did not change, since its bench did not
+(``signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants``
+and ``signoff run signoff/vsc_bank.toml --only lock,design,bench,mutants``).
+A trial with the checks as an ``[[extra_bench]]`` of the same 12 runs, in
+configurations copied under ``build/`` and not kept, gave:
+
+==============================  ===============  ==================
+figure                          default draw     trial, extra bench
+==============================  ===============  ==================
+top, all modules                27 of 30         29 of 30
+top, control logic              16 of 20         17 of 20
+top survivors                   9, 18, 22, 96,   9, 96, 101, 109
+                                101, 106, 109
+bank, all modules               28 of 30         29 of 30
+bank, control logic             20 of 20         20 of 20
+bank survivors                  17, 20           20
+==============================  ===============  ==================
+
+The command counts an extra bench's kills everywhere but at a release
+("all: 90.0% by the design's own bench alone, which is what binds at a
+release"). In the trial, #18, #22 and #106 of the top each failed in the
+first run (``registers,short_core_reset``), by idle windows and the test pin,
+and the bank's #17 by the root gate rule. #9 and #96 survive because the
+mutant runs simulate the top flattened, where the column registers' nets have
+lost their names and no bind reaches them.
+
+Not run or not checked: the routed netlists with the checks (only the
+synthesized netlists of both levels, in ``idle_bank`` and ``workload``, from
+a random start, where all eight root gates were found and the rule checked);
+the rule's reset clause, which the checks skip; ``wake`` low outside S1 and
+S2 for a bank, checked only through the idle windows; and the bank's #20.
+Each mutation script acts on every instance of its module, where the draw
+mutates one.

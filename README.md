@@ -67,24 +67,43 @@ an SRAM path is an estimate.
 | size | bank 24,000 planned (48,000 limit), top 18,000 (36,000) | bank 21,499 synthesized, 26,161 placed; top 19,719 synthesized, 30,619 placed | sign-off `size` | met |
 
 Both bars of the mutants check pass, but seven of the top's mutants
-survive, and the command's own proofs did not finish on them. What is known
-of each, and how it was shown:
+survive, and the command's own proofs did not finish on them. Two of the
+bank's own draw survive as well. What is known of each, and how it was shown:
 
-- #9 and #96 (a column register's S2 load enable stuck on): the bank reads
-  the register only with its valid, so no output should change. The
-  equivalence checker found no difference in 1,089 s but no proof either
-  (`make mutant-proofs`, run top_16_mutant_proofs), so this is not shown.
+- #9 and #96 (a column register's S2 load enable stuck on, for its byte
+  enables and for its tag): the bank reads the register only with its valid,
+  so no output should change. The equivalence checker found no difference in
+  1,089 s but no proof either (`make mutant-proofs`, run
+  top_16_mutant_proofs). The gating checks (`make gating-check`) catch both
+  on a copy of the RTL with the change in every column register, because the
+  beat outputs change after a cycle without a load (run gating_checks). The sign-off command's
+  mutant runs simulate a flattened top whose column register nets have no
+  names, and its bench may not reach inside the design, so they survive
+  there.
 - #22 (bank 4's root gate with its test pin inverted, so its clock always
   runs) does change an output. The bank's age tick keeps counting while the
   bank idles, and a line that closes by age drains one cycle earlier, inside
   the window that the interface specification allows, so no test written
   from the specification can catch it. Lockstep traces show it (same run).
-- #18 and #106 (a bank's wake and gate enable held on longer) only let a
-  bank's clock run in more cycles; #101 (the drain read pointer's explicit
-  wrap at 31, on a 5-bit pointer that wraps by itself) and #109 (the close
-  order matching a slot past its count, where the closing entry is always in
-  the counted slots, as an assertion in every bench run states) change no
-  output. These four rest on reading the RTL; no proof or run shows them.
+  The gating checks catch it at the gate's test pin, which differs from
+  `test_mode`, and by root gate edges while STATUS shows the collector idle
+  (run gating_checks).
+- #18 (the distributor's wake term for the beat entering S1 stuck on, so the
+  bank of X3's last beat stays awake) and #106 (a bank's gate enable with its
+  reset terms stuck on) only let a bank's clock run in more cycles. The
+  gating checks catch both by root gate edges while STATUS shows the
+  collector idle, and #106 also by the root gate rule of the specification
+  (run gating_checks).
+- #101 (the drain read pointer's explicit wrap at 31, on a 5-bit pointer
+  that wraps by itself) and #109 (the close order matching a slot past its
+  count, where the closing entry is always in the counted slots, as an
+  assertion in every bench run states) change no output. These two rest on
+  reading the RTL; no proof or run shows them.
+- The bank's #17 (the registered reset term of its gate enable inverted, so
+  the root gate stays open outside reset) is caught by the gating checks in
+  the same two ways as the top's #106 (run gating_checks). The bank's #20
+  (one bit of the close order match inverted, of the kind of the top's #109)
+  was not examined.
 
 ## Using the repository
 
