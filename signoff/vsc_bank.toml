@@ -39,3 +39,12 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Gating checks
+# The idle gating rules are checked by bind inside the design, which the
+# design's own bench may not do, so the same runs with the checks form an
+# extra bench. Its kills count for the mutants check, but not at a release.
+[[extra_bench]]
+top = "vsc_tb"
+files = ["rtl/vsc_sync.sv", "rtl/vsc_reset_sync.sv", "rtl/vsc_lane_queue.sv", "rtl/vsc_desc_queue.sv", "rtl/vsc_unstripe.sv", "rtl/vsc_rotate.sv", "rtl/vsc_pack.sv", "rtl/vsc_distributor.sv", "rtl/vsc_column_reg.sv", "rtl/vsc_drain_arbiter.sv", "rtl/vsc_gather_stage.sv", "rtl/vsc_l2_port.sv", "rtl/vsc_counters.sv", "rtl/vsc_flush_control.sv", "rtl/vsc_ahb_slave.sv", "rtl/vsc_cfg_cdc.sv", "rtl/vsc_stat_cdc.sv", "rtl/vsc_top.sv", "tb/vsc_tb_pkg.sv", "tb/vsc_tb_stream.sv", "tb/vsc_tb_l2.sv", "tb/vsc_tb_ahb.sv", "tb/vsc_tb.sv", "tb/vsc_tb_gating.sv"]
+plusargs = ["+test=workload", "+test=registers,short_core_reset", "+test=elements,residue_late", "+test=strides", "+test=cam_full,lone_bytes", "+test=flush,flush_done", "+test=age_threshold", "+test=idle_bank", "+test=core_reset,core_reset_source", "+test=ahb_reset,l2_credit_reset", "+test=random +seed=1", "+test=random +seed=2"]

@@ -137,3 +137,12 @@ scheme = "qualified"
 from = ["u_stat_cdc.held_q"]
 to = ["u_stat_cdc.image_out"]
 reason = "status image held in clk registers from the request to its acknowledge; the hclk side loads it only in the first cycle of the synchronized request"
+
+# Gating checks
+# The idle gating rules are checked by bind inside the design, which the
+# design's own bench may not do, so the same runs with the checks form an
+# extra bench. Its kills count for the mutants check, but not at a release.
+[[extra_bench]]
+top = "vsc_tb"
+files = ["tb/vsc_tb_pkg.sv", "tb/vsc_tb_stream.sv", "tb/vsc_tb_l2.sv", "tb/vsc_tb_ahb.sv", "tb/vsc_tb.sv", "tb/vsc_tb_gating.sv"]
+plusargs = ["+test=workload", "+test=registers,short_core_reset", "+test=elements,residue_late", "+test=strides", "+test=cam_full,lone_bytes", "+test=flush,flush_done", "+test=age_threshold", "+test=idle_bank", "+test=core_reset,core_reset_source", "+test=ahb_reset,l2_credit_reset", "+test=random +seed=1", "+test=random +seed=2"]

@@ -169,3 +169,12 @@ scheme = "qualified"
 from = ["u_stat_cdc.held_q"]
 to = ["u_stat_cdc.image_out"]
 reason = "status image held in clk registers from the request to its acknowledge; the hclk side loads it only in the first cycle of the synchronized request"
+
+# Gating checks
+# The idle gating rules are checked by bind inside the design, which the
+# design's own bench may not do, so the same runs with the checks form an
+# extra bench. Its kills count for the mutants check, but not at a release.
+[[extra_bench]]
+top = "vsc_tb"
+files = ["build/eco/src/tb/vsc_tb_pkg.sv", "build/eco/src/tb/vsc_tb_stream.sv", "build/eco/src/tb/vsc_tb_l2.sv", "build/eco/src/tb/vsc_tb_ahb.sv", "build/eco/src/tb/vsc_tb.sv", "build/eco/src/tb/vsc_tb_gating.sv"]
+plusargs = ["+test=workload", "+test=registers,short_core_reset,credit_error_status", "+test=elements,residue_late,credit_drop_flush", "+test=strides", "+test=cam_full,lone_bytes", "+test=flush,flush_done", "+test=age_threshold,credit_after_drop", "+test=idle_bank,credit_full_grant", "+test=core_reset,credit_error_core_reset,core_reset_source", "+test=ahb_reset,l2_credit_reset,credit_overflow,credit_error_ahb_reset", "+test=random +seed=1", "+test=random +seed=2"]

@@ -137,5 +137,9 @@ expect fail mutants_bad "$python" $checks/mutant_proofs.py $mutants/bad.list --p
 expect fail mutants_bad_trace "$python" $checks/mutant_proofs.py $mutants/bad_trace.list \
   --prover "$prover" --tracer "$tracer" --work "$work/mutants_trace"
 
+# Gating checks on a list that claims a mutation passes
+expect fail gating_bad "$python" $checks/gating_check.py --bench-file tb/vsc_tb_gating.sv $cases/gating/bad.list \
+  --work "$work/gating"
+
 echo "own checks selftest: $passed passed, $failed failed${only:+, $skipped not asked for}"
 [[ $failed -eq 0 && $passed -gt 0 ]]
