@@ -6,9 +6,11 @@ working concrete cases through it and recomputing its budgets (findings R1 to
 R10). The two protocol models then found six more faults (M1 to M6), which are
 reviewed here in the same way. A second review of the plan, after the first
 full layout, found six more cases (P1 to P6). A review of what landed after
-the first whole sign-off runs found five more (C1 to C5). Each finding was
-fixed or found already handled, and the specification describes the design
-after the fix.
+the first whole sign-off runs found five more (C1 to C5). A review of release
+1.0 found four more (D1 to D4), and writing the release 1.1 bench two more
+(D5, D6). The release 1.1 change was reviewed once before it was made (E1 to
+E4). Each finding was fixed, found already handled or listed as open, and the
+specification describes the design after the fix.
 
 In the last column, bench runs are named by their ``+test`` argument, the
 protocol models by the model (``make model``), and layout runs as in the run
@@ -274,3 +276,112 @@ sign-off scripts.
      - The picture draws the placed cells by unit, the bank outlines and
        pins, and the main buses.
      - ``runs/vsc_top_route.png``
+   * - D1
+     - The README and the release notes said that release 1.0 was tagged and
+       told the integrator to check out the tag, but a clone of the
+       repository holds no tag, so the checkout failed.
+     - medium
+     - Every document and command names a release by its commit (1.0 is
+       4174ded, with the full hash in the release notes), and none claims a
+       tag.
+     - README, ``doc/release.rst``, ``doc/integration.rst``
+   * - D2
+     - The idle power figure rests on each bank's root gate closing when the
+       bank idles and on each column register holding while no beat is
+       valid, but no rule was stated and no test checked them. Mutants that
+       keep an idle bank's clock running (the distributor's wake term, the
+       gate enable's reset terms, a root gate's test pin) or let a column
+       register load in every cycle survived the bench.
+     - medium
+     - The specification states the idle gating rules (section Idle gating
+       rules). Checks attached by bind to the gate cells, the bank ports and
+       the column registers check them in every bench run on the RTL, beside
+       the design's own bench, which may not reach inside the design, and as
+       an extra bench of each sign-off configuration. Each check was seen to
+       fail on a mutated copy of the RTL.
+     - ``make gating-check`` (run gating_checks); mutants check with the
+       extra bench (run mutants_gating)
+   * - D3
+     - Idle power was analysed at TT only, with 0.3 points of margin. With the
+       same activity, SS gives 16.8%, above the 15% limit, since its leakage
+       is 11.6 times TT's.
+     - medium
+     - No design change. The idle check analyses SS, TT and FF and judges
+       TT; SS stands in ``signoff/pending`` as ``idle_power_ss``, and the
+       check fails on an unlisted corner above the limit or a stale row.
+     - run idle_power; own checks selftest cases ``idle_corner_unlisted``,
+       ``idle_corner_listed`` and ``idle_row_stale``
+   * - D4
+     - The trunk and idle reports and the own checks' selftest were shell
+       programs inside make. The reports skipped a missing layout, and the
+       selftest counted an expected failure whose input was missing as a
+       pass.
+     - low
+     - Each is a short script in ``signoff/checks`` that prints its progress
+       and fails on a missing input; the make targets keep their names.
+     - ``make own-checks-selftest`` (21 of 21), ``make trunk-report``,
+       ``make idle-report``
+   * - D5
+     - After both resets, or a short ``hresetn``, a status image taken before
+       the reset can arrive after it. FLUSH_DONE then compares the image's
+       flush toggle with the one that the AHB reset cleared and reads 0,
+       where the interface said that it reads 1 after ``hresetn``.
+     - low
+     - The interface states it: FLUSH_DONE is stale like BUSY while
+       CORE_IN_RESET reads 1, and can read 0 after a short ``hresetn`` until
+       status taken after the core has taken the new configuration arrives.
+       The RTL is unchanged.
+     - the bench's order of tests in ``designs/vsc_top_1_1.json`` keeps
+       ``credit_error_core_reset`` ahead of ``core_reset_source``; no bench
+       case reads FLUSH_DONE in that window
+   * - D6
+     - After a short core reset, a STATUS read in the first ``hclk`` cycle in
+       which CORE_IN_RESET reads 1 showed CFG_PENDING 0, where the interface
+       said that it reads 1 from the release of either reset.
+     - low
+     - The interface states that CFG_PENDING rises one ``hclk`` cycle after
+       CORE_IN_RESET after a core reset.
+     - ``+test=credit_error_core_reset`` holds ``rst_n`` for 20 cycles and
+       reads both bits after that
+   * - E1
+     - Synthesis puts the status image's held and output registers behind
+       clock gates that load only on their handshake. A new status bit on a
+       free-running clock leaf would load every cycle, failing equivalence and
+       losing the crossing's qualifier, and a gate copied from the new netlist
+       would keep its test enable low and break shift.
+     - high
+     - The new ``held_q[131]`` and ``image_out[131]`` hang on the clock gates
+       of bit 130 of their registers; the error flop, a single bit, has no
+       gate in the resynthesized netlist either. No clock gate is added.
+     - sign-off ``equiv`` and ``crossings`` of ``vsc_top_1_1``, own scan
+       check on the 1.1 layout (run top_18_eco_1_1)
+   * - E2
+     - Copying the resynthesized fan-in cones of the credit counter and the
+       read data into the routed top leaves 1.0 gates dead; sweeping them
+       removes start cells and fails the frozen placement.
+     - high
+     - The ECO only adds cells: a gate holds the credit pulse off at 255
+       without a grant ahead of the unchanged counter, and gates on read data
+       bits 0, 1 and 4 ahead of their port buffers. No start cell is moved,
+       removed or resized.
+     - sign-off ``frozen`` and goals ``cells_added``, ``cells_removed``,
+       ``cells_moved``, ``cells_resized`` and ``nets_rerouted`` of
+       ``vsc_top_1_1``
+   * - E3
+     - After an overflow, ``hresetn`` alone clears the AHB copy of the status
+       image, so a read in the first cycle after the release shows
+       CREDIT_ERROR 0 and CORE_IN_RESET 0 until the first image arrives.
+     - medium
+     - The register map states that CREDIT_ERROR, like BUSY, reads 0 until
+       the first image after ``hresetn``, within 16 ``hclk`` and 16 ``clk``
+       cycles of the release. The 1.0 staleness rule is kept.
+     - ``+test=credit_error_ahb_reset``
+   * - E4
+     - The ECO adds two ``clk`` flops and one ``hclk`` flop. A test program
+       built from the 1.0 views would shift 185 bits on chain 19 and misread
+       every pattern.
+     - medium
+     - The release and integration notes give the 1.1 chain lengths (chains
+       16, 18 and 19 grow by one flop each) and say which changed.
+     - own scan check on the 1.1 layout with the ECO's chain list (run
+       top_18_eco_1_1), ``doc/integration.rst`` section Scan

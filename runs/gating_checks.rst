@@ -122,3 +122,31 @@ the rule's reset clause, which the checks skip; ``wake`` low outside S1 and
 S2 for a bank, checked only through the idle windows; and the bank's #20.
 Each mutation script acts on every instance of its module, where the draw
 mutates one.
+
+Sign-off draws with the extra bench
+-----------------------------------
+
+The checks then became an ``[[extra_bench]]`` of the bank, 1.0 top and 1.1
+top configurations, and the default draws ran again with no ``--seed`` (run
+mutants_gating, ``--only lock,design,bench,coverage,mutants`` at each top,
+``--only lock,design,bench,mutants`` at the bank)::
+
+    vsc_top      note: all: 90.0% by the design's own bench alone, which is what binds at a release
+                 note: survivor 9 (all): rtl/vsc_column_reg.sv:43: u_column2.south_load stuck at 1 ...
+    vsc_top_1_1  note: all: 93.3% by the design's own bench alone, which is what binds at a release
+    vsc_bank     note: survivor 20 (all): rtl/vsc_bank_close.sv:119: u_close.order_match[15] inverted
+
+=====================  ====================  ====================
+draw                   own bench alone       with the extra bench
+=====================  ====================  ====================
+1.0 top, all           27 of 30              29 of 30
+1.0 top, control       16 of 20              17 of 20
+1.1 top, all           28 of 30              29 of 30
+1.1 top, control       17 of 20              17 of 20
+bank, all              28 of 30              29 of 30
+bank, control          20 of 20              20 of 20
+=====================  ====================  ====================
+
+The survivors are now #9 and #96 at the 1.0 top (#10 and #96 in the 1.1
+draw, the same column register mutations), #101 and #109 at both tops, and
+the bank's #20.

@@ -78,13 +78,18 @@ an SRAM path is an estimate.
 | scan | every chain shifts | the bank's 2 chains alone, and all 20 chains of the 1.1 top (16 through the banks with 3,010 flops each, 3 of 2,037 to 2,039, and 186 on `hclk`), shift 128 bits | own-scan | met |
 | throughput | 100% in, out and strided | 100.00, 100.00, 100.00 | bench `+test=workload` | met |
 | gate-level simulation | every run from random starts | 24 of 24 at each level | sign-off `gatesim` | met |
-| bench quality | coverage 90%, mutants 26 of 30 | coverage 99.7% of lines and branches at the top; mutants 27 of 30 at the top, 28 of 30 at the bank | sign-off | met |
+| bench quality | coverage 90%, mutants 26 of 30 | coverage 99.7% of lines and branches at both tops; mutants by the own bench 27 of 30 (1.0 top), 28 of 30 (1.1 top), 28 of 30 (bank), and 29 of 30 at each with the gating checks' extra bench (run mutants_gating) | sign-off | met |
 | size | bank 24,000 planned (48,000 limit), top 18,000 (36,000) | bank 21,499 synthesized, 26,161 placed; top 19,719 synthesized and 30,619 placed in 1.0, 19,747 and 30,658 in 1.1 | sign-off `size` | met |
 | ECO | cells added only, none moved, removed or resized; nets rerouted at most 250 | 39 added, 0 moved, 0 removed, 0 resized, 193 nets rerouted | sign-off `frozen`, `goals` of `vsc_top_1_1` | met |
 
-Both bars of the mutants check pass, but seven of the top's mutants
-survive, and the command's own proofs did not finish on them. Two of the
-bank's own draw survive as well. What is known of each, and how it was shown:
+Both bars of the mutants check pass. With the gating checks as an extra
+bench of each configuration, four of the top's default draw survive (#9,
+#96, #101, #109; 29 of 30 and 17 of 20) and one of the bank's (#20; 29 of
+30), run mutants_gating. The design's own bench alone, which is what binds
+at a release, catches 27 of 30 at the 1.0 top, 28 of 30 at the 1.1 top and
+28 of 30 at the bank, and its survivors are listed below. The command's own
+proofs did not finish on any of them. What is known of each, and how it was
+shown:
 
 - #9 and #96 (a column register's S2 load enable stuck on, for its byte
   enables and for its tag): the bank reads the register only with its valid,
@@ -109,7 +114,8 @@ bank's own draw survive as well. What is known of each, and how it was shown:
   reset terms stuck on) only let a bank's clock run in more cycles. The
   gating checks catch both by root gate edges while STATUS shows the
   collector idle, and #106 also by the root gate rule of the specification
-  (run gating_checks).
+  (run gating_checks), and the extra bench kills them, with #22, in the
+  sign-off draw (run mutants_gating).
 - #101 (the drain read pointer's explicit wrap at 31, on a 5-bit pointer
   that wraps by itself) and #109 (the close order matching a slot past its
   count, where the closing entry is always in the counted slots, as an
