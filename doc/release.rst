@@ -69,7 +69,10 @@ the command's, so the release run does not judge it.
 
 Open for release 1.1: one ``make signoff`` from a clean checkout that signs
 off the bank, the 1.0 top and the 1.1 top together has not run yet; the
-figures above come from the separate runs named. Idle power at SS stands at
+figures above come from the separate runs named. The bank and the 1.0 top
+were signed off again whole in this configuration, with the gating checks'
+extra bench, and gave the closure run's figures (runs bank_13_signoff and
+top_20_signoff). Idle power at SS stands at
 16.8% as in 1.0, the top's DRC ran on the command's sample of windows, and the
 own checks of run own_checks_1_1 took their workload activity from the 1.0
 bench on the 1.1 netlist.

@@ -32,3 +32,5 @@ top_17_closure,2026-12-20,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,0,on
 top_18_eco_1_1,2026-12-20,vsc_top,final,30658,4492,80.2,0.030,0.000,0.011,0,0,release 1.1 ECO on the routed 1.0 top: 39 cells added (24 logic; 15 repair buffers), none moved or removed; 193 nets rerouted; frozen and equiv pass
 top_19_signoff_1_1,2026-12-20,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,whole sign-off of the 1.1 configuration with --record: SIGNOFF PASS (30 checks); mutants 28 of 30 and 17 of 20 on the patched sources
 release_1_1,2026-12-20,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,signoff run --release on the 1.1 configuration at commit 790c6c7 (later commits to f6db383 change documents only): SIGNOFF PASS (31 checks; record included)
+bank_13_signoff,2026-12-21,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,whole sign-off with --record at commit 0110f27 with the gating checks as an extra bench: SIGNOFF PASS (28 checks); figures as bank_12_closure; mutants 29 of 30 (28 by the own bench)
+top_20_signoff,2026-12-21,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,0,whole sign-off of the 1.0 top with --record at commit 0110f27 with the gating checks as an extra bench: SIGNOFF PASS (29 checks); figures as top_17_closure; mutants 29 of 30 (27 by the own bench)

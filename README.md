@@ -25,9 +25,11 @@ with 28 checks (run bank_12_closure) and the top with 29 (run
 top_17_closure), and every own check passed on those layouts. The release
 1.1 top, an ECO on that routed top, gave SIGNOFF PASS with 30 checks, its
 frozen check included (run top_19_signoff_1_1), and every own check passed
-on its layout (run own_checks_1_1). `make signoff` now builds and signs off
-the bank, the 1.0 top and the 1.1 top in one run; that run has not yet been
-made from a clean checkout. One row of the project's own stands in
+on its layout (run own_checks_1_1). With the gating checks added as an extra
+bench, the bank and the 1.0 top were signed off again whole, with the same
+figures (SIGNOFF PASS, runs bank_13_signoff and top_20_signoff). `make
+signoff` now builds and signs off the bank, the 1.0 top and the 1.1 top in
+one run; that run has not yet been made from a clean checkout. One row of the project's own stands in
 `signoff/pending`: idle power at SS is 16.8% of full load, above the 15%
 limit, which is judged at TT (run idle_power).
 
