@@ -22,7 +22,7 @@ endef
 $(BANK_DIR)/2_floorplan.odb: flow/bank/2_floorplan.tcl build/synth/vsc_bank/synth.v $(BANK_VIEWS)
 	$(call bank_stage,flow/bank/2_floorplan.tcl,2_floorplan)
 
-$(BANK_DIR)/3_scan.odb: flow/bank/3_scan.tcl $(BANK_DIR)/2_floorplan.odb $(BANK_SDC) $(BANK_VIEWS)
+$(BANK_DIR)/3_scan.odb $(BANK_DIR)/scan_chains.txt &: flow/bank/3_scan.tcl $(BANK_DIR)/2_floorplan.odb $(BANK_SDC) $(BANK_VIEWS)
 	$(call bank_stage,flow/bank/3_scan.tcl,3_scan)
 
 $(BANK_DIR)/4_pdn.odb: flow/bank/4_pdn.tcl $(BANK_DIR)/3_scan.odb $(BANK_VIEWS)
@@ -63,7 +63,7 @@ $(BANK_DIR)/7_route.odb: flow/bank/7_route.tcl $(BANK_DIR)/6_cts.odb $(BANK_SDC)
 $(BANK_DIR)/7_eco.odb: flow/bank/eco.tcl $(BANK_DIR)/7_route.odb $(BANK_SDC) $(BANK_CORNERS) $(ROUTE_HOOK)
 	$(call bank_stage,flow/bank/eco.tcl,7_eco)
 
-$(BANK_DIR)/final.gds: flow/bank/8_finish.tcl flow/bank/gds_merge.py $(BANK_DIR)/7_eco.odb $(BANK_SDC) $(BANK_CORNERS)
+$(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef &: flow/bank/8_finish.tcl flow/bank/gds_merge.py $(BANK_DIR)/7_eco.odb $(BANK_SDC) $(BANK_CORNERS)
 	$(call bank_stage,flow/bank/8_finish.tcl,8_finish)
 
 # Write each timing view in a session of its own corner, the abstract with the slow one

@@ -32,7 +32,8 @@ $(ECO_STAMP): $(ECO_PATCHES) designs/vsc_top_1_1.json $(wildcard rtl/*.sv) $(wil
 # The ECO stage on the routed 1.0 top
 # It reads the start's database and extraction, adds the cells, routes the
 # touched nets and writes the 1.1 layout, its netlist and scan chains.
-$(ECO_DIR)/final.def: flow/eco/eco.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/scan_chains.txt \
+$(ECO_DIR)/final.def $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.spef \
+  $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/eco_cells.txt &: flow/eco/eco.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/scan_chains.txt \
   $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(ROUTE_HOOK)
 	$(call top_run,$(LAYOUT_RUN) flow/eco/eco.tcl,$(ECO_DIR),eco)
 

@@ -51,7 +51,7 @@ $(TOP_DIR)/3_pdn.odb: flow/top/3_pdn.tcl $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPT
 $(TOP_DIR)/4_place.odb: flow/top/4_place.tcl $(TOP_DIR)/3_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/4_place.tcl,$(TOP_DIR),4_place)
 
-$(TOP_DIR)/5_scan.odb: flow/top/5_scan.tcl $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_SCRIPTS)
+$(TOP_DIR)/5_scan.odb $(TOP_DIR)/scan_chains.txt &: flow/top/5_scan.tcl $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_SCRIPTS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/5_scan.tcl,$(TOP_DIR),5_scan)
 
 TOP_CORNERS := flow/top/corners.tcl $(ABSTRACT_DIR)/vsc_bank_SS.lib $(ABSTRACT_DIR)/vsc_bank_FF.lib
@@ -63,7 +63,7 @@ $(TOP_DIR)/7_route.odb: flow/top/7_route.tcl $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(T
 	$(call top_run,$(LAYOUT_RUN) flow/top/7_route.tcl,$(TOP_DIR),7_route)
 
 # Sign-off times power at TT, so the typical view is made with the others.
-$(TOP_DIR)/final.def: flow/top/8_finish.tcl $(TOP_DIR)/7_route.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(BANK_VIEWS)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/top/8_finish.tcl $(TOP_DIR)/7_route.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(BANK_VIEWS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/8_finish.tcl,$(TOP_DIR),8_finish)
 
 # Stream the top with the kit's cells and the banks' own layout; the SRAMs

@@ -31,6 +31,11 @@ IDLE_CYCLES ?= 2000
 FLAT_DESIGN = --netlist $(TOP_FINAL_NETLIST) --block vsc_bank=$(BANK_FINAL_NETLIST) \
 	--spef '$(TOP_PARASITICS)' --block-spef 'vsc_bank=$(BANK_PARASITICS)'
 
+# The sign-off runs write the netlists, extractions and reports that these
+# checks read; say which run is missing instead of "no rule".
+build/signoff/%/layout/final.v build/signoff/%/report.json:
+	@echo "own checks: $@ is missing; run 'signoff run signoff/$*.toml' first (make signoff runs them in order)"; exit 1
+
 # Run a check and keep its log
 define own_check
 	@mkdir -p $(CHECKS_DIR)
