@@ -284,7 +284,7 @@ sign-off scripts.
      - Every document and command names a release by its commit (1.0 is
        4174ded, with the full hash in the release notes), and none claims a
        tag.
-     - README, ``doc/release.rst``, ``doc/integration.rst``
+     - README, the releases and the integration notes
    * - D2
      - The idle power figure rests on each bank's root gate closing when the
        bank idles and on each column register holding while no beat is
@@ -384,4 +384,4 @@ sign-off scripts.
      - The release and integration notes give the 1.1 chain lengths (chains
        16, 18 and 19 grow by one flop each) and say which changed.
      - own scan check on the 1.1 layout with the ECO's chain list (run
-       top_18_eco_1_1), ``doc/integration.rst`` section Scan
+       top_18_eco_1_1), the integration notes, section Scan

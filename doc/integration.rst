@@ -72,7 +72,10 @@ CREDIT_ERROR reads 0, like BUSY, until the first status image arrives, within
 16 ``hclk`` and 16 ``clk`` cycles of the release: read STATUS again after
 that before you act on it. A test program built from the 1.0 views shifts the
 wrong number of bits on chains 16, 18 and 19 and must be rebuilt from the 1.1
-netlist and chain lengths (section Scan).
+netlist and chain lengths (section Scan). ``make handoff-1-1`` writes the
+1.1 views; one ``make signoff`` on a clean checkout of commit 091cfba signed
+off the bank, the 1.0 top and the 1.1 top, wrote those views and passed the
+hand-off checks on them (run clean_1_1).
 
 Views handed over
 -----------------

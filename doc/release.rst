@@ -7,6 +7,13 @@ top of release 1.0, and the bank is the same in both.
 Release 1.1
 -----------
 
+Release 1.1 is the design of commit 091cfba
+(``091cfba730cda5c151672798d5867e504884bd03``), signed off by one ``make
+signoff`` from a clean checkout of that commit (run clean_1_1). Commit
+12622d0 after it declares to make the files that each layout stage writes,
+so that ``make -j`` works; the layouts built with it have the same DEFs.
+Later commits change records and documents.
+
 Release 1.1 drops an L2 credit that arrives with 255 credits unspent and no
 grant in that cycle, keeps the count at 255, and reports it in a sticky
 CREDIT_ERROR that reads as STATUS[4]; ID reads 0x5653_0002. Ports, pins,
@@ -32,7 +39,7 @@ sign-off run.
 
    * - Figure (sign-off of the top)
      - Release 1.0 (top_17_closure)
-     - Release 1.1 (top_19_signoff_1_1)
+     - Release 1.1 (clean_1_1)
    * - setup slack, graded SS, both modes
      - +29.1 ps
      - +30.0 ps
@@ -52,30 +59,30 @@ sign-off run.
 The whole sign-off of the 1.1 configuration (``signoff/vsc_top_1_1.toml``,
 with the same locked limits, a ``[frozen]`` table whose start is the 1.0
 routed top, and goals on the cells added, removed, moved and resized and on
-the nets rerouted) gave SIGNOFF PASS with 30 checks (run
-top_19_signoff_1_1). Every own check passed on the 1.1 layout: the four-state
+the nets rerouted) gave SIGNOFF PASS with 30 checks in the clean run, with
+the same figures as the first whole run, top_19_signoff_1_1. Every own check
+passed on the 1.1 layout in the same run: the four-state
 check on the patched sources and their synthesis, SLVT 0.00%, clock
 insertion 501.8 ps and skew 47.1 ps, flat setup +27.6 ps and hold +9.5 ps,
 trunk layers 98.91% and 98.20%, idle power 14.7% at TT (16.8% at SS, 14.5% at
-FF), the IR split, all 20 chains shifting and the hand-off checks (run
-own_checks_1_1). ``signoff run --release`` on the 1.1 configuration, which
-allows nothing open and compares the figures recorded in
-``runs/signoff.csv``, passed too (run release_1_1)::
+FF), the IR split, all 20 chains shifting, the hand-off checks and the
+gating checks, with the workload activity of the 1.1 bench (run clean_1_1).
+Flat setup is 1.1 ps below 1.0's on the same path because the hand-off
+constraints measure the top's mean clock arrival and spread again, and they
+read 1.1 ps more on the ECO layout; every cell and wire delay of the path is
+unchanged. ``signoff run --release`` on the 1.1 configuration, which allows
+nothing open and compares the figures recorded in ``runs/signoff.csv``,
+passed in the same build (run clean_1_1, as before in run release_1_1)::
 
     SIGNOFF PASS vsc_top_1_1: 31 passed; not applicable: antenna, rebuilt, faults
 
 The own row ``idle_power_ss`` in ``signoff/pending`` is the project's, not
 the command's, so the release run does not judge it.
 
-Open for release 1.1: one ``make signoff`` from a clean checkout that signs
-off the bank, the 1.0 top and the 1.1 top together has not run yet; the
-figures above come from the separate runs named. The bank and the 1.0 top
-were signed off again whole in this configuration, with the gating checks'
-extra bench, and gave the closure run's figures (runs bank_13_signoff and
-top_20_signoff). Idle power at SS stands at
-16.8% as in 1.0, the top's DRC ran on the command's sample of windows, and the
-own checks of run own_checks_1_1 took their workload activity from the 1.0
-bench on the 1.1 netlist.
+Open for release 1.1: idle power at SS stands at 16.8% as in 1.0; the top's
+DRC ran on the command's sample of windows; the gating checks run on the
+released RTL, not on the patched copy. The bank and the 1.0 top were not run
+with ``--release`` again; their release runs are those of release 1.0.
 
 Release 1.0
 -----------

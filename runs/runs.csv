@@ -20,17 +20,21 @@ bank_07_lvt_tree,2026-12-19,vsc_bank,final,25698,4170,55.5,0.052,0.000,0.010,0,0
 bank_08_scan_enable,2026-12-19,vsc_bank,final,25750,4178,55.6,0.055,0.000,0.009,0,0,scan_en freed for repair; full sign-off: every layout and timing check passes; bench does not build; equiv fails on test_mode behind the inferred gates
 bank_09_rebuilt,2026-12-20,vsc_bank,final,26011,4207,55.3,0.079,0.000,0.009,0,0,rebuilt from synthesis on the changed RTL; every layout and timing check passes; trunk 98.9%; bench does not build; equiv fails until test_mode is held at 0
 top_12_signoff,2026-12-20,vsc_top,signoff,31003,4502,80.2,0.016,0.000,0.010,0,0,SLVT moved to LVT and test mode tree rebuilt; 26 checks pass; gatesim (bank assertion) ir (2.04/2.08% of 2.0) levels and record fail
-bank_10_signoff,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,rebuilt after the zero-threshold change; whole sign-off: 23 checks pass; bench idle_bank, coverage and mutants failed on the bench of that hour; gatesim failed on the bank's assertions from random starts; IR 0.56%
+bank_10_signoff,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,"rebuilt after the zero-threshold change; whole sign-off: 23 checks pass; bench idle_bank, coverage and mutants failed on the bench of that hour; gatesim failed on the bank's assertions from random starts; IR 0.56%"
 top_13_clock,2026-12-20,vsc_top,final,30864,4511,80.2,0.030,0.000,0.009,0,0,bank views timed with their extracted wires (latency 200.3 ps at SS for 150.1); no delay stage on the bank clocks; flat skew 33.6 ps and insertion 497.6 ps; flat setup +46.4 ps and hold +9.5 ps; sign-off slack +34.4/+10.6 ps
 top_13_grid,2026-12-20,vsc_top,final,30348,4475,80.2,0.023,0.000,0.010,0,0,M7 VDD/VSS pairs over every bank middle at a ninth of the column pitch and M8 at the bank pin pitch; sign-off drop 1.07% VDD and 1.10% VSS (was 2.04% and 2.08%); ir drc lvs grid routing slack electrical pass in partial runs; sign-off setup +15.9 ps hold +10.9 ps
-top_14_review_cases,2026-12-20,vsc_top,final,30901,4507,80.2,0.038,0.000,0.008,0,,lane_active, lone residue beats and flush control in the spine; test mode tree held at BUFx6f after 109 enables over the slew limit; sign-off slack +37.8/+8.0 ps in partial runs
+top_14_review_cases,2026-12-20,vsc_top,final,30901,4507,80.2,0.038,0.000,0.008,0,,"lane_active, lone residue beats and flush control in the spine; test mode tree held at BUFx6f after 109 enables over the slew limit; sign-off slack +37.8/+8.0 ps in partial runs"
 bank_11_signoff,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,whole sign-off on the bench with the review tests: SIGNOFF PASS (27 checks); gatesim 24 of 24
-top_15_signoff,2026-12-20,vsc_top,final,30314,4474,80.2,0.023,0.000,0.011,0,0,review RTL with the bank-middle grid and the corrected bank latency; whole sign-off: SIGNOFF OPEN, 28 pass, mutants 25 of 30 open; IR 1.10%
+top_15_signoff,2026-12-20,vsc_top,final,30314,4474,80.2,0.023,0.000,0.011,0,0,"review RTL with the bank-middle grid and the corrected bank latency; whole sign-off: SIGNOFF OPEN, 28 pass, mutants 25 of 30 open; IR 1.10%"
 top_16_spine_terms,2026-12-20,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,,redundant residue carry and credit busy terms removed with assertions; route hold margin 12 ps (sign-off hold was +9.3 ps at 8 ps); mutants 26 of 30; sign-off slack and electrical in partial runs
 bank_12_closure,2026-12-20,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,one make signoff from a clean checkout of 4174ded with --record: SIGNOFF PASS (28 checks); DEF identical to bank_11_signoff; mutants 28 of 30
 top_17_closure,2026-12-20,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,0,one make signoff from a clean checkout of 4174ded with --record: SIGNOFF PASS (29 checks); IR 1.09%; mutants 27 of 30; own checks in the same run
-top_18_eco_1_1,2026-12-20,vsc_top,final,30658,4492,80.2,0.030,0.000,0.011,0,0,release 1.1 ECO on the routed 1.0 top: 39 cells added (24 logic; 15 repair buffers), none moved or removed; 193 nets rerouted; frozen and equiv pass
+top_18_eco_1_1,2026-12-20,vsc_top,final,30658,4492,80.2,0.030,0.000,0.011,0,0,"release 1.1 ECO on the routed 1.0 top: 39 cells added (24 logic; 15 repair buffers), none moved or removed; 193 nets rerouted; frozen and equiv pass"
 top_19_signoff_1_1,2026-12-20,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,whole sign-off of the 1.1 configuration with --record: SIGNOFF PASS (30 checks); mutants 28 of 30 and 17 of 20 on the patched sources
 release_1_1,2026-12-20,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,signoff run --release on the 1.1 configuration at commit 790c6c7 (later commits to f6db383 change documents only): SIGNOFF PASS (31 checks; record included)
 bank_13_signoff,2026-12-21,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,whole sign-off with --record at commit 0110f27 with the gating checks as an extra bench: SIGNOFF PASS (28 checks); figures as bank_12_closure; mutants 29 of 30 (28 by the own bench)
 top_20_signoff,2026-12-21,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,0,whole sign-off of the 1.0 top with --record at commit 0110f27 with the gating checks as an extra bench: SIGNOFF PASS (29 checks); figures as top_17_closure; mutants 29 of 30 (27 by the own bench)
+bank_14_clean,2026-12-21,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,run clean_1_1: one make signoff from a clean checkout of 091cfba with --record: SIGNOFF PASS (28 checks); DEF identical to bank_13_signoff; mutants 29 of 30 (28 by the own bench)
+top_21_clean,2026-12-21,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,0,run clean_1_1: the 1.0 top in the same make signoff: SIGNOFF PASS (29 checks); DEF identical to top_20_signoff; mutants 29 of 30 (27 by the own bench)
+top_22_clean_1_1,2026-12-21,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,run clean_1_1: the 1.1 top in the same make signoff: SIGNOFF PASS (30 checks; frozen included); 39 cells added; 193 nets rerouted; own checks 10 of 10 on its layout with the 1.1 bench's activity
+release_1_1_clean,2026-12-21,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,run clean_1_1: signoff run --release on the 1.1 configuration in the same build: SIGNOFF PASS (31 checks; record 19 items)

@@ -18,43 +18,42 @@ cells coloured by unit from the lane and descriptor queues on the west edge,
 through the crossbar, distributor and column registers, to the gather chain
 and the L2 port on the east edge.
 
-**Status: release 1.0 signed off; release 1.1 signed off at the top, with
-one whole run from a clean checkout still to come.** One `make signoff` from
-a clean checkout of commit 4174ded gave SIGNOFF PASS at both levels, the bank
-with 28 checks (run bank_12_closure) and the top with 29 (run
-top_17_closure), and every own check passed on those layouts. The release
-1.1 top, an ECO on that routed top, gave SIGNOFF PASS with 30 checks, its
-frozen check included (run top_19_signoff_1_1), and every own check passed
-on its layout (run own_checks_1_1). With the gating checks added as an extra
-bench, the bank and the 1.0 top were signed off again whole, with the same
-figures (SIGNOFF PASS, runs bank_13_signoff and top_20_signoff). `make
-signoff` now builds and signs off the bank, the 1.0 top and the 1.1 top in
-one run; that run has not yet been made from a clean checkout. One row of the project's own stands in
-`signoff/pending`: idle power at SS is 16.8% of full load, above the 15%
-limit, which is judged at TT (run idle_power).
+**Status: releases 1.0 and 1.1 signed off.** One `make signoff` from a
+clean checkout of commit 091cfba rebuilt the bank, the 1.0 top and the 1.1
+top and gave SIGNOFF PASS for all three with `--record`: the bank with 28
+checks, the 1.0 top with 29 and the 1.1 top with 30, its frozen check
+included. Every own check passed on the 1.1 layout, 10 of 10, and `signoff
+run --release` on the 1.1 configuration passed in the same build with 31
+checks (run clean_1_1, 152 minutes). Release 1.0 was signed off the same way
+from a clean checkout of commit 4174ded (runs bank_12_closure and
+top_17_closure). One row of the project's own stands in `signoff/pending`:
+idle power at SS is 16.8% of full load, above the 15% limit, which is judged
+at TT (runs idle_power and clean_1_1).
 
 **Release 1.0** is commit 4174ded: both levels signed off, with the
 hand-off views that `make handoff` builds on a clean checkout of that commit.
-**Release 1.1** drops an L2 credit that would wrap the count and reports it
-in STATUS[4] (CREDIT_ERROR); ID reads 0x5653_0002. It is the patches in
+**Release 1.1** is commit 091cfba. It drops an L2 credit that would wrap
+the count and reports it in STATUS[4] (CREDIT_ERROR); ID reads 0x5653_0002. It is the patches in
 `eco/` and the ECO stage `flow/eco/eco.tcl`, which adds 39 cells to the routed
 1.0 top and moves none (run top_18_eco_1_1; pictures
 `runs/vsc_top_1_1_eco_arbiter.png` and `runs/vsc_top_1_1_eco_status.png`).
-`make handoff-1-1` builds its views (`doc/release.rst`).
+`make handoff-1-1` builds its views (Davenport-VSC releases, section
+Release 1.1).
 
 The outline was frozen at RTL freeze: a bank of 98.874 x 99.090 um (core
 96.714 x 96.930 um) and a top of 451.818 x 235.440 um (core 447.498 x
 231.120 um). The floorplan scripts take it as a fixed input. After freeze, two
-reviews changed the spine's RTL, never the bank's (`doc/design_review.rst`,
-P1 to P6 and C1 to C5).
+reviews changed the spine's RTL, never the bank's (Davenport-VSC design
+review, P1 to P6 and C1 to C5).
 
 ## Targets and results
 
 Each figure names the release that it is of. Release 1.0 figures come from
 the closure run of commit 4174ded (runs bank_12_closure and top_17_closure),
-release 1.1 figures of the top from its sign-off run top_19_signoff_1_1 and
-the own checks on its layout (run own_checks_1_1); the bank is the same in
-both. The sign-off figures are recorded in `runs/signoff.csv`. Runs are recorded in `runs/runs.csv` and
+release 1.1 figures of the top from run clean_1_1, one `make signoff` from a
+clean checkout of commit 091cfba with every own check on the 1.1 layout,
+which repeated the figures of the bank and of the 1.0 top; the bank is the
+same in both. The sign-off figures are recorded in `runs/signoff.csv`. Runs are recorded in `runs/runs.csv` and
 `runs/NAME.rst`. The SRAM has only a typical timing view, so every figure on
 an SRAM path is an estimate.
 
@@ -75,7 +74,7 @@ an SRAM path is an estimate.
 | trunk layers | at least 95% | 98.91% bank (M5/M6), 98.20% top (M6/M7) | own-trunk, `make trunk-report` | met |
 | idle power | at most 15% of full load, judged at TT | 14.7% at TT (7.372 of 50.095 mW, standard cells), 16.8% at SS and 14.5% at FF (run idle_power) | own-idle, `make idle-report` | met at TT, SS listed in `signoff/pending` |
 | static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56%; top 1.09% in 1.1 (1.0: 1.07% VDD, 1.10% VSS); 1.65% together in 1.0 | sign-off `ir`, own-ir | met |
-| flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +27.6 ps in 1.1 (+28.7 ps in 1.0) (func, SS), hold +9.5 ps (FF), in all four sessions | own-flat | met |
+| flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +27.6 ps in 1.1 (+28.7 ps in 1.0; the 1.1 ps is the measured port budget, run clean_1_1) (func, SS), hold +9.5 ps (FF), in all four sessions | own-flat | met |
 | hand-off views | stand-alone SDC and top Liberty match the routed top | port slacks under the stand-alone SDC within 0.07 ps of the project's constraints at both levels; the top's views within 7.2 ps of the routed top (8 ps allowed) | handoff-check | met |
 | scan | every chain shifts | the bank's 2 chains alone, and all 20 chains of the 1.1 top (16 through the banks with 3,010 flops each, 3 of 2,037 to 2,039, and 186 on `hclk`), shift 128 bits | own-scan | met |
 | throughput | 100% in, out and strided | 100.00, 100.00, 100.00 | bench `+test=workload` | met |
@@ -135,7 +134,7 @@ shown:
 |---|---|
 | `make ci` | the landing checks: lock, design and bench sign-off of both levels and of the 1.1 top on its patched copy, the bank's flow through placement with its floorplan and scan check, equivalence of the placed bank to the RTL, and the early sign-off of both levels (the test command that CI runs) |
 | `make bank-final`, `make top-final` | each level from the RTL to its routed database and GDS |
-| `make signoff` | the bank, the 1.0 top and the 1.1 top rebuilt to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the 1.1 views, every own check on the 1.1 layout and the two reports |
+| `make signoff` | the bank, the 1.0 top and the 1.1 top rebuilt to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the 1.1 views, every own check on the 1.1 layout and the two reports (152 minutes from a clean checkout, run clean_1_1) |
 | `make eco-final` | the release 1.1 ECO: the patched copy in `build/eco/src`, its synthesis, and the ECO stage on the routed 1.0 top to GDS |
 | `make handoff-1-1`, `make own-checks-1-1` | the 1.1 views in `build/handoff_1_1`, and every own check on the 1.1 layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (database, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, stand-alone SDC for each mode and corner), from the routed databases and the last sign-off runs |
@@ -154,11 +153,16 @@ Verilator and Python 3 with pytest, and the ASAP7 platform under
 
 ## Documents
 
-- `doc/specification.rst`: the plan and specification, with the pipeline,
-  floorplan, clocking, power grid and derived sizes.
-- `doc/interface.rst`: everything seen at the ports and registers.
-- `doc/design_review.rst`: the review findings and the runs that cover them.
-- `doc/integration.rst`: notes for chip integration and the hand-off views.
-- `doc/release.rst`: releases 1.1 and 1.0, their commits, views and open items.
+- Davenport-VSC specification (`doc/specification.rst`): the plan and
+  specification, with the pipeline, floorplan, clocking, power grid and
+  derived sizes.
+- Davenport-VSC interface specification (`doc/interface.rst`): everything
+  seen at the ports and registers.
+- Davenport-VSC design review (`doc/design_review.rst`): the review findings
+  and the runs that cover them.
+- Davenport-VSC integration notes (`doc/integration.rst`): notes for chip
+  integration and the hand-off views.
+- Davenport-VSC releases (`doc/release.rst`): releases 1.1 and 1.0, their
+  commits, views and open items.
 - `runs/`: the table of layout runs (`runs/runs.csv`), a record of each run
   that decided something, and the layout pictures.
