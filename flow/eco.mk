@@ -52,14 +52,16 @@ runs/vsc_top_1_1_eco_status.png runs/vsc_top_1_1_eco_arbiter.png &: $(ECO_DIR)/f
 # Own checks of the 1.1 layout
 # Every own check runs on the ECO layout, its sign-off run and the 1.1
 # views, with the bank as in 1.0. The four-state check reads the patched
-# sources and their synthesis, and the workload comes from the 1.1 bench.
+# sources and their synthesis, the workload comes from the 1.1 bench, and the
+# gating check runs the 1.1 bench on copies of the patched sources.
 OWN_CHECKS_1_1 := CHECKS_DIR=build/checks_1_1 REPORTS_DIR=build/reports_1_1 \
   TOP_FINAL_DEF=$(ECO_DIR)/final.def TOP_FINAL_NETLIST=build/signoff/vsc_top_1_1/layout/final.v \
   TOP_PARASITICS=build/signoff/vsc_top_1_1/parasitics/{corner}.spef TOP_REPORT=build/signoff/vsc_top_1_1/report.json \
   TOP_CHAINS=$(ECO_DIR)/scan_chains.txt XRESET_ROOT=$(ECO_SRC) XRESET_TOP_NETLIST=$(ECO_NETLIST) \
-  ACTIVITY_DESIGN=designs/vsc_top_1_1.json $(HANDOFF_1_1)
+  ACTIVITY_DESIGN=designs/vsc_top_1_1.json GATING_DESIGN=designs/vsc_top_1_1.json GATING_ROOT=$(ECO_SRC) \
+  $(HANDOFF_1_1)
 
-.PHONY: own-checks-1-1 trunk-report-1-1 idle-report-1-1
+.PHONY: own-checks-1-1 trunk-report-1-1 idle-report-1-1 gating-check-1-1
 
-own-checks-1-1 trunk-report-1-1 idle-report-1-1: %-1-1:
+own-checks-1-1 trunk-report-1-1 idle-report-1-1 gating-check-1-1: %-1-1:
 	$(MAKE) --no-print-directory $* $(OWN_CHECKS_1_1)

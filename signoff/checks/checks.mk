@@ -104,7 +104,12 @@ mutant-proofs: $(GRADE_CHECK)
 # run here: every bench run on the RTL, then each listed mutation, which
 # they must catch.
 GATING_CASES := $(CASES)/gating
-GATING_CHECK = $(PYTHON) $(CHECKS)/gating_check.py --bench-file tb/vsc_tb_gating.sv
+# The gating check runs the bench of the design file on a copy of the rtl/
+# folder under GATING_ROOT: the released sources, or the 1.1 patched copy
+GATING_DESIGN ?= designs/vsc_top.json
+GATING_ROOT ?= .
+GATING_CHECK = $(PYTHON) $(CHECKS)/gating_check.py --bench-file tb/vsc_tb_gating.sv \
+	--design $(GATING_DESIGN) --source-root $(GATING_ROOT)
 
 gating-check:
 	$(call own_check,gating-check,$(GATING_CHECK) $(GATING_CASES)/cases.list --work $(CHECKS_DIR)/gating)

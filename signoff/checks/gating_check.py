@@ -31,9 +31,9 @@ def read_cases(listing, design):
 
 
 # Copy the RTL, apply one mutation and list the sources
-def prepare(mutation, listing, design, bench_files, work):
+def prepare(mutation, listing, design, bench_files, work, source_root):
     root = work / (Path(mutation).stem if mutation != "-" else "design")
-    shutil.copytree("rtl", root / "rtl")
+    shutil.copytree(source_root / "rtl", root / "rtl")
     if mutation != "-":
         script = listing.parent / mutation
         if not script.is_file():
@@ -51,7 +51,11 @@ def prepare(mutation, listing, design, bench_files, work):
             return root, f"{mutation} changes no RTL file"
     sources = []
     for pattern in design["files"]:
-        found = sorted(glob.glob(str(root / pattern)))
+        # The design file names its RTL under the source root; take the copy
+        relative = Path(pattern)
+        if source_root != Path(".") and relative.is_relative_to(source_root):
+            relative = relative.relative_to(source_root)
+        found = sorted(glob.glob(str(root / relative)))
         if not found:
             return root, f"no file matches {pattern} in the copy"
         sources += [str(Path(path).resolve()) for path in found]
@@ -66,13 +70,18 @@ def main():
     parser.add_argument("listing", help="cases: mutation script or - for the design, run or all, pass or fail, message")
     parser.add_argument("--design", default="designs/vsc_top.json")
     parser.add_argument("--bench-file", action="append", default=[], help="bench sources beyond the design's own")
+    parser.add_argument("--source-root", default=".",
+                        help="folder whose rtl/ is copied, such as a patched copy of the sources")
     parser.add_argument("--simulator", default="tools/simulate.sh")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
     listing = Path(args.listing)
     design = json.loads(Path(args.design).read_text())
+    source_root = Path(args.source_root)
     missing = [path for path in args.bench_file if not Path(path).is_file()]
+    if not (source_root / "rtl").is_dir():
+        missing.append(str(source_root / "rtl"))
     if missing:
         print(f"FAIL gating check: missing {', '.join(missing)}")
         return 1
@@ -83,7 +92,8 @@ def main():
     if not cases:
         print(f"FAIL gating check: {listing} lists no case")
         return 1
-    print(f"gating check: {len(cases)} runs from {listing}, work in {work}", flush=True)
+    print(f"gating check: {len(cases)} runs from {listing} on {source_root / 'rtl'} ({args.design}), work in {work}",
+          flush=True)
 
     good = 0
     copies = {}
@@ -91,7 +101,7 @@ def main():
         name = "design" if mutation == "-" else Path(mutation).stem
         label = f"{name} +{run}"
         if mutation not in copies:
-            copies[mutation] = prepare(mutation, listing, design, args.bench_file, work)
+            copies[mutation] = prepare(mutation, listing, design, args.bench_file, work, source_root)
         root, problem = copies[mutation]
         if problem:
             print(f"gating check: {label}: {problem}", flush=True)

@@ -141,5 +141,9 @@ expect fail mutants_bad_trace "$python" $checks/mutant_proofs.py $mutants/bad_tr
 expect fail gating_bad "$python" $checks/gating_check.py --bench-file tb/vsc_tb_gating.sv $cases/gating/bad.list \
   --work "$work/gating"
 
+# Gating checks on a source folder that holds no rtl/
+expect fail gating_no_source "$python" $checks/gating_check.py --bench-file tb/vsc_tb_gating.sv $cases/gating/cases.list \
+  --source-root $cases/gating --work "$work/gating_no_source"
+
 echo "own checks selftest: $passed passed, $failed failed${only:+, $skipped not asked for}"
 [[ $failed -eq 0 && $passed -gt 0 ]]
