@@ -80,8 +80,10 @@ The own row ``idle_power_ss`` in ``signoff/pending`` is the project's, not
 the command's, so the release run does not judge it.
 
 Open for release 1.1: idle power at SS stands at 16.8% as in 1.0; the top's
-DRC ran on the command's sample of windows; the gating checks run on the
-released RTL, not on the patched copy. The bank and the 1.0 top were not run
+DRC ran on the command's sample of windows. The gating checks ran on the
+released RTL in run clean_1_1; they now run on the patched copy as part of
+``make own-checks-1-1`` and passed there, 23 of 23 (run gating_checks_1_1),
+after the clean run. The bank and the 1.0 top were not run
 with ``--release`` again; their release runs are those of release 1.0.
 
 Release 1.0

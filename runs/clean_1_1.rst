@@ -64,8 +64,9 @@ Every own check read the 1.1 layout, its sign-off run and its views, and the
 workload activity came from the 1.1 bench (``designs/vsc_top_1_1.json``), so
 this run replaces run own_checks_1_1, which had read a partial sign-off run
 and the 1.0 bench's activity. The gating check ran as an own check for the
-first time on a release layout; it runs the bench with the gating binds on
-the released RTL, as ``make gating-check`` always does::
+first time on a release layout; it ran the bench with the gating binds on
+the released RTL, which was then all that it could copy (it runs on the
+patched copy since, run gating_checks_1_1)::
 
     PASS reset x (netlist): no control output unknown after reset
     PASS slvt share: 0.00 % within 28 %

@@ -150,3 +150,27 @@ bank, control          20 of 20              20 of 20
 The survivors are now #9 and #96 at the 1.0 top (#10 and #96 in the 1.1
 draw, the same column register mutations), #101 and #109 at both tops, and
 the bank's #20.
+
+On the 1.1 sources
+------------------
+
+Run gating_checks_1_1. ``make gating-check`` copied ``rtl/`` of the released
+sources alone, so on the 1.1 layout it had checked the 1.0 RTL (it did so
+in run clean_1_1). The check now takes the design file and the folder whose
+``rtl/`` it copies (``GATING_DESIGN``, ``GATING_ROOT``), and
+``make own-checks-1-1`` gives it ``designs/vsc_top_1_1.json`` and the patched
+copy in ``build/eco/src``, so the 1.1 bench, with its seven credit cases,
+runs with the gating checks on the patched RTL and on each mutation of it.
+``make gating-check-1-1`` runs it alone. In the build of run clean_1_1::
+
+    gating check: 23 runs from tests/cases/gating/cases.list on build/eco/src/rtl (designs/vsc_top_1_1.json), ...
+    gating check: design +test=idle_bank,credit_full_grant: passes, 7 idle windows
+    gating check: design +test=ahb_reset,l2_credit_reset,credit_overflow,credit_error_ahb_reset: passes, 9 idle windows
+    gating check: column_be_load_stuck_high +test=workload: caught, [68] ERROR
+        vsc_tb.dut.u_column1.u_gating_check: beat outputs change after a cycle without a load
+    PASS gating check: 23 of 23 runs as listed
+
+Every sed mutation still changed its module in the patched copy, since the
+patches touch the drain arbiter, counters, status image and register reads
+only. A source folder without ``rtl/`` fails the check
+(``gating_no_source`` in ``make own-checks-selftest``, 23 of 23 cases).

@@ -139,7 +139,7 @@ shown:
 | `make handoff-1-1`, `make own-checks-1-1` | the 1.1 views in `build/handoff_1_1`, and every own check on the 1.1 layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (database, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, stand-alone SDC for each mode and corner), from the routed databases and the last sign-off runs |
 | `make trunk-report`, `make idle-report` | the trunk-layer report and the idle-power figure in `build/reports` |
-| `make gating-check` | the bench's twelve runs on the RTL with the idle gating checks, then each listed mutation of `tests/cases/gating`, which the checks must catch (one of the own checks) |
+| `make gating-check`, `make gating-check-1-1` | the bench's twelve runs on the RTL with the idle gating checks, then each listed mutation of `tests/cases/gating`, which the checks must catch (one of the own checks); the second on the 1.1 bench and patched copy, as `make own-checks-1-1` runs it |
 | `make mutant-proofs` | equivalence proofs and lockstep traces of the listed mutations that the sign-off command left undecided (about 25 minutes; it fails as it stands, see run top_16_mutant_proofs). #9, undecided there, is caught by `make gating-check` on a copy of the RTL but still survives the sign-off draw |
 | `make model`, `make model-test` | the protocol models (the `rumur` package must be installed) and the reference model's tests |
 
