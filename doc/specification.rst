@@ -587,7 +587,8 @@ that ends at edge *k*, and ``rst_n``, ``wake``, ``beat_valid`` and
   an idle column do not toggle.
 
 The gating checks of the testbench (``make gating-check``) check the first rule
-outside reset, and the third, in every bench run on the RTL. They check the
+outside reset and its reset clause, by ``rst_n`` as sampled at each edge, and
+the third, in every bench run on the RTL. They check the
 second where the bank sees it, as a cycle of ``wake`` before every cycle of
 ``beat_valid``, and as a whole: once STATUS reads BUSY low, no root gate may
 pass an edge until the next transfer at the lane or descriptor port. The checks

@@ -187,13 +187,29 @@ module vsc_tb_bank_gate_check
   longint edges_before = 0;
   longint rule_faults = 0;
   longint beat_faults = 0;
+  longint reset_faults = 0;
   logic [2:0] reset_history = '0;
+  logic [2:0] edge_low = '0;
+  longint edge_cycle = -1;
+  longint edge_sampled = -1;
   logic [1:0] wake_history = '0;
   logic busy_before = 1'b0;
   logic beat_before = 1'b0;
   logic test_before = 1'b0;
 
   initial bank = bank_of($sformatf("%m"));
+
+  // Sample rst_n at each edge, before the edge's own updates. At the falling
+  // edge after edge k, edge_low holds rst_n low at edges k, k-1 and k-2 from
+  // bit 0 up. The bench advances cycle at the edge, so this process reads the
+  // count of the cycle that the edge ends; a missed edge starts again.
+  always @(posedge clk) begin
+    if (cycle != edge_cycle + 1)
+      edge_sampled = 0;
+    edge_cycle = cycle;
+    edge_sampled++;
+    edge_low = {edge_low[1:0], rst_n === 1'b0};
+  end
 
   // Sample in the middle of each cycle, after the edge at its start, and
   // compare that edge with the terms of the cycle before it. Verilator can
@@ -207,9 +223,9 @@ module vsc_tb_bank_gate_check
     count = bank >= 0 ? root_edges[bank] - edges_before : 0;
     passed = count != 0;
     edges_before += count;
-    if (cycle != sampled_cycle + 1)
+    if (cycle != sampled_cycle + 1) begin
       reset_history = '0;
-    else if (count > 1)
+    end else if (count > 1)
       fail($sformatf("bank %0d: root gate passes %0d edges in one cycle", bank, count));
     sampled_cycle = cycle;
 
@@ -234,9 +250,21 @@ module vsc_tb_bank_gate_check
       end
     end
 
+    // In reset: the rule passes every edge from the second after rst_n falls
+    // to the second after it rises, so this edge must pass when rst_n was low
+    // at the edge before it or at the one before that. Checked where the
+    // edge samples of rst_n run without a gap up to this edge.
+    if (bank >= 0 && root_probed[bank] && edge_sampled >= 3 && edge_cycle + 1 == cycle
+        && (edge_low[1] || edge_low[2]) && !passed) begin
+      reset_faults++;
+      if (reset_faults == 1)
+        fail($sformatf("bank %0d: root gate stops an edge in reset", bank));
+    end
+
     if (!rst_n)
       reset_seen = 1'b1;
     reset_history = {reset_history[1:0], rst_n === 1'b1};
+
     wake_history = {wake_history[0], wake === 1'b1};
     busy_before = stat_busy === 1'b1;
     beat_before = beat_valid === 1'b1;
