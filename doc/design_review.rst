@@ -299,8 +299,9 @@ sign-off scripts.
        the design's own bench, which may not reach inside the design, and as
        an extra bench of each sign-off configuration. Each check was seen to
        fail on a mutated copy of the RTL.
-     - ``make gating-check`` (run gating_checks); mutants check with the
-       extra bench (run mutants_gating)
+     - ``make gating-check`` (runs gating_checks and, for the rule's reset
+       clause, gating_reset_clause); mutants check with the extra bench (run
+       mutants_gating)
    * - D3
      - Idle power was analysed at TT only, with 0.3 points of margin. With the
        same activity, SS gives 16.8%, above the 15% limit, since its leakage

@@ -21,6 +21,9 @@ check                               attached to             fails when
 root gate rule                      ``vsc_bank`` ports and  an edge passes or stops against
                                     the root gate cell      ``stat_busy`` one cycle and ``wake``
                                                             two cycles before it, outside reset
+reset clause                        ``vsc_bank`` ports and  an edge stops although ``rst_n`` was
+                                    the root gate cell      low at one of the two edges before
+                                                            it (run gating_reset_clause)
 beat taken in time                  ``vsc_bank`` ports      ``beat_valid`` without ``wake`` the
                                                             cycle before, or without the edge
                                                             that takes the beat
@@ -118,7 +121,7 @@ lost their names and no bind reaches them.
 Not run or not checked: the routed netlists with the checks (only the
 synthesized netlists of both levels, in ``idle_bank`` and ``workload``, from
 a random start, where all eight root gates were found and the rule checked);
-the rule's reset clause, which the checks skip; ``wake`` low outside S1 and
+the rule's reset clause until run gating_reset_clause; ``wake`` low outside S1 and
 S2 for a bank, checked only through the idle windows; and the bank's #20.
 Each mutation script acts on every instance of its module, where the draw
 mutates one.
@@ -174,3 +177,35 @@ Every sed mutation still changed its module in the patched copy, since the
 patches touch the drain arbiter, counters, status image and register reads
 only. A source folder without ``rtl/`` fails the check
 (``gating_no_source`` in ``make own-checks-selftest``, 23 of 23 cases).
+
+Reset clause
+------------
+
+Run gating_reset_clause. The root gate rule of the specification also says
+that in reset the gate passes every edge from the second after ``rst_n``
+falls to the second after it rises, and the checks had skipped it. Samples in
+the middle of a cycle cannot tell on which side of an edge the bank's
+``rst_n`` changed, since the top releases it just after an edge, so the bank
+gate check now also samples ``rst_n`` at each edge, before the edge's own
+updates, and requires edge *k* to pass when ``rst_n`` was low at edge *k-1*
+or *k-2*. A missed edge sample starts the count again.
+
+``make gating-check`` with two more mutations in ``tests/cases/gating``::
+
+    gating check: gate_enable_without_reset +test=registers,short_core_reset: caught, [1061] ERROR bank 0:
+        root gate stops an edge in reset
+    gating check: gate_enable_without_reset_tail +test=idle_bank: caught, [27] ERROR bank 0:
+        root gate stops an edge in reset
+    PASS gating check: 25 of 25 runs as listed
+
+The same 25 of 25 on the 1.1 sources (``make gating-check-1-1``). Over all
+12 runs, the mutation without the registered reset term was caught in 6 (it
+shows only at the second edge after ``rst_n`` falls, and only where the bank
+is idle then) and the one without the reset tail in all 12. These runs used
+the four-state simulator. In Verilator, as the sign-off command's extra
+bench: ``signoff run signoff/vsc_bank.toml --only mutants`` passed with the
+new checks, 29 of 30 and 20 of 20, the bank gate checks attached in every
+run and no error on the design (survivor #20 as before); the CI run of the
+change passed 9 of 9 in 22 minutes, its top mutants check with the same
+survivors (#9, #96, #101, #109). At the top the mutant runs simulate a
+flattened design, where the bank gate checks do not attach.
