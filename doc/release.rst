@@ -12,7 +12,11 @@ Release 1.1 is the design of commit 091cfba
 signoff`` from a clean checkout of that commit (run clean_1_1). Commit
 12622d0 after it declares to make the files that each layout stage writes,
 so that ``make -j`` works; the layouts built with it have the same DEFs.
-Later commits change records and documents.
+Later commits run the gating checks on the 1.1 sources as an own check of
+1.1, add the reset clause to those checks (``tb/vsc_tb_gating.sv``, the
+extra bench of the sign-off configurations) and change records and
+documents; none changes the RTL, the patches, the constraints or the layout
+scripts.
 
 Release 1.1 drops an L2 credit that arrives with 255 credits unspent and no
 grant in that cycle, keeps the count at 255, and reports it in a sticky
