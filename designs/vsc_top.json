@@ -63,15 +63,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers,short_core_reset",
-      "+test=elements,residue_late",
+      "+test=registers,short_core_reset,credit_error_status",
+      "+test=elements,residue_late,credit_drop_flush",
       "+test=strides",
       "+test=cam_full,lone_bytes",
       "+test=flush,flush_done",
-      "+test=age_threshold",
-      "+test=idle_bank",
-      "+test=core_reset,core_reset_source",
-      "+test=ahb_reset,l2_credit_reset",
+      "+test=age_threshold,credit_after_drop",
+      "+test=idle_bank,credit_full_grant",
+      "+test=core_reset,credit_error_core_reset,core_reset_source",
+      "+test=ahb_reset,l2_credit_reset,credit_overflow,credit_error_ahb_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

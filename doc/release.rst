@@ -4,6 +4,29 @@ Davenport-VSC releases
 A release is named by its commit alone. Release 1.1 is an ECO on the routed
 top of release 1.0, and the bank is the same in both.
 
+Rebuilding releases 1.0 and 1.1
+-------------------------------
+
+The tree after release 1.1 holds the 1.1 design in ``rtl/``, ``tb/`` and
+``model/``: the three 1.1 patches are folded in, and the ECO stage, the
+patches and the 1.1 configuration are gone from it. Each earlier release is
+rebuilt from its own commit, in a clone of the repository:
+
+- Release 1.0: ``git checkout 4174ded678e46be87129de9aeb964436673eb568`` and
+  ``make signoff``, which lays out both levels and signs them off
+  (section Release 1.0).
+- Release 1.1: ``git checkout 091cfba730cda5c151672798d5867e504884bd03`` and
+  ``make signoff``, which lays out the bank and the 1.0 top, applies the
+  patches to a copy of the sources, runs the ECO stage on the routed 1.0 top,
+  signs off all three and writes the 1.1 views with ``make handoff-1-1``
+  (section Release 1.1). The same build on a clean clone took 152 minutes
+  (run clean_1_1).
+
+The folded tree's sources equal that commit's patched copy file for file
+(``build/eco/src`` of the clean_1_1 build against ``rtl/``, ``tb/`` and
+``model/``), except the gating checks' bench file, which later commits
+extended with the reset clause.
+
 Release 1.1
 -----------
 

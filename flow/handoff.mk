@@ -1,7 +1,6 @@
 # Hand-off views of both levels
 
-# A release other than 1.0 gives its own folder and the layout run of its
-# top, as make handoff-1-1 does.
+# Another folder or top run can be given on make's command line.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_RUN ?= vsc_top
 HANDOFF_CHECK_DIR ?= build/checks/handoff
@@ -27,16 +26,7 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
-.PHONY: handoff handoff-check handoff-selftest handoff-1-1 handoff-check-1-1
-
-# Release 1.1 views come from the ECO layout and its sign-off run
-HANDOFF_1_1 := HANDOFF_DIR=build/handoff_1_1 HANDOFF_TOP_RUN=vsc_top_1_1 HANDOFF_CHECK_DIR=build/checks_1_1/handoff
-
-handoff-1-1:
-	$(MAKE) --no-print-directory handoff $(HANDOFF_1_1)
-
-handoff-check-1-1:
-	$(MAKE) --no-print-directory handoff-check $(HANDOFF_1_1)
+.PHONY: handoff handoff-check handoff-selftest
 
 handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF_DIR) && md5sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > manifest.md5

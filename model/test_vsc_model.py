@@ -5,7 +5,8 @@ import random
 import pytest
 
 from vsc_model import (Beat, Descriptor, LaneTransfer, apply_beats, check_l2_order, collect, element_image,
-                       merge_and_drain, run, HalfLine)
+                       merge_and_drain, run, HalfLine, CreditCounter, StatusImage, StatusView, status_word,
+                       CREDIT_LIMIT, ID_VALUE, RELEASE_1_0_ID, BUSY, CORE_IN_RESET, CREDIT_ERROR, FLUSH_DONE)
 
 
 def stripe(elements, ew, active=None):
@@ -239,3 +240,91 @@ def test_random_stores_match_element_stores():
         transfers = [LaneTransfer(generator.getrandbits(256), generator.getrandbits(32))
                      for _ in range(descriptor.transfers)]
         assert run([descriptor], transfers).memory == element_image([descriptor], transfers)
+
+
+# L2 credits at a full count
+
+def full_counter():
+    counter = CreditCounter()
+    for _ in range(CREDIT_LIMIT):
+        assert not counter.step(True, False)
+    return counter
+
+
+def test_counter_holds_255_credits_without_error():
+    counter = full_counter()
+    assert (counter.count, counter.dropped, counter.error) == (255, 0, False)
+
+
+def test_credit_at_full_count_without_grant_is_dropped():
+    counter = full_counter()
+    counter.step(True, False)
+    assert (counter.count, counter.dropped, counter.error) == (255, 1, True)
+    grants = sum(counter.step(False, True) for _ in range(300))
+    assert grants == 255 and counter.count == 0
+
+
+def test_credit_with_grant_at_full_count_is_kept():
+    counter = full_counter()
+    assert counter.step(True, True)
+    assert (counter.count, counter.error) == (255, False)
+    assert counter.step(False, True)
+    assert counter.count == 254
+
+
+def test_drains_spend_exactly_the_counted_credits_after_a_drop():
+    counter = full_counter()
+    counter.step(True, False)
+    generator = random.Random(3)
+    credits = 0
+    grants = 0
+    for _ in range(2000):
+        credit = counter.count < CREDIT_LIMIT and generator.random() < 0.4
+        grants += counter.step(credit, generator.random() < 0.5)
+        credits += credit
+    assert counter.dropped == 1
+    assert grants > CREDIT_LIMIT
+    assert grants + counter.count == CREDIT_LIMIT + credits
+
+
+def test_error_stays_until_core_reset():
+    counter = full_counter()
+    counter.step(True, False)
+    for _ in range(50):
+        counter.step(True, True)
+        counter.step(False, True)
+    assert counter.error
+    counter.reset()
+    assert (counter.count, counter.dropped, counter.error) == (0, 0, False)
+
+
+# Registers
+
+def test_id_of_this_release():
+    assert ID_VALUE == 0x5653_0002
+    assert RELEASE_1_0_ID == 0x5653_0001
+
+
+def test_status_bits():
+    assert status_word(True, False, False, False, False) == 0x01
+    assert status_word(False, True, True, True, False) == 0x0E
+    assert status_word(False, False, False, False, True) == 0x10
+
+
+def test_credit_error_reads_zero_after_ahb_reset_until_an_image_arrives():
+    view = StatusView()
+    view.arrive(StatusImage(busy=True, credit_error=True))
+    assert view.status() == BUSY | FLUSH_DONE | CREDIT_ERROR
+    view.ahb_reset()
+    assert view.status() & (BUSY | CREDIT_ERROR | CORE_IN_RESET) == 0
+    view.arrive(StatusImage(busy=True, credit_error=True))
+    assert view.status() & CREDIT_ERROR
+
+
+def test_credit_error_is_stale_during_core_reset():
+    view = StatusView()
+    view.arrive(StatusImage(credit_error=True))
+    view.core_reset()
+    assert view.status() & (CORE_IN_RESET | CREDIT_ERROR) == CORE_IN_RESET | CREDIT_ERROR
+    view.arrive(StatusImage())
+    assert view.status() & (CORE_IN_RESET | CREDIT_ERROR) == 0

@@ -13,6 +13,16 @@ BEAT_BYTES = 32
 LINE_BYTES = 64
 BANKS = 8
 ENTRIES = 32
+CREDIT_LIMIT = 255
+
+# registers
+ID_VALUE = 0x5653_0002
+RELEASE_1_0_ID = 0x5653_0001
+CORE_IN_RESET = 1 << 0
+BUSY = 1 << 1
+CFG_PENDING = 1 << 2
+FLUSH_DONE = 1 << 3
+CREDIT_ERROR = 1 << 4
 
 
 @dataclass(frozen=True)
@@ -428,6 +438,77 @@ def run(descriptors, transfers, late=(), entries=ENTRIES, gaps=()):
                    result.beat_count, len(halves), result.error_count)
 
 
+# L2 credits
+
+class CreditCounter:
+    """The core's count of unspent L2 credits, one step a cycle.
+
+    A credit that arrives at a full count in a cycle with no grant is dropped, and the count stays
+    full. It sets the credit error, which only the core reset clears. A credit and a grant in one
+    cycle leave the count as it was, full or not.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.count = 0
+        self.error = False
+        self.dropped = 0
+
+    def step(self, credit, request):
+        """Take one cycle's credit and request, and return whether a half-line is granted."""
+        grant = request and self.count > 0
+        if credit and not grant and self.count == CREDIT_LIMIT:
+            self.dropped += 1
+            self.error = True
+        elif credit and not grant:
+            self.count += 1
+        elif grant and not credit:
+            self.count -= 1
+        return grant
+
+
+# Status on the AHB side
+
+@dataclass(frozen=True)
+class StatusImage:
+    busy: bool = False
+    credit_error: bool = False
+
+
+def status_word(core_in_reset, busy, cfg_pending, flush_done, credit_error):
+    return ((CORE_IN_RESET if core_in_reset else 0) | (BUSY if busy else 0) | (CFG_PENDING if cfg_pending else 0)
+            | (FLUSH_DONE if flush_done else 0) | (CREDIT_ERROR if credit_error else 0))
+
+
+class StatusView:
+    """The AHB copy of the status image, as STATUS shows it.
+
+    hresetn clears the copy, so BUSY and CREDIT_ERROR read 0 until the next image arrives. After a
+    core reset the copy is stale, and CORE_IN_RESET reads 1 until an image taken after the reset
+    arrives.
+    """
+
+    def __init__(self):
+        self.image = StatusImage()
+        self.stale = False
+
+    def ahb_reset(self):
+        self.image = StatusImage()
+        self.stale = False
+
+    def core_reset(self):
+        self.stale = True
+
+    def arrive(self, image):
+        self.image = image
+        self.stale = False
+
+    def status(self, cfg_pending=False, flush_done=True):
+        return status_word(self.stale, self.image.busy, cfg_pending, flush_done, self.image.credit_error)
+
+
 # Case files
 
 def load_case(path):
@@ -560,6 +641,21 @@ def self_test(cases=1000):
         if apply_beats(outcome.beats) != outcome.memory:
             mismatches += 1
     check(f"{cases} random cases match element stores", mismatches == 0)
+
+    # check the credit counter at a full count
+    counter = CreditCounter()
+    for _ in range(CREDIT_LIMIT):
+        counter.step(True, False)
+    check("255 credits fill the counter", (counter.count, counter.error) == (CREDIT_LIMIT, False))
+    counter.step(True, True)
+    check("credit with a grant at a full count kept", (counter.count, counter.error) == (CREDIT_LIMIT, False))
+    counter.step(True, False)
+    check("credit without a grant at a full count dropped", (counter.count, counter.dropped, counter.error)
+          == (CREDIT_LIMIT, 1, True))
+    grants = sum(counter.step(False, True) for _ in range(2 * CREDIT_LIMIT))
+    check("a full count pays for 255 half-lines", (grants, counter.count, counter.error) == (CREDIT_LIMIT, 0, True))
+    counter.reset()
+    check("core reset clears the count and the error", (counter.count, counter.error) == (0, False))
 
     print(f"self-test {'PASS' if failures == 0 else 'FAIL'} ({failures} failed)")
     return failures == 0

@@ -154,7 +154,7 @@ module vsc_ahb_slave
     case (index_q)
       AGE_INDEX: ahb_rdata = {20'b0, age_shift_q, 4'b0, age_limit_q};
       THRESHOLD_INDEX: ahb_rdata = {26'b0, free_threshold_q};
-      STATUS_INDEX: ahb_rdata = {28'b0, flush_done, cfg_pending | flush_owed_q, stat_image.busy, core_in_reset};
+      STATUS_INDEX: ahb_rdata = {27'b0, stat_image.credit_error, flush_done, cfg_pending | flush_owed_q, stat_image.busy, core_in_reset};
       DESC_COUNT_INDEX: ahb_rdata = stat_image.desc_count;
       BEAT_COUNT_INDEX: ahb_rdata = stat_image.beat_count;
       LINE_COUNT_INDEX: ahb_rdata = stat_image.line_count;

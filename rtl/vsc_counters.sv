@@ -12,6 +12,7 @@ module vsc_counters
   input  logic busy_in,
   input  logic flush_toggle,
   input  logic flushing,
+  input  logic credit_error,
   output stat_image_t stat_image
 );
 
@@ -56,6 +57,7 @@ module vsc_counters
     end
   end
 
+  assign stat_image.credit_error = credit_error;
   assign stat_image.flush_toggle = flush_toggle;
   assign stat_image.flushing = flushing;
   assign stat_image.busy = busy_q;

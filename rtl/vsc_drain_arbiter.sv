@@ -8,7 +8,8 @@ module vsc_drain_arbiter
   input  logic [BANKS-1:0] ready_pulse,
   input  logic credit_pulse,
   output logic [BANKS-1:0] grant_pulse,
-  output logic busy
+  output logic busy,
+  output logic credit_error
 );
 
   logic [BANKS-1:0] ready_q;
@@ -16,6 +17,10 @@ module vsc_drain_arbiter
   logic [BANKS-1:0] requesting;
   logic [L2_CREDIT_W-1:0] credit_count_q;
   logic credit_available;
+  logic credit_full;
+  logic credit_dropped;
+  logic credit_taken;
+  logic credit_error_q;
   logic [BANKS-1:0] priority_mask_q;
   logic [BANKS-1:0] masked_request;
   logic [BANKS-1:0] masked_grant;
@@ -88,18 +93,35 @@ module vsc_drain_arbiter
     end
   end
 
+  // Drop a credit that would wrap a full count. A grant in the same cycle spends one, so the
+  // credit is kept then.
+  assign credit_full = &credit_count_q;
+  assign credit_dropped = credit_pulse & credit_full & ~grant_any;
+  assign credit_taken = credit_pulse & ~credit_dropped;
+
   // count L2 credits, spent at the grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count_q <= '0;
     end else begin
-      case ({credit_pulse, grant_any})
+      case ({credit_taken, grant_any})
         2'b10: credit_count_q <= credit_count_q + 1'b1;
         2'b01: credit_count_q <= credit_count_q - 1'b1;
         default: credit_count_q <= credit_count_q;
       endcase
     end
   end
+
+  // flag a dropped credit until the core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_error_q <= 1'b0;
+    end else if (credit_dropped) begin
+      credit_error_q <= 1'b1;
+    end
+  end
+
+  assign credit_error = credit_error_q;
 
   // register the grant
   always_ff @(posedge clk) begin
@@ -141,8 +163,8 @@ module vsc_drain_arbiter
 
   // check counters and grants
   a_grant_onehot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_q));
-  a_credit_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    credit_pulse && !grant_any |-> !(&credit_count_q));
+  a_credit_saturated: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_taken && !grant_any |-> !credit_full);
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
     a_ready_overflow: assert property (@(posedge clk) disable iff (!rst_n)
       ready_q[bank] && !grant[bank] |-> !(&ready_count_q[bank]));

@@ -23,7 +23,7 @@ package vsc_pkg;
   localparam int TOP_SCAN_CHAINS = 20;
 
   // identification register
-  localparam logic [31:0] ID_VALUE = 32'h5653_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5653_0002;
 
   // configuration image, AHB to core
   typedef struct packed {
@@ -43,6 +43,7 @@ package vsc_pkg;
 
   // status image, core to AHB
   typedef struct packed {
+    logic credit_error;
     logic flush_toggle;
     logic flushing;
     logic busy;

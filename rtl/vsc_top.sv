@@ -123,6 +123,7 @@ module vsc_top
   logic l2_credit_pulse;
   logic line_pulse;
   logic arbiter_busy;
+  logic credit_error;
   logic l2_busy;
 
   // Configuration and status
@@ -578,7 +579,8 @@ module vsc_top
     .ready_pulse(ready_pulse),
     .credit_pulse(l2_credit_pulse),
     .grant_pulse(grant_pulse),
-    .busy(arbiter_busy)
+    .busy(arbiter_busy),
+    .credit_error(credit_error)
   );
 
   // Gather chain, west to east
@@ -733,6 +735,7 @@ module vsc_top
     .busy_in(busy),
     .flush_toggle(flush_toggle),
     .flushing(flushing),
+    .credit_error(credit_error),
     .stat_image(core_stat_image)
   );
 

@@ -136,4 +136,30 @@ module vsc_tb_ahb
     check_response("read after hresetn");
   endtask
 
+  // Release hresetn with a read behind it, so that the first edge after the release takes the read.
+  task automatic release_read(input logic [31:0] address, output logic [31:0] data);
+    after_edge();
+    hresetn = 1'b1;
+    drive_address(1'b1, NONSEQ, 1'b0, address, 3'd2);
+    after_edge();
+    drive_idle();
+    @(negedge hclk);
+    data = ahb_rdata;
+    check_response("read after hresetn");
+    if ($isunknown(data))
+      fail($sformatf("read %h after hresetn returns unknown bits %h", address, data));
+  endtask
+
+  // Read with the address phase at the next edge. The caller must stand clear of an edge, with the bus idle.
+  task automatic read_next_edge(input logic [31:0] address, output logic [31:0] data);
+    drive_address(1'b1, NONSEQ, 1'b0, address, 3'd2);
+    after_edge();
+    drive_idle();
+    @(negedge hclk);
+    data = ahb_rdata;
+    check_response($sformatf("read %h at the next edge", address));
+    if ($isunknown(data))
+      fail($sformatf("read %h at the next edge returns unknown bits %h", address, data));
+  endtask
+
 endmodule

@@ -32,6 +32,7 @@ module vsc_tb_l2
     // deliver the credit of this cycle
     if (credit_q && l2_active) begin
       l2_outstanding++;
+      l2_credit_cycle.push_back(cycle);
       if (l2_credit_allowance > 0)
         l2_credit_allowance--;
     end

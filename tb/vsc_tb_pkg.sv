@@ -15,6 +15,9 @@ package vsc_tb_pkg;
   localparam logic [31:0] REG_ERROR_COUNT = 32'h1C;
   localparam logic [31:0] REG_ID = 32'h20;
 
+  // identification value of this release
+  localparam logic [31:0] BLOCK_ID = 32'h5653_0002;
+
   // element widths
   localparam logic [1:0] EW8 = 2'd0;
   localparam logic [1:0] EW16 = 2'd1;
@@ -96,6 +99,7 @@ package vsc_tb_pkg;
   int l2_bonus = 0;
   longint l2_beat_cycle[$];
   address_t l2_beat_addr[$];
+  longint l2_credit_cycle[$];
 
   // reference image: exact values of this phase, every value of this phase, older phases' values
   byte unsigned expected_byte[address_t];
