@@ -50,14 +50,3 @@ bank-equiv: build/vsc_bank/5_place.odb
 equiv-selftest: build/vsc_bank/5_place.odb
 	sed -f tests/cases/equiv/swap_gate.sed build/vsc_bank/5_place.v > build/vsc_bank/5_place_swapped.v
 	! tools/equiv.sh vsc_bank build/vsc_bank/5_place_swapped.v
-
-# Synthesis of the release 1.1 copy
-# The patched copy is synthesized by the unchanged script from its own
-# folder, where designs/vsc_top.json is the copy's design file.
-ECO_NETLIST := build/eco/synth/synth.v
-
-$(ECO_NETLIST): build/eco/src/patched.txt tools/synth.tcl constraints/vsc_top.sdc $(GRADE_CHECK)
-	@mkdir -p $(@D)
-	cd build/eco/src && $(GATESYN) $(CURDIR)/tools/synth.tcl vsc_top $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
-	  || { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
