@@ -146,7 +146,7 @@ own-idle: $(CHECKS_DIR)/power/workload.vcd $(CHECKS_DIR)/power/idle.vcd
 REPORTS_DIR := build/reports
 LAYOUTS = --bank $(BANK_FINAL_DEF) --bank-report $(BANK_REPORT) --top $(TOP_FINAL_DEF) --top-report $(TOP_REPORT)
 
-.PHONY: trunk-report idle-report
+.PHONY: trunk-report idle-report power-breakdown
 
 trunk-report:
 	PYTHON=$(PYTHON) $(PYTHON) $(CHECKS)/trunk_report.py $(LAYOUTS) --out $(REPORTS_DIR)/trunk_layers.rpt
@@ -164,3 +164,12 @@ SELFTEST := $(CHECKS_DIR)/selftest
 own-checks-selftest:
 	PYTHON=$(PYTHON) $(CHECKS)/selftest.sh --work $(SELFTEST) --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	  --grade $(GRADE_DIR) --xcheck tools/xcheck.sh --prover $(MUTANT_PROVER) --tracer $(MUTANT_TRACER)
+
+
+# Power by hierarchy and class
+# A report for choosing power levers: the same two dumps as own-idle, every
+# instance's power at each corner, summed by unit and class.
+power-breakdown: $(CHECKS_DIR)/power/workload.vcd $(CHECKS_DIR)/power/idle.vcd
+	$(PYTHON) $(CHECKS)/power_breakdown.py $(FLAT_DESIGN) --corners $(IDLE_CORNERS) --jobs $(IDLE_JOBS) --mode func \
+	  --workload $(CHECKS_DIR)/power/workload.vcd --idle $(CHECKS_DIR)/power/idle.vcd --work $(CHECKS_DIR)/breakdown \
+	  --out $(REPORTS_DIR)/power_breakdown.rpt 2>&1 | tee $(CHECKS_DIR)/power-breakdown.log; test $${PIPESTATUS[0]} -eq 0
