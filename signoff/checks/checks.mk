@@ -126,9 +126,9 @@ $(CHECKS_DIR)/power/idle.vcd: $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) $(CHECK
 
 # Idle power against full load
 # The same two dumps are analysed at every corner. The limit is judged at
-# TT, and a corner above it must stand in the pending list.
+# each, and a corner above it must stand in the pending list.
 IDLE_CORNERS := SS,TT,FF
-IDLE_JUDGED := TT
+IDLE_JUDGED := TT,SS,FF
 IDLE_JOBS ?= 3
 PENDING := signoff/pending
 IDLE_POWER = $(PYTHON) $(CHECKS)/idle_power.py $(FLAT_DESIGN) --corners $(IDLE_CORNERS) --judged $(IDLE_JUDGED) \

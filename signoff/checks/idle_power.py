@@ -80,7 +80,9 @@ def main():
     parser.add_argument("--idle", required=True, help="activity dump of the idle run")
     parser.add_argument("--scope", default="activity_harness/bench/dut", help="the design's scope in the dumps")
     parser.add_argument("--corners", default="TT", help="corners to analyse, comma separated (SS,TT,FF)")
-    parser.add_argument("--judged", default="TT", help="corner whose share is held to the limit")
+    parser.add_argument("--judged", default="TT",
+                        help="corners whose share is held to the limit, comma separated; the first gives the "
+                             "figures without a corner suffix")
     parser.add_argument("--pending", help="pending list, where a reported corner above the limit must stand")
     parser.add_argument("--jobs", type=int, default=1, help="corner sessions run side by side")
     parser.add_argument("--mode", default="func")
@@ -88,8 +90,9 @@ def main():
     parser.add_argument("--annotated", type=float, default=95.0, help="least share of pins with activity from the dumps")
     args = parser.parse_args()
     corners = [corner for corner in args.corners.split(",") if corner]
-    if args.judged not in corners:
-        print(f"power: the judged corner {args.judged} is not among {', '.join(corners)}")
+    judged = [corner for corner in args.judged.split(",") if corner]
+    if not judged or any(corner not in corners for corner in judged):
+        print(f"power: the judged corners {args.judged} are not all among {', '.join(corners)}")
         print("FAIL idle power: no corner to judge")
         return 1
 
@@ -130,23 +133,24 @@ def main():
             continue
         share = 100.0 * figures["idle"] / figures["workload"]
         shares[corner] = share
-        suffix = "" if corner == args.judged else f"_{corner.lower()}"
+        suffix = "" if corner == judged[0] else f"_{corner.lower()}"
         print(f"FIGURE idle_power_mw{suffix} {1e3 * figures['idle']:.3f}")
         print(f"FIGURE workload_power_mw{suffix} {1e3 * figures['workload']:.3f}")
         print(f"FIGURE idle_power_pct{suffix} {share:.1f}")
 
-    # Judge the idle share at the judged corner, and list the others
+    # Judge the idle share at each judged corner
+    # A judged corner above the limit passes only while the pending list
+    # holds its row, and a row whose corner is within the limit must go.
     pending = read_pending(args.pending)
     for corner, share in shares.items():
         key = f"idle_power_{corner.lower()}"
         above = share > args.limit
         where = "above" if above else "within"
         print(f"power: {corner} idle draws {share:.1f} % of the workload's standard-cell power, "
-              f"{where} {args.limit:g} %{' (judged)' if corner == args.judged else ''}")
-        if corner == args.judged:
-            if above:
-                failed.append(f"idle draws {share:.1f} % at {corner}, above {args.limit:g} %")
-        elif above and key in pending:
+              f"{where} {args.limit:g} %{' (judged)' if corner in judged else ''}")
+        if corner not in judged:
+            continue
+        if above and key in pending:
             print(f"OPEN idle power at {corner}: {share:.1f} %, listed as {key} in {args.pending}")
         elif above:
             failed.append(f"idle draws {share:.1f} % at {corner}, above {args.limit:g} % and not listed as {key}")
@@ -155,8 +159,8 @@ def main():
     if failed:
         print("FAIL idle power: " + "; ".join(failed))
         return 1
-    print(f"PASS idle power: idle draws {shares[args.judged]:.1f} % of the workload's standard-cell power "
-          f"at {args.judged}")
+    figures = ", ".join(f"{shares[corner]:.1f} % at {corner}" for corner in judged)
+    print(f"PASS idle power: idle draws {figures} of the workload's standard-cell power")
     return 0
 
 

@@ -70,7 +70,7 @@ def main():
 
     # State the conditions
     report.line(f"corners: {', '.join(named)}, mode func, the SRAM on its only (typical) view at each")
-    report.line(f"judged: the limit is held at {args.judged}; a corner above it must stand in the pending list")
+    report.line(f"judged: the limit is held at {args.judged.replace(',', ', ')}; a corner above it must stand in the pending list")
     report.line("idle: bench vsc_reset_x_tb, clk at 1 GHz and hclk at 250 MHz running throughout, no store and no AHB "
                 "transfer,")
     report.line("      so every line buffer stays empty; both resets, then rst_n alone, then hresetn alone, each "
@@ -85,7 +85,7 @@ def main():
         report.line(line)
     missing = []
     for corner in corners:
-        suffix = "" if corner == args.judged else f"_{corner.lower()}"
+        suffix = "" if corner == args.judged.split(",")[0] else f"_{corner.lower()}"
         for needed in (f"power: {corner} workload ", f"power: {corner} idle ", f"FIGURE idle_power_pct{suffix} "):
             if not any(line.startswith(needed) for line in lines):
                 missing.append(needed.strip())

@@ -103,12 +103,12 @@ expect pass grade_graded "$python" constraints/grade.py --check "$grade"
 expect fail trunk_m2 "$python" $checks/trunk_layers.py $cases/trunk/trunk_on_m2.def --layers M5,M6
 expect pass trunk_m5_m6 "$python" $checks/trunk_layers.py $cases/trunk/trunk_on_m5_m6.def --layers M5,M6
 
-# Idle power at the judged corner and at a reported one
+# Idle power at each judged corner
 expect fail idle_busy "$python" $checks/idle_power.py --top busy_idle --netlist $cases/idle/busy_idle.v \
   --no-parasitics --sdc $cases/idle/busy_idle.sdc --workload $cases/idle/workload.vcd --idle $cases/idle/idle.vcd \
   --scope tb/dut --work "$work/idle"
 stopped=(--top busy_idle --netlist $cases/idle/busy_idle.v --no-parasitics --sdc $cases/idle/virtual_clock.sdc
-  --workload $cases/idle/workload.vcd --idle $cases/idle/stopped_idle.vcd --scope tb/dut --corners TT,SS --jobs 2)
+  --workload $cases/idle/workload.vcd --idle $cases/idle/stopped_idle.vcd --scope tb/dut --corners TT,SS --judged TT,SS --jobs 2)
 expect fail idle_corner_unlisted "$python" $checks/idle_power.py "${stopped[@]}" --limit 0.1 \
   --work "$work/idle_unlisted"
 expect pass idle_corner_listed "$python" $checks/idle_power.py "${stopped[@]}" --limit 0.1 \
