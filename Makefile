@@ -44,17 +44,52 @@ early-bank: build/vsc_bank/5_place.odb
 early-top: build/synth/vsc_top/synth.v
 	signoff run signoff/vsc_top.toml --early build/synth/vsc_top/synth.v
 
-# landing checks, counted so that a failed step never hides behind a later one
+# landing checks
+# The steps run side by side, each into its own log under build/ci, and the
+# logs are printed in the order of CI_STEPS once every step has ended. Each
+# step is counted, so that a failed step never hides behind a later one.
 CI_STEPS ?= lock bench-top bench-bank bank-place bank-check bank-equiv early-bank early-top
+CI_JOBS ?= 4
+CI_DIR := $(BUILD)/ci
 
 ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going -j $(CI_JOBS) $(CI_STEPS:%=$(CI_DIR)/%.rc); \
+	echo "ci: every step ended after $$(( $$(date +%s) - start )) s"
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== ci step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== ci step $$step FAILED"; fi; \
+	  status=1; seconds=0; \
+	  if [ -f $(CI_DIR)/$$step.rc ]; then read status seconds < $(CI_DIR)/$$step.rc; cat $(CI_DIR)/$$step.log; \
+	  else echo "ci: $$step did not start"; fi; \
+	  if [ "$$status" = 0 ]; then pass=$$((pass + 1)); echo "== ci step $$step passed in $$seconds s"; \
+	  else fail=$$((fail + 1)); echo "== ci step $$step FAILED after $$seconds s"; fi; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# The steps that read the placed bank wait for its step, and are not run
+# when it failed, to avoid three builds of the same placement at once.
+CI_PLACED := bank-check bank-equiv early-bank
+
+$(CI_PLACED:%=$(CI_DIR)/%.rc): $(CI_DIR)/bank-place.rc
+
+# Run one step into its log, keeping its exit status and seconds
+# The graded views are built once ahead of the steps, since most of them
+# read the views and two builds at once would collide.
+$(CI_DIR)/%.rc: | $(GRADE_CHECK)
+	@echo "ci: $* started"
+	@start=$$(date +%s); \
+	if [ -n "$(filter $*,$(CI_PLACED))" ] && [ "$$(cut -d' ' -f1 $(CI_DIR)/bank-place.rc)" != 0 ]; then \
+	  echo "ci: not run, since bank-place failed (build/ci/bank-place.log)" > $(CI_DIR)/$*.log; status=1; \
+	else \
+	  $(MAKE) --no-print-directory --stop $* > $(CI_DIR)/$*.log 2>&1; status=$$?; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $@; \
+	if [ $$status -eq 0 ]; then echo "ci: $* passed after $$seconds s"; else echo "ci: $* FAILED after $$seconds s"; fi
 
 # whole sign-off: both levels rebuilt to GDS, the sign-off command on each
 # alone (the partition first, since the top reads its run), then the views,
