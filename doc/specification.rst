@@ -686,6 +686,22 @@ loaded takes the pessimistic value for each.
 The SDC also limits the transition to 150 ps on data nets and 80 ps on clock
 nets, and at most 28% of the cells may be SLVT.
 
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and uses LVT where a path needs it, and no SLVT cell is
+placed. The repairs after placement and after the clock tree move cells to LVT
+where setup is short. At SS an LVT cell leaks about seven times its RVT twin,
+and the leakage at SS is 16% of the idle draw, so each level has a routed
+stage (``7_leakage``) that moves LVT cells back to RVT wherever timing allows.
+The flavours share footprints, pins and pin shapes, so no cell moves and no
+wire changes. The stage takes cells in bands from the most setup slack down,
+and takes back any group that brings setup below its floor, hold below its
+routed figure, or a net past the slew or load limit. The floor is 12 ps in the
+bank and 15 ps at the top, in sessions that read setup about 8 and 3 ps below
+sign-off. Clock gates and clock buffers keep the flavour that the tree stage
+gave them, since a swap there would move the leaves' arrival.
+
 
 Floorplan
 ---------
@@ -880,9 +896,14 @@ the same depth, so the bank's reset and wake registers arrive with the rest.
 
 In the bank, the root gate and the always-on gate stand in the lowest row on
 either side of the clock pin, locked and kept at their cell (run
-bank_05_rvt_tree). The tree is built from LVT buffers. With the builder's RVT
-buffers the latest register came 300.1 ps after the pin at graded SS, and with
-LVT buffers 262.3 ps (run bank_07_lvt_tree). Each SRAM clock pin has a buffer
+bank_05_rvt_tree). The tree is built from RVT buffers, and only the buffers
+that drive nothing but buffers (14 in the bank) are moved to LVT after it is
+built. The all-LVT tree of release 1.1 took the latest register to 262.3 ps
+after the pin at graded SS (run bank_07_lvt_tree), but its 185 LVT buffers
+leaked 14.5 uW a bank at SS, 12% of the bank's leakage (run
+power_breakdown_1_1). An all-RVT tree took it to 307.1 ps (run
+bank_14_rvt_tree), and with the LVT trunk it comes 265.8 ps after the pin (run
+bank_15_leakage). Each SRAM clock pin has a buffer
 of its own beside it, fed one level above the register leaves, so the SRAMs are
 clocked about 30 ps ahead of their registers, which saves hold buffers at the
 SRAM inputs. Hung on a register leaf, the two SRAM clock pins took that leaf to

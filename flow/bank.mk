@@ -46,11 +46,12 @@ bank-pictures: $(BANK_DIR)/5_place.odb
 export ROUTE_HOOK := tools/route_hook.tcl
 BANK_CORNERS := flow/bank/stages.tcl $(GRADE_CHECK) $(LAYOUT_HOOK)
 
-.PHONY: bank-cts bank-route bank-eco bank-final bank-views bank-trunk bank-picture bank-signoff
+.PHONY: bank-cts bank-route bank-eco bank-leakage bank-final bank-views bank-trunk bank-picture bank-signoff
 
 bank-cts: $(BANK_DIR)/6_cts.odb
 bank-route: $(BANK_DIR)/7_route.odb
 bank-eco: $(BANK_DIR)/7_eco.odb
+bank-leakage: $(BANK_DIR)/7_leakage.odb
 bank-final: $(BANK_DIR)/final.gds
 bank-views: $(BANK_DIR)/views/vsc_bank_SS.lib $(BANK_DIR)/views/vsc_bank_TT.lib $(BANK_DIR)/views/vsc_bank_FF.lib
 
@@ -60,10 +61,14 @@ $(BANK_DIR)/6_cts.odb: flow/bank/6_cts.tcl flow/bank/sram_clocks.tcl $(BANK_DIR)
 $(BANK_DIR)/7_route.odb: flow/bank/7_route.tcl $(BANK_DIR)/6_cts.odb $(BANK_SDC) $(BANK_CORNERS) $(ROUTE_HOOK)
 	$(call bank_stage,flow/bank/7_route.tcl,7_route)
 
-$(BANK_DIR)/7_eco.odb: flow/bank/eco.tcl $(BANK_DIR)/7_route.odb $(BANK_SDC) $(BANK_CORNERS) $(ROUTE_HOOK)
+$(BANK_DIR)/7_eco.odb $(BANK_DIR)/7_eco.spef &: flow/bank/eco.tcl $(BANK_DIR)/7_route.odb $(BANK_SDC) $(BANK_CORNERS) $(ROUTE_HOOK)
 	$(call bank_stage,flow/bank/eco.tcl,7_eco)
 
-$(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef &: flow/bank/8_finish.tcl flow/bank/gds_merge.py $(BANK_DIR)/7_eco.odb $(BANK_SDC) $(BANK_CORNERS)
+# Routed leakage recovery, which changes cells' flavours and no wire
+$(BANK_DIR)/7_leakage.odb: flow/bank/7_leakage.tcl flow/recover_leakage.tcl $(BANK_DIR)/7_eco.odb $(BANK_DIR)/7_eco.spef $(BANK_SDC) $(BANK_CORNERS)
+	$(call bank_stage,flow/bank/7_leakage.tcl,7_leakage)
+
+$(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef &: flow/bank/8_finish.tcl flow/bank/gds_merge.py $(BANK_DIR)/7_leakage.odb $(BANK_SDC) $(BANK_CORNERS)
 	$(call bank_stage,flow/bank/8_finish.tcl,8_finish)
 
 # Write each timing view in a session of its own corner, the abstract with the slow one

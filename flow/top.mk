@@ -59,11 +59,15 @@ TOP_CORNERS := flow/top/corners.tcl $(ABSTRACT_DIR)/vsc_bank_SS.lib $(ABSTRACT_D
 $(TOP_DIR)/6_cts.odb: flow/top/6_cts.tcl $(TOP_DIR)/5_scan.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/6_cts.tcl,$(TOP_DIR),6_cts)
 
-$(TOP_DIR)/7_route.odb: flow/top/7_route.tcl $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(ROUTE_HOOK)
+$(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef &: flow/top/7_route.tcl $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(ROUTE_HOOK)
 	$(call top_run,$(LAYOUT_RUN) flow/top/7_route.tcl,$(TOP_DIR),7_route)
 
+# Routed leakage recovery, which changes cells' flavours and no wire
+$(TOP_DIR)/7_leakage.odb: flow/top/7_leakage.tcl flow/recover_leakage.tcl $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS)
+	$(call top_run,$(LAYOUT_RUN) flow/top/7_leakage.tcl,$(TOP_DIR),7_leakage)
+
 # Sign-off times power at TT, so the typical view is made with the others.
-$(TOP_DIR)/final.def $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/top/8_finish.tcl $(TOP_DIR)/7_route.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(BANK_VIEWS)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/top/8_finish.tcl $(TOP_DIR)/7_leakage.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS) $(BANK_VIEWS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/8_finish.tcl,$(TOP_DIR),8_finish)
 
 # Stream the top with the kit's cells and the banks' own layout; the SRAMs

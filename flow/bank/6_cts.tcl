@@ -54,15 +54,33 @@ set_dont_touch [get_cells $root_gates]
 # Take the SRAM clock pins off the tree
 detach_sram_clocks
 
-# Build the tree from LVT buffers
-# With the RVT buffers that the builder picks, a register came 300 ps after
-# the clock pin at graded SS once routed, the whole of the bank's share.
+# Build the tree from RVT buffers
+# LVT buffers took the latest register from 300 to 262 ps after the clock
+# pin at graded SS, but leak about seven times as much, and most of the
+# tree stands still only while the bank idles. The insertion cap across the
+# hierarchy has room for the RVT tree.
 set clock_buffers {}
 foreach size {4 6f 8 12f 16f 24} {
-    lappend clock_buffers BUFx${size}_ASAP7_75t_L
+    lappend clock_buffers BUFx${size}_ASAP7_75t_R
 }
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 30 -apply_ndr half
 report_cts -out_file $stages/6_cts_tree.rpt
+
+# Put the trunk on LVT buffers
+# Only a few buffers drive nothing but buffers, and on LVT they take back
+# most of the latency that RVT adds, at little leakage. The leaves stay RVT.
+set trunk_buffers 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF*_ASAP7_75t_R $master]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}}]
+    if {![llength $loads] || [llength [lsearch -all -inline -not -glob $loads BUF*]]} continue
+    replace_cell [get_cells [$inst getName]] [string map {_75t_R _75t_L} $master]
+    incr trunk_buffers
+}
+puts "cts: $trunk_buffers trunk buffers moved to LVT"
 
 # Hang the SRAM clock pins on register leaves
 attach_sram_clocks

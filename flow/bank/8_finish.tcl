@@ -2,7 +2,7 @@
 
 source flow/bank/stages.tcl
 read_slow_and_fast
-read_db $stages/7_eco.odb
+read_db $stages/7_leakage.odb
 
 # Apply the layout tool's own settings
 if {[info exists ::env(LAYOUT_HOOK)]} {

@@ -46,6 +46,7 @@ if {![llength $misses]} {
     # Keep the routed layout as it is
     # Nothing is extracted in this session, so the router's patches stay.
     puts "eco: nothing to mend"
+    file copy -force $stages/7_route.spef $stages/7_eco.spef
 } else {
     puts "eco: mending [join $misses {, }]"
 

@@ -5,7 +5,7 @@ set reports $results/reports
 file mkdir $reports
 
 read_corner_views
-read_db $results/7_route.odb
+read_db $results/7_leakage.odb
 
 # Apply the layout tool's own settings
 if {[info exists ::env(LAYOUT_HOOK)]} {
