@@ -416,6 +416,24 @@ All banks have the same 8 edges from grant to ``l2_valid``, so grants made in
 different cycles do not meet in the chain, and one bank can be granted in each
 cycle.
 
+Each gather stage ORs its three sources (stage ``c-1`` and banks ``c`` and
+``c+4``), each masked by its own valid bit, so a source's data count only in a
+cycle in which that source holds a beat. The stage's address, data and
+byte-enable registers sit behind a clock gate of their own (``u_beat_gate``)
+and load only at an edge that ends a cycle with a beat at one of its sources,
+in reset and one cycle after. They hold their last beat while the stage's
+valid is low, which is why the next stage masks them. The banks' drain output
+registers and the stage valid bits are not gated: a drain output register
+loads zero in every cycle without a beat, as the drain queue describes, and a
+stage valid loads at every edge.
+
+The L2 output register masks the last stage's beat by its valid and sits
+behind a gate that passes an edge after a cycle with a beat, the edge after
+that, and every edge in reset and one cycle after. It therefore loads zero at
+the edge after each beat and in reset, so ``l2_addr``, ``l2_data`` and
+``l2_be`` read zero whenever ``l2_valid`` is low, as the interface
+specification requires. Both kinds of gate follow the idle gating rules below.
+
 L2 credits
 ~~~~~~~~~~
 
@@ -568,7 +586,7 @@ woken bank's first beat also loads them, one edge before that beat's merge.
 Idle gating rules
 ~~~~~~~~~~~~~~~~~
 
-The idle power figure rests on the three rules below. Cycle *k* is the cycle
+The idle power figure rests on the four rules below. Cycle *k* is the cycle
 that ends at edge *k*, and ``rst_n``, ``wake``, ``beat_valid`` and
 ``stat_busy`` are the bank's ports.
 
@@ -585,6 +603,13 @@ that ends at edge *k*, and ``rst_n``, ``wake``, ``beat_valid`` and
   ``beat_be`` only at the edge after a cycle in which ``north_load`` or
   ``south_load`` is high. At every other edge they hold, so the beat wires of
   an idle column do not toggle.
+- With ``test_mode`` low, a gather stage's beat gate passes edge *k* exactly
+  when one of the stage's three sources is valid in cycle *k*, or
+  ``core_rst_n`` is low in cycle *k* or *k-1*. The L2 port's beat gate passes
+  edge *k* exactly when the last stage's valid or the register of ``l2_valid``
+  is high in cycle *k*, or on the same reset terms. Each enable is an OR of
+  registers: the stage valid bits, the banks' drain output registers, the
+  synchronized reset and the gate's own reset tail.
 
 The gating checks of the testbench (``make gating-check``) check the first rule
 outside reset and its reset clause, by ``rst_n`` as sampled at each edge, and

@@ -5,6 +5,7 @@ module vsc_l2_port
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic in_valid,
   input  logic [ADDR_W-1:0] in_addr,
   input  logic [BEAT_W-1:0] in_data,
@@ -24,6 +25,9 @@ module vsc_l2_port
   logic active_q;
   logic credit_q;
   logic [ADDR_W-1:5] addr_q;
+  logic reset_tail_q;
+  logic gate_enable;
+  logic beat_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -37,11 +41,28 @@ module vsc_l2_port
     end
   end
 
-  // hold the half-line for the port
+  // Clock the half-line registers for a beat, once after it, and in reset
+  // The register loads zero at the edge after a beat and in reset, so the
+  // port reads zero whenever l2_valid is low. The gather stage holds its last
+  // beat while its valid is low, so the beat is masked here.
   always_ff @(posedge clk) begin
-    addr_q <= in_addr[ADDR_W-1:5];
-    l2_data <= in_data;
-    l2_be <= in_be;
+    reset_tail_q <= !rst_n;
+  end
+
+  assign gate_enable = in_valid | valid_q | !rst_n | reset_tail_q;
+
+  vsc_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clk)
+  );
+
+  // hold the half-line for the port
+  always_ff @(posedge beat_clk) begin
+    addr_q <= in_addr[ADDR_W-1:5] & {(ADDR_W-5){in_valid}};
+    l2_data <= in_data & {BEAT_W{in_valid}};
+    l2_be <= in_be & {BEAT_BYTES{in_valid}};
   end
 
   // drop valid and active as soon as the core reset asserts

@@ -589,6 +589,7 @@ module vsc_top
   ) u_gather0 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .prev_valid(1'b0),
     .prev_addr('0),
     .prev_data('0),
@@ -614,6 +615,7 @@ module vsc_top
   ) u_gather1 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .prev_valid(gather_valid[0]),
     .prev_addr(gather_addr[0]),
     .prev_data(gather_data[0]),
@@ -639,6 +641,7 @@ module vsc_top
   ) u_gather2 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .prev_valid(gather_valid[1]),
     .prev_addr(gather_addr[1]),
     .prev_data(gather_data[1]),
@@ -664,6 +667,7 @@ module vsc_top
   ) u_gather3 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .prev_valid(gather_valid[2]),
     .prev_addr(gather_addr[2]),
     .prev_data(gather_data[2]),
@@ -688,6 +692,7 @@ module vsc_top
   vsc_l2_port u_l2_port (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .in_valid(gather_valid[COLUMNS-1]),
     .in_addr(gather_addr[COLUMNS-1]),
     .in_data(gather_data[COLUMNS-1]),
