@@ -15,7 +15,7 @@ export THREADS
 -include model/model.mk
 -include signoff/checks/checks.mk
 
-.PHONY: all help ci lock bench-top bench-bank early-bank early-top
+.PHONY: all help ci lock bench-top bench-bank bench-drain-order early-bank early-top
 .PHONY: signoff signoff-bank signoff-top
 
 all: top-place
@@ -25,6 +25,7 @@ help:
 	@echo "make bank-place  partition through placement"
 	@echo "make top-place   top through placement"
 	@echo "make model       protocol and pipeline models"
+	@echo "make bench-drain-order  drains through one gather column, on the sources and mutated copies"
 	@echo "make handoff     views of both levels for chip integration"
 
 # sign-off groups used while working
@@ -36,6 +37,60 @@ bench-top: $(GRADE_CHECK)
 
 bench-bank: $(GRADE_CHECK)
 	signoff run signoff/vsc_bank.toml --only lock,design,bench
+
+# Directed drains from banks 0, 4 and 1, simulated in four states on a copy of
+# the sources and on one copy for each mutation in the case folder. The
+# sources must pass every run. Every mutation must fail every run with a fault
+# that the case counts (an L2 write, the L2 port between writes, the order, or
+# a bank's drain outputs while idle), so a crash or a time-out is not a catch.
+DRAIN_ORDER_WORK ?= $(BUILD)/drain_order
+DRAIN_ORDER_CASES := tests/cases/drain_order
+DRAIN_ORDER_TESTS := after_power_on steady after_core_reset
+DRAIN_ORDER_FILES := tb/fakeregfile_64x64.sv tb/ICGx2_ASAP7_75t_R.sv tb/vsc_tb_pkg.sv tb/vsc_tb_stream.sv \
+	tb/vsc_tb_l2.sv tb/vsc_tb_ahb.sv tb/vsc_tb_drain_order.sv
+
+bench-drain-order:
+	@rm -rf $(DRAIN_ORDER_WORK) && mkdir -p $(DRAIN_ORDER_WORK)
+	@good=0; runs=0; \
+	for mutation in design $(notdir $(wildcard $(DRAIN_ORDER_CASES)/*.sed)); do \
+	  copy=$(DRAIN_ORDER_WORK)/$${mutation%.sed}; \
+	  mkdir -p $$copy && cp -r rtl $$copy/; \
+	  if [ $$mutation != design ]; then \
+	    sed -i -f $(DRAIN_ORDER_CASES)/$$mutation $$copy/rtl/*.sv; \
+	    if diff -rq rtl $$copy/rtl > /dev/null; then \
+	      echo "drain order: $$mutation changes no RTL file"; runs=$$((runs + 1)); continue; \
+	    fi; \
+	  fi; \
+	  { echo $$copy/rtl/vsc_pkg.sv; ls $$copy/rtl/*.sv | grep -v /vsc_pkg.sv; printf '%s\n' $(DRAIN_ORDER_FILES); } > $$copy/files.f; \
+	  for test in $(DRAIN_ORDER_TESTS); do \
+	    runs=$$((runs + 1)); label="$${mutation%.sed} +test=$$test"; log=$$copy/$$test.log; \
+	    tools/simulate.sh --log $$log vsc_tb_drain_order $$copy/files.f +test=$$test +need_probes +period_ns=1 > /dev/null; \
+	    status=$$?; \
+	    verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	    errors=$$(grep -c ' ERROR ' $$log); \
+	    writes=$$(sed -n 's/.* L2 writes checked, \([0-9]*\) wrong, \([0-9]*\) with unknown bits, \([0-9]*\) order faults$$/\1 + \2 + \3/p' $$log); \
+	    idle=$$(sed -n 's/.*: \([0-9]*\) cycles with the L2 port not zero between writes, \([0-9]*\) bank drain outputs not zero while idle$$/\1 + \2/p' $$log); \
+	    bad=$$(( $${writes:-0} + $${idle:-0} )); \
+	    if [ $$mutation = design ]; then \
+	      if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$errors -eq 0 ]; then \
+	        good=$$((good + 1)); echo "drain order: $$label: passes, $$(grep -m1 'drained at cycles' $$log | sed 's/^\[[0-9]*\] //')"; \
+	      else \
+	        echo "drain order: $$label: expected to pass, exit $$status, $$errors errors, see $$log"; \
+	      fi; \
+	    elif [ "$$verdict" != "BENCH PASS" ] && [ $$bad -gt 0 ]; then \
+	      good=$$((good + 1)); \
+	      echo "drain order: $$label: caught, $$(grep -h -m1 'L2 writes checked' $$log | sed 's/^.*: //')"; \
+	      echo "drain order: $$label: $$(grep -h -m1 'between writes' $$log | sed 's/^.*: //')"; \
+	      echo "drain order: $$label: $$(grep -h -m1 'faults in the three drains' $$log | sed 's/^\[[0-9]*\] drain order //')"; \
+	    elif [ "$$verdict" = "BENCH PASS" ]; then \
+	      echo "drain order: $$label: the bench passes on this mutation"; \
+	    else \
+	      echo "drain order: $$label: fails, but with no fault that the case counts, see $$log"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$good -eq $$runs ]; then echo "PASS drain order: $$good of $$runs runs as listed"; \
+	else echo "FAIL drain order: $$good of $$runs runs as listed"; exit 1; fi
 
 # constraints and taps before routing
 early-bank: build/vsc_bank/5_place.odb

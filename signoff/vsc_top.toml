@@ -146,3 +146,14 @@ reason = "status image held in clk registers from the request to its acknowledge
 top = "vsc_tb"
 files = ["tb/vsc_tb_pkg.sv", "tb/vsc_tb_stream.sv", "tb/vsc_tb_l2.sv", "tb/vsc_tb_ahb.sv", "tb/vsc_tb.sv", "tb/vsc_tb_gating.sv"]
 plusargs = ["+test=workload", "+test=registers,short_core_reset,credit_error_status", "+test=elements,residue_late,credit_drop_flush", "+test=strides", "+test=cam_full,lone_bytes", "+test=flush,flush_done", "+test=age_threshold,credit_after_drop", "+test=idle_bank,credit_full_grant", "+test=core_reset,credit_error_core_reset,core_reset_source", "+test=ahb_reset,l2_credit_reset,credit_overflow,credit_error_ahb_reset", "+test=random +seed=1", "+test=random +seed=2"]
+
+# Drain order through the gather chain
+# Directed drains from banks 0 and 4, which share gather column 0, then from
+# bank 1, after power-on, in steady traffic and after a core reset, with every
+# L2 write held to the bytes stored. The bank probes attach by bind, so in a
+# flattened copy of the design the drains are judged at the L2 port alone.
+# Its kills count for the mutants check, but not at a release.
+[[extra_bench]]
+top = "vsc_tb_drain_order"
+files = ["tb/vsc_tb_pkg.sv", "tb/vsc_tb_stream.sv", "tb/vsc_tb_l2.sv", "tb/vsc_tb_ahb.sv", "tb/vsc_tb_drain_order.sv"]
+plusargs = ["+test=after_power_on", "+test=steady", "+test=after_core_reset"]
