@@ -27,6 +27,7 @@ help:
 	@echo "make model       protocol and pipeline models"
 	@echo "make bench-drain-order  drains through one gather column, on the sources and mutated copies"
 	@echo "make handoff     views of both levels for chip integration"
+	@echo "make release     release bars of both levels, after make signoff"
 
 # sign-off groups used while working
 lock:
@@ -159,6 +160,18 @@ signoff-bank: build/vsc_bank/final.gds $(GRADE_CHECK)
 
 signoff-top: build/vsc_top/final.gds
 	signoff run signoff/vsc_top.toml $(SIGNOFF_RECORD)
+
+# Release bars of both levels, on the layouts and records of a whole run
+# Each runs into a folder of its own, so that the whole runs stay.
+.PHONY: release release-bank release-top
+
+release: release-bank release-top
+
+release-bank: build/vsc_bank/final.gds
+	signoff run signoff/vsc_bank.toml --release --out build/release/vsc_bank
+
+release-top: build/vsc_top/final.gds
+	signoff run signoff/vsc_top.toml --release --out build/release/vsc_top
 
 signoff: build/vsc_bank/final.gds build/vsc_top/final.gds
 	@pass=0; fail=0; \
