@@ -77,6 +77,9 @@ proc recover_leakage {setup_floor hold_floor} {
     }
     set candidates [lsort -real -decreasing -index 3 $candidates]
     set ::leakage_limit_violations [limit_violations]
+
+    # A layout that starts below the floor keeps its own worst slack
+    set check_floor [expr {min($setup_floor, [worst_slack -max -scene SS])}]
     puts "leakage: [llength $candidates] LVT cells could take an RVT twin"
 
     # Take the cells in slack bands, widest first
@@ -99,7 +102,7 @@ proc recover_leakage {setup_floor hold_floor} {
             set group [lindex $queue 0]
             set queue [lrange $queue 1 end]
             swap_masters [lmap c $group {list [lindex $c 0] [lindex $c 2]}]
-            if {[timing_holds $setup_floor $hold_floor]} {
+            if {[timing_holds $check_floor $hold_floor]} {
                 incr swapped [llength $group]
                 continue
             }

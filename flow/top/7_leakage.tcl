@@ -21,13 +21,13 @@ foreach corner {SS FF} {
 report_stage leakage "routed"
 
 # Move LVT cells to RVT where setup allows
-# This session reads setup about 3 ps below sign-off. A floor of 15 ps
-# keeps the flat timing across the hierarchy, whose worst path runs from
-# the descriptor port, clear of the banks' margin. Hold may not fall below
-# its routed figure.
+# On the long spine wires, such as the gather valid into the busy flag,
+# sign-off read setup 12.4 ps below this session after a floor of 15 ps took
+# that path to 2.6 ps (run top_23_levers). The floor of 30 ps keeps such
+# paths above 10 ps at sign-off. Hold may not fall below its routed figure.
 source flow/recover_leakage.tcl
 set hold_floor [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF])}]
-recover_leakage 15.0 $hold_floor
+recover_leakage 30.0 $hold_floor
 report_stage leakage "recovered"
 
 write_db $results/7_leakage.odb
