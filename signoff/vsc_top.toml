@@ -144,7 +144,7 @@ reason = "status image held in clk registers from the request to its acknowledge
 # extra bench. Its kills count for the mutants check, but not at a release.
 [[extra_bench]]
 top = "vsc_tb"
-files = ["tb/vsc_tb_pkg.sv", "tb/vsc_tb_stream.sv", "tb/vsc_tb_l2.sv", "tb/vsc_tb_ahb.sv", "tb/vsc_tb.sv", "tb/vsc_tb_gating.sv"]
+files = ["tb/vsc_tb_pkg.sv", "tb/vsc_tb_stream.sv", "tb/vsc_tb_l2.sv", "tb/vsc_tb_ahb.sv", "tb/vsc_tb.sv", "tb/vsc_tb_gating.sv", "tb/vsc_tb_gating_drain.sv"]
 plusargs = ["+test=workload", "+test=registers,short_core_reset,credit_error_status", "+test=elements,residue_late,credit_drop_flush", "+test=strides", "+test=cam_full,lone_bytes", "+test=flush,flush_done", "+test=age_threshold,credit_after_drop", "+test=idle_bank,credit_full_grant", "+test=core_reset,credit_error_core_reset,core_reset_source", "+test=ahb_reset,l2_credit_reset,credit_overflow,credit_error_ahb_reset", "+test=random +seed=1", "+test=random +seed=2"]
 
 # Drain order through the gather chain

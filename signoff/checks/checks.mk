@@ -99,17 +99,17 @@ mutant-proofs: $(GRADE_CHECK)
 	  --prover $(MUTANT_PROVER) --tracer $(MUTANT_TRACER) --work $(CHECKS_DIR)/mutants)
 
 # Gating checks of the bench
-# The checks attach to the gate cells, the bank ports and the column
-# registers by bind, which the sign-off command's bench may not do, so they
-# run here: every bench run on the RTL, then each listed mutation, which
-# they must catch.
+# The checks attach to the gate cells, the bank ports, the column registers,
+# the gather stages and the L2 port by bind, which the sign-off command's
+# bench may not do, so they run here: every bench run on the RTL, then each
+# listed mutation, which they must catch.
 GATING_CASES := $(CASES)/gating
 # The gating check runs the bench of the design file on a copy of the rtl/
 # folder under GATING_ROOT: the released sources, or the 1.1 patched copy
 GATING_DESIGN ?= designs/vsc_top.json
 GATING_ROOT ?= .
 GATING_CHECK = $(PYTHON) $(CHECKS)/gating_check.py --bench-file tb/vsc_tb_gating.sv \
-	--design $(GATING_DESIGN) --source-root $(GATING_ROOT)
+	--bench-file tb/vsc_tb_gating_drain.sv --design $(GATING_DESIGN) --source-root $(GATING_ROOT)
 
 gating-check:
 	$(call own_check,gating-check,$(GATING_CHECK) $(GATING_CASES)/cases.list --work $(CHECKS_DIR)/gating)
