@@ -104,7 +104,7 @@ early-top: build/synth/vsc_top/synth.v
 # The steps run side by side, each into its own log under build/ci, and the
 # logs are printed in the order of CI_STEPS once every step has ended. Each
 # step is counted, so that a failed step never hides behind a later one.
-CI_STEPS ?= lock bench-top bench-bank bank-place bank-check bank-equiv early-bank early-top
+CI_STEPS ?= lock bench-top bench-bank bench-drain-order bank-place bank-check bank-equiv early-bank early-top
 CI_JOBS ?= 4
 CI_DIR := $(BUILD)/ci
 
