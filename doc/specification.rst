@@ -612,13 +612,15 @@ that ends at edge *k*, and ``rst_n``, ``wake``, ``beat_valid`` and
   synchronized reset and the gate's own reset tail.
 
 The gating checks of the testbench (``make gating-check``) check the first rule
-outside reset and its reset clause, by ``rst_n`` as sampled at each edge, and
-the third, in every bench run on the RTL. They check the
+outside reset and its reset clause, by ``rst_n`` as sampled at each edge, the
+third, and the fourth at each beat gate with its test enable, the registers
+behind it and the L2 outputs, in every bench run on the RTL. They check the
 second where the bank sees it, as a cycle of ``wake`` before every cycle of
 ``beat_valid``, and as a whole: once STATUS reads BUSY low, no root gate may
 pass an edge until the next transfer at the lane or descriptor port. The checks
-attach to the gate cells, the bank ports and the column registers, which the
-sign-off bench may not reach, so they run beside it and not in it.
+attach to the gate cells, the bank ports, the column registers, the gather
+stages and the L2 port, which the sign-off bench may not reach, so they run
+beside it and not in it.
 
 
 Modes, corners and the long-life grade

@@ -209,3 +209,48 @@ run and no error on the design (survivor #20 as before); the CI run of the
 change passed 9 of 9 in 22 minutes, its top mutants check with the same
 survivors (#9, #96, #101, #109). At the top the mutant runs simulate a
 flattened design, where the bank gate checks do not attach.
+
+Drain path beat gates
+---------------------
+
+Run gating_beat_gates. Release 1.2 gates the data registers of the four
+gather stages and of the L2 port, and the specification's fourth idle gating
+rule says when each of those gates passes an edge. A new bench file,
+``tb/vsc_tb_gating_drain.sv``, binds a probe to every gate cell and a
+checker to each gather stage and to the L2 port. Each edge is judged at the
+next falling edge: the gate must pass it exactly when a source was valid in
+the cycle that it ends, ``test_mode`` was high, or ``core_rst_n`` was low at
+that edge or the one before, with the reset sampled at each edge as in the
+reset clause. The checker also holds the gated registers to their value at
+every edge that the gate stops, and the L2 outputs to zero while
+``l2_valid`` is low after a core reset. A run with ``+test_mode_window``
+raises ``test_mode`` for eight cycles once the L2 port has been idle for 16,
+which exercises the test enables. Nine mutations, each applied to all five
+gates at once where it can, were added to ``tests/cases/gating``::
+
+    gating check: beat_gate_enable_stuck_high +test=idle_bank: caught, [27] ERROR gather stage 0:
+        beat gate passes an edge with no source valid
+    gating check: l2_gate_enable_without_reset +test=registers,short_core_reset: caught, [1060]
+        ERROR L2 port: beat gate stops an edge with core_rst_n low at it or at the edge before
+    gating check: l2_gate_test_enable_tied_low +test=idle_bank+test_mode_window: caught, [39]
+        ERROR L2 port: beat gate test enable 0 with test_mode 1
+    PASS gating check: 38 of 38 runs as listed
+
+Every design run's summary covers all five gates (in ``workload`` the L2
+port's gate passed 3,534 of 4,047 edges checked). The twelve bench runs with
+the window, and four tests each from random starts with seeds 2 and 3, also
+pass. In Verilator, built by hand as the sign-off command's mutant build is,
+the twelve runs and two with the window pass, and the mutation without the
+L2 gate's reset term is caught at the same cycle. The selftest's two gating
+cases pass with the new file.
+
+Weaknesses: at the top the sign-off command's mutant runs simulate a
+flattened design, where only the gate-cell probe attaches, so this file adds
+no kill to the top's draws; the bank's extra bench runs the hierarchical RTL,
+where all of it attaches. A test enable tied low shows only in a run with the
+window, which the sign-off extra bench does not pass. L2 registers moved to
+the free-running clock show in no check, because they would only load zero
+at the edges that the gate stops; that costs power only. The mutation without
+the L2 gate's reset term shows only at a core reset after the one at power-on.
+``signoff run --only mutants`` with the new file in the extra bench was not run
+on its own; the whole runs of run clean_1_2 include it.

@@ -138,11 +138,11 @@ expect fail mutants_bad_trace "$python" $checks/mutant_proofs.py $mutants/bad_tr
   --prover "$prover" --tracer "$tracer" --work "$work/mutants_trace"
 
 # Gating checks on a list that claims a mutation passes
-expect fail gating_bad "$python" $checks/gating_check.py --bench-file tb/vsc_tb_gating.sv $cases/gating/bad.list \
+expect fail gating_bad "$python" $checks/gating_check.py --bench-file tb/vsc_tb_gating.sv --bench-file tb/vsc_tb_gating_drain.sv $cases/gating/bad.list \
   --work "$work/gating"
 
 # Gating checks on a source folder that holds no rtl/
-expect fail gating_no_source "$python" $checks/gating_check.py --bench-file tb/vsc_tb_gating.sv $cases/gating/cases.list \
+expect fail gating_no_source "$python" $checks/gating_check.py --bench-file tb/vsc_tb_gating.sv --bench-file tb/vsc_tb_gating_drain.sv $cases/gating/cases.list \
   --source-root $cases/gating --work "$work/gating_no_source"
 
 echo "own checks selftest: $passed passed, $failed failed${only:+, $skipped not asked for}"
