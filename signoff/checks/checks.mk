@@ -85,18 +85,24 @@ own-scan:
 	  && $(PYTHON) $(CHECKS)/scan_shift.py $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) --top vsc_top \
 	  $(if $(TOP_CHAINS),--chains $(TOP_CHAINS)) --models tb/fakeregfile_64x64.sv --work $(CHECKS_DIR)/scan/vsc_top)
 
-# Equivalence of listed mutations that the sign-off command left undecided.
-# It takes about 25 minutes and is not one of the own checks, since the
-# command's mutants check passes; run records give its outcome.
+# Equivalence of listed mutations that the sign-off command left undecided,
+# or a bench case that catches them. It takes about 40 minutes and is not one
+# of the own checks, since the command's mutants check passes; run records
+# give its outcome.
 MUTANTS := $(CASES)/mutants
 MUTANT_PROVER := tools/mutant_proof.sh
 MUTANT_TRACER := tools/mutant_trace.sh
+MUTANT_SIMULATOR := tools/simulate.sh
+
+# MUTANT_ONLY=NAME,NAME runs only those listed mutations, named without .sed
+MUTANT_ONLY ?=
 
 .PHONY: mutant-proofs
 
 mutant-proofs: $(GRADE_CHECK)
 	$(call own_check,mutant-proofs,$(PYTHON) $(CHECKS)/mutant_proofs.py $(MUTANTS)/mutants.list \
-	  --prover $(MUTANT_PROVER) --tracer $(MUTANT_TRACER) --work $(CHECKS_DIR)/mutants)
+	  --prover $(MUTANT_PROVER) --tracer $(MUTANT_TRACER) --simulator $(MUTANT_SIMULATOR) \
+	  $(if $(MUTANT_ONLY),--only $(MUTANT_ONLY)) --work $(CHECKS_DIR)/mutants)
 
 # Gating checks of the bench
 # The checks attach to the gate cells, the bank ports, the column registers,

@@ -136,6 +136,12 @@ expect fail mutants_bad "$python" $checks/mutant_proofs.py $mutants/bad.list --p
   --work "$work/mutants"
 expect fail mutants_bad_trace "$python" $checks/mutant_proofs.py $mutants/bad_trace.list \
   --prover "$prover" --tracer "$tracer" --work "$work/mutants_trace"
+expect fail mutants_bad_drain "$python" $checks/mutant_proofs.py $mutants/bad_drain.list --prover "$prover" \
+  --work "$work/mutants_drain"
+expect fail mutants_bad_close "$python" $checks/mutant_proofs.py $mutants/bad_close.list --prover "$prover" \
+  --work "$work/mutants_close"
+expect fail mutants_bad_caught "$python" $checks/mutant_proofs.py $mutants/bad_caught.list --prover "$prover" \
+  --simulator tools/simulate.sh --work "$work/mutants_caught"
 
 # Gating checks on a list that claims a mutation passes
 expect fail gating_bad "$python" $checks/gating_check.py --bench-file tb/vsc_tb_gating.sv --bench-file tb/vsc_tb_gating_drain.sv $cases/gating/bad.list \
