@@ -9,8 +9,10 @@ full layout, found six more cases (P1 to P6). A review of what landed after
 the first whole sign-off runs found five more (C1 to C5). A review of release
 1.0 found four more (D1 to D4), and writing the release 1.1 bench two more
 (D5, D6). The release 1.1 change was reviewed once before it was made (E1 to
-E4). Each finding was fixed, found already handled or listed as open, and the
-specification describes the design after the fix.
+E4). The release 1.2 plan was reviewed once before its layouts (F1, F2), and
+what landed for release 1.1 once after its release (G1, G2). Each finding was
+fixed, found already handled or listed as open, and the specification
+describes the design after the fix.
 
 In the last column, bench runs are named by their ``+test`` argument, the
 protocol models by the model (``make model``), and layout runs as in the run
@@ -386,3 +388,57 @@ sign-off scripts.
        16, 18 and 19 grow by one flop each) and say which changed.
      - own scan check on the 1.1 layout with the ECO's chain list (run
        top_18_eco_1_1), the integration notes, section Scan
+   * - F1
+     - The gather chain ORs each bank's drain output register into its column
+       stage. Given a load enable, bank 0's drain output register would keep
+       beat A after its drain, and when bank 4 drained a half-line at 0x1100
+       the stage would send A OR C, a write to a line that no store
+       addressed. After a core reset such a register would hold X until its
+       bank's first drain.
+     - high
+     - The banks' drain output registers load zero as in 1.1 and get no load
+       enable. Each gather stage masks each of its sources by its own valid
+       before the OR, and only then is gated; the L2 output register masks
+       too and loads zero after each beat and in reset. The specification
+       states both rules (sections Drain arbiter and gather chain, and Idle
+       gating rules).
+     - ``make bench-drain-order`` (banks 0, 4 and 1 after power-on, in steady
+       traffic and after a core reset, on the sources and two mutated
+       copies), the bench's workload and random runs
+   * - F2
+     - Gating registers behind an idle bank's root gate saves power under load
+       alone, which raises the idle share: 1 mW so saved takes SS from 16.8%
+       to 17.3%. A load enable as a multiplexer in D saves nothing in idle.
+     - medium
+     - Only registers clocked in idle were gated (the gather stages and the
+       L2 output register), with clock gates, not multiplexers. Each lever
+       was estimated from the breakdown as a saving in idle (a) and under
+       load (b) at SS, TT and FF, counted as a - 0.15b, and measured after its
+       run.
+     - runs power_breakdown_1_1 and power_levers_1_2 (estimates and
+       measured figures at three corners), the idle check at SS, TT and FF
+   * - G1
+     - Three survivors of the sign-off draws rested on reading the RTL: the
+       drain read pointer's explicit wrap at 31 (top #101), the close order
+       matching a slot past its count (top #109), and one bit of the close
+       order match inverted (bank #20), which had not been examined.
+     - medium
+     - Each is a listed mutation of ``make mutant-proofs``, decided at the
+       smallest module that holds it. #101 is proved equivalent from reset
+       in ``vsc_bank_drain`` alone, which holds only while ``ENTRIES`` is 32.
+       #109 stays undecided in the CAM and close logic after 964 s; with the
+       close logic alone it is refuted, since its inputs are then free.
+       #20 changes an output (with 16 or more lines open, a close in slot 15
+       or later loses an open entry from the order list) and is caught by a
+       bank case. #20 still survives the sign-off command's bank draw, since
+       the case is not one of its benches.
+     - ``make mutant-proofs`` (run mutant_proofs_g1), ``tb/vsc_tb_bank_order.sv``
+   * - G2
+     - CI took 25 and 22.5 minutes on clean clones, above the 20 minutes that
+       it aims at.
+     - low
+     - The landing checks run four at a time, each into its own log, printed
+       in order with its time; the steps that read the placed bank wait for
+       it. The README says what CI leaves to ``make signoff``.
+     - CI on clean clones: 13.8 and 16.5 minutes before the release 1.2
+       levers, and the landing run of release 1.2

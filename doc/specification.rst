@@ -1110,42 +1110,51 @@ placement order. In the RTL each module ties its ``scan_out`` to 0.
 
 At 100 MHz the longest chain shifts in about 30 us.
 
-Release 1.1 chains
-~~~~~~~~~~~~~~~~~~
+Chain lengths by release
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release 1.1 ECO adds three flops to the top: ``credit_error_q`` and the
+The release 1.1 ECO added three flops to the top (``credit_error_q`` and the
 credit error bit of the status image held in ``vsc_stat_cdc`` on ``clk``, and
-that bit of the AHB copy on ``hclk``. The ECO stage stitches each new flop into
-the nearest chain of its clock, which puts them on chains 16, 18 and 19. The
-release 1.0 lengths below are those of run top_17_closure.
+that bit of the AHB copy on ``hclk``) and stitched each into the nearest
+chain of its clock, 16, 18 and 19. Release 1.2 lays the top out again, so
+the scan stage stitches every chain anew by location, with five more flops,
+the reset tails of the drain path's beat gates. The release 1.0 lengths are
+those of run top_17_closure, 1.1 those of run top_18_eco_1_1 and 1.2 those of
+run clean_1_2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 16 22 22 24
 
    * - Chain
      - Clock
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - 0 to 15
      - ``clk``
      - 3,010 flops each
+     - unchanged
      - unchanged
    * - 16
      - ``clk``
      - 2,037 flops
      - 2,038 flops
+     - 2,039 flops
    * - 17
      - ``clk``
      - 2,037 flops
      - unchanged
+     - 2,040 flops
    * - 18
      - ``clk``
      - 2,038 flops
      - 2,039 flops
+     - 2,040 flops
    * - 19
      - ``hclk``
      - 185 flops
+     - 186 flops
      - 186 flops
 
 
