@@ -35,6 +35,51 @@ specification. The floorplan, clock tree and power grid are derived in the
 specification.
 
 
+Release 1.2
+-----------
+
+Release 1.2 lays both levels out again to cut idle power, with the function,
+ports, pins, outline, register map (ID still reads 0x5653_0002), latency and
+throughput of release 1.1. Every view of both levels is new, so take all of
+them from the 1.2 hand-off (``make handoff`` after ``make signoff`` on a clean
+checkout of the release commit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - idle standard-cell power, share of full load at SS, TT and FF
+     - 16.8%, 14.7%, 14.5%
+     - 10.8%, 9.1%, 9.1%
+   * - drain path registers
+     - load in every cycle
+     - the gather stages' and the L2 port's data registers sit behind five
+       clock gates that open only for a beat (specification, section Idle
+       gating rules)
+   * - threshold flavours
+     - LVT bank clock tree, LVT where the repairs put it
+     - RVT bank clock tree with an LVT trunk, LVT cells moved back to RVT
+       where timing allows
+   * - bank clock latency, pin to latest register, graded SS
+     - 247.6 ps
+     - 265.8 ps, which the bank's timing views carry
+   * - scan chains 16, 17, 18 and 19
+     - 2,038, 2,037, 2,039 and 186 flops
+     - 2,039, 2,040, 2,040 and 186 flops
+   * - bank scan chains 0 to 15
+     - 3,010 flops each
+     - 3,010 flops each
+
+The five new gates take ``test_mode`` as their test enable, like every other
+gate, so shift is unchanged, but their reset-tail flops join chains 16 to 18:
+a test program built from the 1.1 views shifts the wrong number of bits on
+those chains and must be rebuilt from the 1.2 netlist and chain list
+(section Scan). ``l2_addr``, ``l2_data`` and ``l2_be`` still read zero
+whenever ``l2_valid`` is low after a core reset.
+
 Release 1.1
 -----------
 
@@ -72,8 +117,9 @@ CREDIT_ERROR reads 0, like BUSY, until the first status image arrives, within
 16 ``hclk`` and 16 ``clk`` cycles of the release: read STATUS again after
 that before you act on it. A test program built from the 1.0 views shifts the
 wrong number of bits on chains 16, 18 and 19 and must be rebuilt from the 1.1
-netlist and chain lengths (section Scan). ``make handoff-1-1`` writes the
-1.1 views; one ``make signoff`` on a clean checkout of commit 091cfba signed
+netlist and chain lengths (section Scan). At commit 091cfba, ``make
+handoff-1-1`` writes the 1.1 views; one ``make signoff`` on a clean checkout
+of that commit signed
 off the bank, the 1.0 top and the 1.1 top, wrote those views and passed the
 hand-off checks on them (run clean_1_1).
 
@@ -407,19 +453,19 @@ pairs over the middle of each bank, nine to a column.
 
 The block's static IR drop is held to 3% a rail, 1.0% in the bank and 2.0% at
 the top, with each SRAM taken at 2 mW. The drop outside the block is the SoC's.
-The workload draws 283 mW at TT, about 404 mA or 6 mA a VDD bump, each bank
-at 33.1 mW, 26.9 mW of it in its four SRAMs (estimate, typical view). With that
-current the top drops 1.07% on VDD and 1.10% on VSS, and the bank 0.56% and
-0.55%, 1.64% and 1.65% together (runs top_17_closure and bank_12_closure).
+The workload draws 281 mW at TT, about 402 mA or 6 mA a VDD bump, each bank
+at 33.0 mW, most of it in its four SRAMs (estimate, typical view). With that
+current the top drops 1.07% on VDD and 1.09% on VSS, and the bank 0.56% and
+0.55%, 1.63% and 1.64% together (run clean_1_2).
 
 With no store in flight, every line buffer is empty and each bank's root gate
-stays closed (specification, section Bank clock gates). Only the spine's
-registers, the banks' few always-on registers, the clock tree ahead of the bank
-gates and leakage draw power. The standard cells then draw 7.372 mW, 14.7% of
-the 50.095 mW that they draw at full load, against a limit of 15%, which is
-judged at TT. With the same activity, SS gives 16.8% (6.859 of 40.717 mW)
-because the cells leak 11.6 times as much at 100 C, and FF gives 14.5% (9.432
-of 65.001 mW). SS stands in ``signoff/pending`` (run idle_power).
+stays closed (specification, section Bank clock gates). The drain path's beat
+gates stay closed too. Only the spine's remaining free-running registers (the
+lane and descriptor queues, the counters, the arbiter and the crossing
+registers), the banks' few always-on registers, the clock tree ahead of the
+gates and leakage draw power. The standard cells then draw 10.8% of their
+full-load power at SS, 9.1% at TT and 9.1% at FF, against a limit of 15% at
+each corner (run clean_1_2; release 1.1: 16.8%, 14.7% and 14.5%).
 
 .. list-table::
    :header-rows: 1
@@ -436,19 +482,24 @@ of 65.001 mW). SS stands in ``signoff/pending`` (run idle_power).
      - Sustained workload of the top testbench (``+test=workload``): 2,304
        unit-stride and 150 strided transfers in 3,988 cycles at 1 ns, with
        100% of beats in and out.
-   * - standard cells
-     - 7.372 mW
-     - 50.095 mW
-   * - SRAMs (estimate)
+   * - standard cells, SS
+     - 4.231 mW
+     - 39.176 mW
+   * - standard cells, TT
+     - 4.431 mW
+     - 48.703 mW
+   * - standard cells, FF
+     - 5.704 mW
+     - 63.001 mW
+   * - SRAMs (estimate, typical view at every corner)
      - 4.807 mW
      - 107.772 mW
 
-Both figures come from one timer session at TT (0.70 V, 25 C) in the ``func``
-mode, on the routed netlists and extracted TT parasitics of the top and the
-bank (runs top_17_closure and bank_12_closure; run idle_power gives the same
-ratio on the layouts of top_15_signoff and bank_11_signoff).
-The activity is that of gate-level simulations of those netlists from a random
-start, averaged over each whole run, and it reaches 99.3% of the pins. The
+The figures come from one timer session a corner in the ``func`` mode, on
+the routed netlists and the sign-off extraction of the top and the bank (run
+clean_1_2). The activity is that of gate-level simulations of those netlists
+from a random start, averaged over each whole run, and it reaches 99.4% of
+the pins. The
 standard-cell figure is the total less the macros, so the SRAMs, whose model is
 typical only, are not part of the ratio. These flat figures don't compare with
 the 283 mW above, which counts each bank at the power of its own sign-off run.
@@ -477,7 +528,8 @@ Scan
    * - 16 to 18
      - ``clk``
      - top
-     - 2,038, 2,037 and 2,039 (release 1.0: 2,037, 2,037 and 2,038)
+     - 2,039, 2,040 and 2,040 (release 1.1: 2,038, 2,037 and 2,039;
+       release 1.0: 2,037, 2,037 and 2,038)
    * - 19
      - ``hclk``
      - top, AHB side
@@ -487,11 +539,12 @@ Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, which opens all
 clock gates. Each chain stays in one clock domain, so no lock-up latch is needed
 between domains. The kit's scan flop has only an inverted output, so the chains
 invert between flops. The chain order is read from the routed netlist. The
-SRAMs are not on any chain. The 1.0 lengths are those of the closure run,
-and the own scan check shifted 128 bits through every chain of the routed
-netlists in simulation (run top_17_closure). The ECO stitched its three flops
-into chains 16, 18 and 19 behind their neighbours (run top_18_eco_1_1), and
-the 1.1 lengths are those of its chain list. The two flops of the core reset
+SRAMs are not on any chain. The 1.2 lengths are those of run clean_1_2, in
+which the own scan check shifted 128 bits through every chain of the routed
+netlists in simulation. The 1.2 top is stitched anew by location, with the
+five reset-tail flops of the drain path's beat gates. The 1.0 lengths are
+those of run top_17_closure, and the 1.1 lengths those of the ECO's chain
+list (run top_18_eco_1_1). The two flops of the core reset
 synchronizer have no scan twin and stay off the chains.
 
 
@@ -610,8 +663,9 @@ What was not run or is an estimate:
   die's 10 um windows), not on every window. The bank's is whole.
 - Every timing figure on an SRAM path, and the SRAMs' power, rest on the
   SRAM's typical-only view with the grade applied to it.
-- Idle power at SS is 16.8%, above the limit, and stands in
-  ``signoff/pending``. The limit is judged at TT.
+- Idle power is judged at SS, TT and FF with the activity of the bench's
+  workload and of the reset bench's idle windows; a system's own idle
+  pattern (hclk traffic, a bank woken now and then) is not measured.
 - The top's LEF has not been read by a router outside this repository.
 - The bank's timing views are handed over as the top used them and are not
   checked against the routed bank by a check of their own; the top's views

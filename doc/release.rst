@@ -2,7 +2,84 @@ Davenport-VSC releases
 ======================
 
 A release is named by its commit alone. Release 1.1 is an ECO on the routed
-top of release 1.0, and the bank is the same in both.
+top of release 1.0, and the bank is the same in both. Release 1.2 lays out
+both levels again.
+
+Release 1.2
+-----------
+
+Release 1.2 is the design of commit bbcc8b1
+(``bbcc8b1448431ee7d67330b378627c1f4062c891``), a power-recovery respin of
+release 1.1 with the same function, ports, pins, outline, partitions, power
+grid, register map (ID reads 0x5653_0002), 9-cycle latency and throughput.
+Both levels are laid out again from the folded 1.1 sources with two changes,
+chosen from the power breakdown of release 1.1 (runs power_breakdown_1_1 and
+power_levers_1_2):
+
+- The data registers of the four gather stages and of the L2 output register,
+  which loaded in every cycle, sit behind five clock gates that pass an edge
+  only for a beat, in reset and one cycle after. Each stage masks each of its
+  sources by its own valid, and the L2 port masks its beat and loads zero
+  after it (specification, sections Drain arbiter and gather chain, and Idle
+  gating rules).
+- The bank's clock tree is RVT with an LVT trunk, and a routed stage at each
+  level moves LVT cells back to RVT wherever timing allows (specification,
+  section Threshold flavours).
+
+One ``make signoff`` from a clean checkout of that commit signed off both
+levels with ``--record`` and passed every own check (run clean_1_2)::
+
+    SIGNOFF PASS vsc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vsc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    own checks: 10 passed, 0 failed
+    signoff: 6 passed, 0 failed
+
+``signoff run --release``, which allows nothing open and compares the figures
+recorded in ``runs/signoff.csv``, passed on both levels (``make release``, run
+release_1_2)::
+
+    SIGNOFF PASS vsc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vsc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs read layouts built in the working folder from the same
+sources, whose final DEFs have the same MD5 sums as the clean run's
+(``198de23c...`` for the bank and ``56237188...`` for the top); the clean
+run's own ``make release`` was stopped before it ended, to keep within the
+session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (clean_1_1)
+     - Release 1.2 (clean_1_2)
+   * - setup slack, graded SS, bank / top
+     - +48.6 / +30.0 ps
+     - +19.7 / +19.5 ps
+   * - hold slack, FF, bank / top
+     - +9.5 / +10.8 ps
+     - +9.0 / +11.1 ps
+   * - idle share of full load at SS, TT, FF
+     - 16.8%, 14.7%, 14.5%
+     - 10.8%, 9.1%, 9.1%
+   * - static IR drop, bank / top
+     - 0.56% / 1.09%
+     - 0.56% / 1.09%
+   * - cells placed, bank / top
+     - 26,161 / 30,658
+     - 26,229 / 31,755
+   * - mutants caught by the own bench, top default and control draws
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+The setup slack spent on leakage stays above the +10 ps that the plan allows
+at each level. Later commits run the directed drain case in CI, add proofs
+and a bank case for three mutants (run mutant_proofs_g1), extend the selftest
+and change documents and records; none changes the RTL, the constraints or
+the layout scripts. ``make handoff`` writes the 1.2 views of both levels into
+``build/handoff``; every view is new, and the integration notes, section
+Release 1.2, say what an integrator sees change.
 
 Rebuilding releases 1.0 and 1.1
 -------------------------------

@@ -1239,8 +1239,8 @@ Targets
    * - core clock
      - 1.0 GHz at SS, 0.63 V, 100 C, graded
      - sign-off timing
-     - bank setup +48.6 ps, hold +9.5 ps (run bank_11_signoff). Top
-       +23.3 ps and +10.7 ps (run top_15_signoff).
+     - bank setup +19.7 ps, hold +9.0 ps; top +19.5 ps and +11.1 ps (run
+       clean_1_2)
    * - AHB-Lite clock
      - 250 MHz, asynchronous
      - sign-off timing
@@ -1286,11 +1286,11 @@ Targets
    * - clock skew
      - at most 100 ps
      - flat timing across the hierarchy
-     - 58.2 ps over every register, flat (layout of run top_15_signoff)
+     - 54.7 ps over every register, flat (run clean_1_2)
    * - insertion delay
      - at most 595 ps from the top clock pin
      - flat timing across the hierarchy
-     - 543.7 ps, flat (layout of run top_15_signoff)
+     - 539.8 ps, flat (run clean_1_2)
    * - trunk wire on trunk layers
      - at least 95%
      - trunk-layer report from the routed databases
@@ -1300,9 +1300,9 @@ Targets
      - sign-off electrical
      - both levels pass (runs bank_11_signoff and top_15_signoff)
    * - idle standard-cell power
-     - at most 15% of full load
+     - at most 15% of full load at SS, TT and FF
      - project script on the power runs
-     - 14.7% (7.34 of 49.99 mW at TT, layout of run top_15_signoff)
+     - 10.8% at SS, 9.1% at TT and 9.1% at FF (run clean_1_2)
    * - static IR drop
      - 3% a rail (bank 1.0%, top 2.0%), SRAM at 2 mW
      - sign-off drop analysis

@@ -90,8 +90,9 @@ Cost: the top has 31,755 cells against 30,658 in 1.1 (the masks and the five
 gates with their trees), and the bank 26,229 against 26,161. Setup at sign-off
 is +19.7 ps in the bank (+48.6 ps in 1.1) and +19.5 ps at the top (+30.0 ps),
 above the +10 ps that the plan allows to be spent (runs bank_15_leakage and
-top_24_floor30). The clean run, run clean_1_2, gives the figures with the
-sign-off extraction.
+top_24_floor30). With the sign-off extraction, one ``make signoff`` from a
+clean checkout (run clean_1_2) gives 10.8% at SS (4.231 of 39.176 mW), 9.1%
+at TT (4.431 of 48.703 mW) and 9.1% at FF (5.704 of 63.001 mW).
 
 The shares are well within the 14% aim at every corner, so the third lever
 (root gates for large spine subtrees) was not needed and was not tried. The

@@ -38,3 +38,12 @@ bank_14_clean,2026-12-21,vsc_bank,final,26161,4202.9,55.3,0.049,0.000,0.009,0,0,
 top_21_clean,2026-12-21,vsc_top,final,30619,4488,80.2,0.029,0.000,0.011,0,0,run clean_1_1: the 1.0 top in the same make signoff: SIGNOFF PASS (29 checks); DEF identical to top_20_signoff; mutants 29 of 30 (27 by the own bench)
 top_22_clean_1_1,2026-12-21,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,run clean_1_1: the 1.1 top in the same make signoff: SIGNOFF PASS (30 checks; frozen included); 39 cells added; 193 nets rerouted; own checks 10 of 10 on its layout with the 1.1 bench's activity
 release_1_1_clean,2026-12-21,vsc_top_1_1,final,30658,4492,80.2,0.030,0.000,0.011,0,0,run clean_1_1: signoff run --release on the 1.1 configuration in the same build: SIGNOFF PASS (31 checks; record 19 items)
+power_breakdown_1_1,2026-12-21,vsc_top_1_1,final,,,,,,,,,power by unit and class on the 1.1 layouts with the 1.1 bench's activity: SS idle 6.861 mW of 40.708 mW full load (16.9%); TT 14.7%; FF 14.5%; 1.55 mW of SS idle in the gather chain and L2 output register; leakage 1.12 mW
+bank_14_rvt_tree,2026-12-21,vsc_bank,final,26343,4225.1,55.5,0.012,0.000,0.004,0,0,"clock tree all RVT buffers and the first routed leakage stage (clock gates swapped too): latest register 307.1 ps after the pin at SS; hold fell to 3.8 ps at finish because swapped clock gates moved the port budgets; the stage then re-read the constraints (hold 7.8 ps, 19 minutes)"
+bank_15_leakage,2026-12-21,vsc_bank,final,26229,4215.1,55.4,0.012,0.000,0.007,0,0,"RVT tree with 14 LVT trunk buffers (latest register 265.8 ps at SS); leakage stage moved 1,273 of 1,405 LVT cells, clock cells kept; sign-off (no --record) 28 checks pass, setup +19.7 ps, hold +9.0 ps; record fails as expected without --record"
+top_23_load_enable_trial,2026-12-21,vsc_top,final,33390,4826,80.5,0.028,0.000,0.010,0,0,"gather stages and L2 port with load enables in RTL: synthesis kept multiplexers (late or untimed enables), so nothing was gated; bank all-RVT tree; banks behind by one stage, insertion 571.8 ps at finish; dropped"
+top_23_levers,2026-12-21,vsc_top,final,31755,4684,80.4,0.015,0.000,0.010,0,0,"explicit beat gates on the gather stages and L2 port, bank_15_leakage; top leakage stage at a 15 ps floor moved 697 of 943 LVT cells; power (flow parasitics) SS 4.245/39.632 mW (10.7%), TT 9.0%, FF 9.0%; sign-off slack reads setup +2.6 ps on u_gather0.out_valid to u_counters.busy_q"
+top_24_floor30,2026-12-21,vsc_top,final,31755,4684,80.4,0.029,0.000,0.010,0,0,"top leakage floor 30 ps: 626 of 943 LVT cells moved; sign-off slack and electrical pass, setup +19.5 ps, hold +11.1 ps"
+bank_16_clean,2026-12-21,vsc_bank,final,26229,4215.1,55.4,0.020,0.000,0.009,0,0,"run clean_1_2: one make signoff from a clean checkout of bbcc8b1 with --record: SIGNOFF PASS (28 checks); DEF identical to bank_15_leakage; mutants 29 of 30 (28 by the own bench)"
+top_25_clean,2026-12-21,vsc_top,final,31755,4684,80.4,0.020,0.000,0.011,0,0,"run clean_1_2: SIGNOFF PASS (29 checks); DEF identical to top_24_floor30; own checks 10 of 10; idle 10.8% SS, 9.1% TT, 9.1% FF; insertion 539.8 ps, skew 54.7 ps"
+release_1_2,2026-12-21,vsc_top,final,31755,4684,80.4,0.020,0.000,0.011,0,0,"make release on the bank_15_leakage and top_24_floor30 layouts (same DEFs as run clean_1_2): SIGNOFF PASS vsc_bank (29 checks) and vsc_top (30 checks, record 19 items)"

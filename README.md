@@ -13,138 +13,142 @@ one hardened partition (`vsc_bank`) placed eight times.
 
 ![Routed top: spine cells by unit, bank outlines and pin rows, main buses](runs/vsc_top_route.png)
 
-The picture shows the routed top of run top_17_closure, with the spine's
-cells coloured by unit from the lane and descriptor queues on the west edge,
-through the crossbar, distributor and column registers, to the gather chain
-and the L2 port on the east edge.
+The picture shows the routed top of run top_17_closure (release 1.0), with
+the spine's cells coloured by unit from the lane and descriptor queues on the
+west edge, through the crossbar, distributor and column registers, to the
+gather chain and the L2 port on the east edge. The 1.2 top keeps that
+floorplan.
 
-**Status: releases 1.0 and 1.1 signed off.** One `make signoff` from a
-clean checkout of commit 091cfba rebuilt the bank, the 1.0 top and the 1.1
-top and gave SIGNOFF PASS for all three with `--record`: the bank with 28
-checks, the 1.0 top with 29 and the 1.1 top with 30, its frozen check
-included. Every own check passed on the 1.1 layout, 10 of 10, and `signoff
-run --release` on the 1.1 configuration passed in the same build with 31
-checks (run clean_1_1, 152 minutes). Release 1.0 was signed off the same way
-from a clean checkout of commit 4174ded (runs bank_12_closure and
-top_17_closure). One row of the project's own stands in `signoff/pending`:
-idle power at SS is 16.8% of full load, above the 15% limit, which is judged
-at TT (runs idle_power and clean_1_1).
+**Status: release 1.2 signed off.** One `make signoff` from a clean checkout
+of commit bbcc8b1 rebuilt both levels and gave SIGNOFF PASS for the bank (28
+checks) and the top (29 checks) with `--record`, and every own check passed,
+10 of 10 (run clean_1_2, 142 minutes). `signoff run --release` passed on
+both levels, with 29 and 30 checks, on layouts built in another folder from
+the same sources, whose DEFs have the same MD5 sums as the clean run's (run
+release_1_2). Idle power is within 15% of full load at SS, TT and FF
+(10.8%, 9.1%, 9.1%), and no item stands open in a pending list.
 
-**Release 1.0** is commit 4174ded: both levels signed off, with the
-hand-off views that `make handoff` builds on a clean checkout of that commit.
-**Release 1.1** is commit 091cfba. It drops an L2 credit that would wrap
-the count and reports it in STATUS[4] (CREDIT_ERROR); ID reads 0x5653_0002. It is the patches in
-`eco/` and the ECO stage `flow/eco/eco.tcl`, which adds 39 cells to the routed
-1.0 top and moves none (run top_18_eco_1_1; pictures
-`runs/vsc_top_1_1_eco_arbiter.png` and `runs/vsc_top_1_1_eco_status.png`).
-`make handoff-1-1` builds its views (Davenport-VSC releases, section
-Release 1.1).
+**Release 1.2** is commit bbcc8b1, a power-recovery respin of 1.1 with the
+same function, ports, pins, outline and register map: the gather stages and
+the L2 output register are clock-gated, and both levels leak less (RVT bank
+tree, LVT cells moved back to RVT after routing). **Release 1.1** is commit
+091cfba (an L2 credit that would wrap the count is dropped and reported in
+STATUS[4]; ID 0x5653_0002), and **release 1.0** is commit 4174ded. Each
+release is rebuilt from its own commit (Davenport-VSC releases, section
+Rebuilding releases 1.0 and 1.1). The tree holds the 1.1 design with the 1.2
+changes; the 1.1 patches are folded into `rtl/`, `tb/` and `model/`.
 
 The outline was frozen at RTL freeze: a bank of 98.874 x 99.090 um (core
 96.714 x 96.930 um) and a top of 451.818 x 235.440 um (core 447.498 x
-231.120 um). The floorplan scripts take it as a fixed input. After freeze, two
-reviews changed the spine's RTL, never the bank's (Davenport-VSC design
-review, P1 to P6 and C1 to C5).
+231.120 um). The floorplan scripts take it as a fixed input.
 
 ## Targets and results
 
-Each figure names the release that it is of. Release 1.0 figures come from
-the closure run of commit 4174ded (runs bank_12_closure and top_17_closure),
-release 1.1 figures of the top from run clean_1_1, one `make signoff` from a
-clean checkout of commit 091cfba with every own check on the 1.1 layout,
-which repeated the figures of the bank and of the 1.0 top; the bank is the
-same in both. The sign-off figures are recorded in `runs/signoff.csv`. Runs are recorded in `runs/runs.csv` and
-`runs/NAME.rst`. The SRAM has only a typical timing view, so every figure on
-an SRAM path is an estimate.
+Every figure is of release 1.2 and comes from run clean_1_2, one `make
+signoff` from a clean checkout of commit bbcc8b1, unless it names another
+run. The sign-off figures are recorded in `runs/signoff.csv`. Runs are
+recorded in `runs/runs.csv` and `runs/NAME.rst`. The SRAM has only a typical
+timing view, so every figure on an SRAM path is an estimate.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, graded SS | 1.0 GHz, setup slack >= 0 | bank +48.6 ps; top +30.0 ps in 1.1 (+29.1 ps in 1.0) (sign-off, both modes) | sign-off | met |
-| hold, FF | slack >= 0 | bank +9.5 ps; top +10.8 ps in 1.1 and 1.0 | sign-off | met |
+| core clock, graded SS | 1.0 GHz, setup slack >= 0, and at least +10 ps left after leakage recovery | bank +19.7 ps, top +19.5 ps (sign-off, both modes; 1.1: +48.6 and +30.0 ps) | sign-off | met |
+| hold, FF | slack >= 0 | bank +9.0 ps, top +11.1 ps | sign-off | met |
 | AHB-Lite clock | 250 MHz, asynchronous | timed in the top's slack above; crossings pass | sign-off | met |
 | modes | `func`, `shift` at 100 MHz | slack passes in both | sign-off | met |
-| port budgets | lane, descriptor 400 ps, L2 500 ps, AHB 1.8 ns | sign-off `sdc` passes; port skew 8.7 ps (bank), 12.4 ps (top, 1.1) | sign-off | met |
+| port budgets | lane, descriptor 400 ps, L2 500 ps, AHB 1.8 ns | sign-off `sdc` and `constrained` pass at both levels | sign-off | met |
 | pin sides | lane, descriptor west; L2 east; AHB south | 383 west, 331 east, 159 south; bank pins on the spine edge | floorplan check, sign-off `placement` | met |
-| outline | frozen: bank 9,800 um2, top 106,400 um2 | bank 9,797 um2 at 55.3%, top 106,376 um2 | sign-off `goals` | met |
+| outline | frozen: bank 9,800 um2, top 106,400 um2 | bank 9,797 um2, top 106,376 um2 | sign-off `goals` | met |
 | channels | at most 12 um | 6.534 um | floorplan | met |
 | layers | M1-M6 bank, M1-M7 top, M8/M9 power | sign-off `routing` passes | sign-off | met |
 | SLVT | at most 28% of cells | 0.00% over the top and eight banks | own-slvt | met |
-| clock skew | at most 100 ps | 47.1 ps over every register from `clk`, banks' included (1.1 and 1.0) | own-clock | met |
-| insertion | at most 595 ps from `clk` | 501.8 ps (1.1 and 1.0) | own-clock | met |
-| trunk layers | at least 95% | 98.91% bank (M5/M6), 98.20% top (M6/M7) | own-trunk, `make trunk-report` | met |
-| idle power | at most 15% of full load, judged at TT | 14.7% at TT (7.372 of 50.095 mW, standard cells), 16.8% at SS and 14.5% at FF (run idle_power) | own-idle, `make idle-report` | met at TT, SS listed in `signoff/pending` |
-| static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56%; top 1.09% in 1.1 (1.0: 1.07% VDD, 1.10% VSS); 1.65% together in 1.0 | sign-off `ir`, own-ir | met |
-| flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +27.6 ps in 1.1 (+28.7 ps in 1.0; the 1.1 ps is the measured port budget, run clean_1_1) (func, SS), hold +9.5 ps (FF), in all four sessions | own-flat | met |
-| hand-off views | stand-alone SDC and top Liberty match the routed top | port slacks under the stand-alone SDC within 0.07 ps of the project's constraints at both levels; the top's views within 7.2 ps of the routed top (8 ps allowed) | handoff-check | met |
-| scan | every chain shifts | the bank's 2 chains alone, and all 20 chains of the 1.1 top (16 through the banks with 3,010 flops each, 3 of 2,037 to 2,039, and 186 on `hclk`), shift 128 bits | own-scan | met |
+| clock skew | at most 100 ps | 54.7 ps over every register from `clk`, banks' included (1.1: 47.1 ps) | own-clock | met |
+| insertion | at most 595 ps from `clk` | 539.8 ps (1.1: 501.8 ps) | own-clock | met |
+| trunk layers | at least 95% | 98.96% bank (M5/M6), 98.64% top (M6/M7) | own-trunk, `make trunk-report` | met |
+| idle power | at most 15% of full load at SS, TT and FF | SS 10.8% (4.231 of 39.176 mW, standard cells), TT 9.1% (4.431 of 48.703 mW), FF 9.1% (5.704 of 63.001 mW); 1.1: 16.8%, 14.7%, 14.5% (run clean_1_1) | own-idle, `make idle-report` | met |
+| static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56% VDD, 0.55% VSS; top 1.07% VDD, 1.09% VSS; 1.63% VDD and 1.64% VSS together | sign-off `ir`, own-ir | met |
+| flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +20.7 ps (func, SS), hold +9.0 ps (FF), in all four sessions (1.1: +27.6 and +9.5 ps) | own-flat | met |
+| hand-off views | stand-alone SDC and top Liberty match the routed top | port slacks under the stand-alone SDC within 0.07 ps of the project's constraints at both levels; the top's views within 6.4 ps of the routed top (8 ps allowed) | handoff-check | met |
+| scan | every chain shifts | the bank's 2 chains alone, and all 20 chains of the top (16 through the banks with 3,010 flops each, 3 of 2,039 to 2,040, and 186 on `hclk`), shift 128 bits | own-scan | met |
 | throughput | 100% in, out and strided | 100.00, 100.00, 100.00 | bench `+test=workload` | met |
 | gate-level simulation | every run from random starts | 24 of 24 at each level | sign-off `gatesim` | met |
-| bench quality | coverage 90%, mutants 26 of 30 | coverage 99.7% of lines and branches at both tops; mutants by the own bench 27 of 30 (1.0 top), 28 of 30 (1.1 top), 28 of 30 (bank), and 29 of 30 at each with the gating checks' extra bench (run mutants_gating) | sign-off | met |
-| size | bank 24,000 planned (48,000 limit), top 18,000 (36,000) | bank 21,499 synthesized, 26,161 placed; top 19,719 synthesized and 30,619 placed in 1.0, 19,747 and 30,658 in 1.1 | sign-off `size` | met |
-| ECO | cells added only, none moved, removed or resized; nets rerouted at most 250 | 39 added, 0 moved, 0 removed, 0 resized, 193 nets rerouted | sign-off `frozen`, `goals` of `vsc_top_1_1` | met |
+| bench quality | coverage 90%, mutants 26 of 30 | coverage 99.7% of lines and branches at the top, 99.0% and 99.1% at the bank; mutants by the own bench 28 of 30 and 17 of 20 (top), 28 of 30 and 20 of 20 (bank); with the extra benches 29 of 30 and 17 of 20 (top), 29 of 30 and 20 of 20 (bank) | sign-off | met |
+| size | bank 24,000 planned (48,000 limit), top 18,000 (36,000) | bank 21,499 synthesized, 26,229 placed; top 19,826 synthesized, 31,755 placed | sign-off `size` | met |
 
-Both bars of the mutants check pass. With the gating checks as an extra
-bench of each configuration, four of the top's default draw survive (#9,
-#96, #101, #109; 29 of 30 and 17 of 20) and one of the bank's (#20; 29 of
-30), run mutants_gating. The design's own bench alone, which is what binds
-at a release, catches 27 of 30 at the 1.0 top, 28 of 30 at the 1.1 top and
-28 of 30 at the bank, and its survivors are listed below. The command's own
-proofs did not finish on any of them. What is known of each, and how it was
-shown:
+Both bars of the mutants check pass at both levels. The design's own bench
+alone, which is what binds at a release, catches 28 of 30 and 17 of 20 at the
+top and 28 of 30 and 20 of 20 at the bank. With the extra benches (the gating
+checks and the directed drain case) the top catches 29 of 30 and the bank 29
+of 30. The survivors, and what is known of each:
 
-- #9 and #96 (a column register's S2 load enable stuck on, for its byte
-  enables and for its tag): the bank reads the register only with its valid,
-  so no output should change. The equivalence checker found no difference in
-  1,089 s but no proof either (`make mutant-proofs`, run
-  top_16_mutant_proofs). The gating checks (`make gating-check`) catch both
-  on a copy of the RTL with the change in every column register, because the
-  beat outputs change after a cycle without a load (run gating_checks). The sign-off command's
-  mutant runs simulate a flattened top whose column register nets have no
-  names, and its bench may not reach inside the design, so they survive
-  there.
-- #22 (bank 4's root gate with its test pin inverted, so its clock always
-  runs) does change an output. The bank's age tick keeps counting while the
-  bank idles, and a line that closes by age drains one cycle earlier, inside
-  the window that the interface specification allows, so no test written
-  from the specification can catch it. Lockstep traces show it (same run).
-  The gating checks catch it at the gate's test pin, which differs from
-  `test_mode`, and by root gate edges while STATUS shows the collector idle
-  (run gating_checks).
-- #18 (the distributor's wake term for the beat entering S1 stuck on, so the
-  bank of X3's last beat stays awake) and #106 (a bank's gate enable with its
-  reset terms stuck on) only let a bank's clock run in more cycles. The
-  gating checks catch both by root gate edges while STATUS shows the
-  collector idle, and #106 also by the root gate rule of the specification
-  (run gating_checks), and the extra bench kills them, with #22, in the
-  sign-off draw (run mutants_gating).
-- #101 (the drain read pointer's explicit wrap at 31, on a 5-bit pointer
-  that wraps by itself) and #109 (the close order matching a slot past its
-  count, where the closing entry is always in the counted slots, as an
-  assertion in every bench run states) change no output. These two rest on
-  reading the RTL; no proof or run shows them.
-- The bank's #17 (the registered reset term of its gate enable inverted, so
-  the root gate stays open outside reset) is caught by the gating checks in
-  the same two ways as the top's #106 (run gating_checks). The bank's #20
-  (one bit of the close order match inverted, of the kind of the top's #109)
-  was not examined.
+- #10 and #96 at the top (a column register's load enable stuck on, for its
+  byte enables and for its tag): the bank reads the register only with its
+  valid, so no output changes. The equivalence checker found no difference but
+  no proof either (`make mutant-proofs`, run top_16_mutant_proofs). The gating
+  checks catch both on a copy of the RTL (run gating_checks), but the sign-off
+  command's mutant runs simulate a flattened top, where those checks don't
+  attach.
+- #101 at the top (the drain read pointer's explicit wrap at 31) changes no
+  output while a bank has 32 entries: `make mutant-proofs` proves it
+  equivalent from reset in `vsc_bank_drain` alone (run mutant_proofs_g1).
+- #109 at the top (the close order matching a slot past its count) changes no
+  output as far as every bench run's assertion `close_listed` shows, but the
+  proof in the CAM and close logic stays undecided after 964 s (run
+  mutant_proofs_g1).
+- #20 at the bank (one bit of the close order match inverted) does change an
+  output: with 16 or more lines open, a close in slot 15 or later loses an
+  open entry, and the threshold rule stalls. The bank case
+  `tb/vsc_tb_bank_order.sv` catches it in `make mutant-proofs`; it is not one
+  of the sign-off command's benches, so #20 still survives there.
+
+`make mutant-proofs` as a whole fails, on the column entry (#10) and on #109,
+both undecided.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: lock, design and bench sign-off of both levels and of the 1.1 top on its patched copy, the bank's flow through placement with its floorplan and scan check, equivalence of the placed bank to the RTL, and the early sign-off of both levels (the test command that CI runs) |
+| `make ci` | the landing checks (the test command that CI runs), described below |
 | `make bank-final`, `make top-final` | each level from the RTL to its routed database and GDS |
-| `make signoff` | the bank, the 1.0 top and the 1.1 top rebuilt to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the 1.1 views, every own check on the 1.1 layout and the two reports (152 minutes from a clean checkout, run clean_1_1) |
-| `make eco-final` | the release 1.1 ECO: the patched copy in `build/eco/src`, its synthesis, and the ECO stage on the routed 1.0 top to GDS |
-| `make handoff-1-1`, `make own-checks-1-1` | the 1.1 views in `build/handoff_1_1`, and every own check on the 1.1 layout |
+| `make signoff` | both levels rebuilt to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the hand-off views, every own check and the two reports |
+| `make release` | `signoff run --release` on both levels, after `make signoff`, each into `build/release/LEVEL` |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (database, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, stand-alone SDC for each mode and corner), from the routed databases and the last sign-off runs |
 | `make trunk-report`, `make idle-report` | the trunk-layer report and the idle-power figure in `build/reports` |
-| `make gating-check`, `make gating-check-1-1` | the bench's twelve runs on the RTL with the idle gating checks, then each listed mutation of `tests/cases/gating`, which the checks must catch (one of the own checks); the second on the 1.1 bench and patched copy, as `make own-checks-1-1` runs it |
-| `make mutant-proofs` | equivalence proofs and lockstep traces of the listed mutations that the sign-off command left undecided (about 25 minutes; it fails as it stands, see run top_16_mutant_proofs). #9, undecided there, is caught by `make gating-check` on a copy of the RTL but still survives the sign-off draw |
+| `make gating-check` | the bench's twelve runs on the RTL with the idle gating checks of the root gates, the column registers and the drain path's beat gates, then each listed mutation of `tests/cases/gating`, which the checks must catch (one of the own checks) |
+| `make bench-drain-order` | directed drains from banks 0, 4 and 1 through one gather column, on the sources and on two mutated copies that it must catch |
+| `make power-breakdown` | idle and full-load power at SS, TT and FF by unit and class, into `build/reports/power_breakdown.rpt` |
+| `make mutant-proofs` | equivalence proofs, lockstep traces and bench cases of the listed mutations that the sign-off command left undecided (about 40 minutes; `MUTANT_ONLY=NAME,...` runs chosen ones). It fails as it stands, on two undecided proofs (runs top_16_mutant_proofs and mutant_proofs_g1) |
 | `make model`, `make model-test` | the protocol models (the `rumur` package must be installed) and the reference model's tests |
 
 The build writes only into `build/`. The tools that the flow calls, their
 versions and which step each runs are listed in `tools/README.rst`.
+
+### Continuous integration
+
+CI runs `.ci/run` on every landing. The script installs the packages that the
+checks use, empties `build/` and runs `make ci`, which runs nine steps four at
+a time and fails when any of them fails. Each step writes its own log in
+`build/ci`, and at the end the logs are printed in order, each with its time,
+followed by the count of passed and failed steps. The sign-off command checks
+the locked files (`lock`) and the design and testbench of both levels, with
+coverage and mutants on the top (`bench-top`, `bench-bank`), and the
+directed drain case runs on the sources and its mutated copies
+(`bench-drain-order`). The bank is
+synthesized and taken through floorplan, scan insertion, power grid and
+placement (`bank-place`), held to its floorplan and scan targets
+(`bank-check`), and its placed netlist is proved equal to the RTL
+(`bank-equiv`). The sign-off command's early run judges the placed bank's
+constraints and taps (`early-bank`) and the top's synthesized netlist
+(`early-top`). The top's mutants check is the longest step and sets CI's time.
+
+Everything after the bank's placement is left to `make signoff`, which
+rebuilds both levels from a clean checkout outside CI: the top's floorplan and
+placement, both levels' clock trees, routing, leakage stage and GDS, the
+hand-off views, every other check of the sign-off command (gate-level
+simulation, equivalence of the final netlists, crossings, timing with
+parasitics in every mode and corner, the grid, IR drop, DRC and LVS), the
+project's own checks and the two reports. The protocol models (`make model`)
+and `make mutant-proofs` also run outside CI.
 
 Required tools: the machine's `signoff` command, which is the project's
 sign-off, the four tools named in `tools/README.rst`, OpenROAD, KLayout,
@@ -162,7 +166,7 @@ Verilator and Python 3 with pytest, and the ASAP7 platform under
   and the runs that cover them.
 - Davenport-VSC integration notes (`doc/integration.rst`): notes for chip
   integration and the hand-off views.
-- Davenport-VSC releases (`doc/release.rst`): releases 1.1 and 1.0, their
-  commits, views and open items.
+- Davenport-VSC releases (`doc/release.rst`): releases 1.2, 1.1 and 1.0,
+  their commits, views and open items, and how each is rebuilt.
 - `runs/`: the table of layout runs (`runs/runs.csv`), a record of each run
   that decided something, and the layout pictures.
