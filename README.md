@@ -13,11 +13,11 @@ one hardened partition (`vsc_bank`) placed eight times.
 
 ![Routed top: spine cells by unit, bank outlines and pin rows, main buses](runs/vsc_top_route.png)
 
-The picture shows the routed top of run top_17_closure (release 1.0), with
-the spine's cells coloured by unit from the lane and descriptor queues on the
-west edge, through the crossbar, distributor and column registers, to the
-gather chain and the L2 port on the east edge. The 1.2 top keeps that
-floorplan.
+The picture shows the routed top of release 1.2 (run clean_1_2, the same
+layout as top_24_floor30), with the spine's cells coloured by unit from the
+lane and descriptor queues on the west edge, through the crossbar,
+distributor and column registers, to the gather chain and the L2 port on the
+east edge.
 
 **Status: release 1.2 signed off.** One `make signoff` from a clean checkout
 of commit bbcc8b1 rebuilt both levels and gave SIGNOFF PASS for the bank (28
