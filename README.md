@@ -110,7 +110,7 @@ both undecided.
 |---|---|
 | `make ci` | the landing checks (the test command that CI runs), described below |
 | `make bank-final`, `make top-final` | each level from the RTL to its routed database and GDS |
-| `make signoff` | both levels rebuilt to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the hand-off views, every own check and the two reports |
+| `make signoff` | both levels rebuilt to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the hand-off views, every own check and the two reports (142 minutes from a clean checkout, run clean_1_2) |
 | `make release` | `signoff run --release` on both levels, after `make signoff`, each into `build/release/LEVEL` |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (database, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, stand-alone SDC for each mode and corner), from the routed databases and the last sign-off runs |
 | `make trunk-report`, `make idle-report` | the trunk-layer report and the idle-power figure in `build/reports` |
