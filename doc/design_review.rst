@@ -441,4 +441,5 @@ sign-off scripts.
        in order with its time; the steps that read the placed bank wait for
        it. The README says what CI leaves to ``make signoff``.
      - CI on clean clones: 13.8 and 16.5 minutes before the release 1.2
-       levers, and the landing run of release 1.2
+       levers, 17.1 minutes at commit bbcc8b1 beside the clean sign-off run,
+       and 12.6 minutes with nine steps at commit f20f92f
