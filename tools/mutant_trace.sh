@@ -25,6 +25,8 @@ for side in design mutated; do
         ls "$side_root"/rtl/*.sv | grep -v '/vsc_pkg.sv$'
         echo "$root/tb/fakeregfile_64x64.sv"
         echo "$root/tb/ICGx2_ASAP7_75t_R.sv"
+        echo "$root/tb/TIEHIx1_ASAP7_75t_R.sv"
+        echo "$root/tb/TIELOx1_ASAP7_75t_R.sv"
         echo "$scope_file"
         echo "$bench_file"
     } > "$work/$side.f"
