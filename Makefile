@@ -47,7 +47,7 @@ bench-bank: $(GRADE_CHECK)
 DRAIN_ORDER_WORK ?= $(BUILD)/drain_order
 DRAIN_ORDER_CASES := tests/cases/drain_order
 DRAIN_ORDER_TESTS := after_power_on steady after_core_reset
-DRAIN_ORDER_FILES := tb/fakeregfile_64x64.sv tb/ICGx2_ASAP7_75t_R.sv tb/vsc_tb_pkg.sv tb/vsc_tb_stream.sv \
+DRAIN_ORDER_FILES := tb/fakeregfile_64x64.sv tb/ICGx2_ASAP7_75t_R.sv tb/TIEHIx1_ASAP7_75t_R.sv tb/TIELOx1_ASAP7_75t_R.sv tb/vsc_tb_pkg.sv tb/vsc_tb_stream.sv \
 	tb/vsc_tb_l2.sv tb/vsc_tb_ahb.sv tb/vsc_tb_drain_order.sv
 
 bench-drain-order:

@@ -36,6 +36,7 @@
       "rtl/vsc_l2_port.sv",
       "rtl/vsc_counters.sv",
       "rtl/vsc_flush_control.sv",
+      "rtl/vsc_revision_tie.sv",
       "rtl/vsc_ahb_slave.sv",
       "rtl/vsc_cfg_cdc.sv",
       "rtl/vsc_stat_cdc.sv",

@@ -50,6 +50,13 @@ module vsc_ahb_slave
   logic [3:0] age_limit_q;
   logic [3:0] age_shift_q;
   logic [5:0] free_threshold_q;
+  logic [3:0] revision;
+
+  // revision bits from tie pairs
+  vsc_revision_tie #(.VALUE(ID_VALUE[0])) u_revision0 (.value(revision[0]));
+  vsc_revision_tie #(.VALUE(ID_VALUE[1])) u_revision1 (.value(revision[1]));
+  vsc_revision_tie #(.VALUE(ID_VALUE[2])) u_revision2 (.value(revision[2]));
+  vsc_revision_tie #(.VALUE(ID_VALUE[3])) u_revision3 (.value(revision[3]));
 
   // answer every transfer at once
   assign ahb_readyout = 1'b1;
@@ -159,7 +166,7 @@ module vsc_ahb_slave
       BEAT_COUNT_INDEX: ahb_rdata = stat_image.beat_count;
       LINE_COUNT_INDEX: ahb_rdata = stat_image.line_count;
       ERROR_COUNT_INDEX: ahb_rdata = stat_image.error_count;
-      ID_INDEX: ahb_rdata = ID_VALUE;
+      ID_INDEX: ahb_rdata = {ID_VALUE[31:4], revision};
       default: ahb_rdata = '0;
     endcase
   end

@@ -22,7 +22,7 @@ package vsc_pkg;
   localparam int BANK_SCAN_CHAINS = 2;
   localparam int TOP_SCAN_CHAINS = 20;
 
-  // identification register
+  // identification register, whose bits 3:0 come from the revision tie pairs
   localparam logic [31:0] ID_VALUE = 32'h5653_0002;
 
   // configuration image, AHB to core

@@ -9,7 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-MODELS = ["tb/fakeregfile_64x64.sv", "tb/ICGx2_ASAP7_75t_R.sv"]
+MODELS = ["tb/fakeregfile_64x64.sv", "tb/ICGx2_ASAP7_75t_R.sv", "tb/TIEHIx1_ASAP7_75t_R.sv", "tb/TIELOx1_ASAP7_75t_R.sv"]
 
 
 def read_cases(listing, design):

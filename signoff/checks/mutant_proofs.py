@@ -10,7 +10,7 @@ from pathlib import Path
 
 CLAIMS = {"equivalent": "proved", "different": "refuted", "caught": "caught"}
 VERDICTS = {0: "proved", 1: "refuted"}
-MODELS = ["tb/fakeregfile_64x64.sv", "tb/ICGx2_ASAP7_75t_R.sv"]
+MODELS = ["tb/fakeregfile_64x64.sv", "tb/ICGx2_ASAP7_75t_R.sv", "tb/TIEHIx1_ASAP7_75t_R.sv", "tb/TIELOx1_ASAP7_75t_R.sv"]
 
 
 def read_list(path):
