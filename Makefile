@@ -15,7 +15,7 @@ export THREADS
 -include model/model.mk
 -include signoff/checks/checks.mk
 
-.PHONY: all help ci lock bench-top bench-bank bench-drain-order early-bank early-top
+.PHONY: all help ci lock bench-top bench-bank bench-drain-order bench-bank-order close-order-proof early-bank early-top
 .PHONY: signoff signoff-bank signoff-top
 
 all: top-place
@@ -26,6 +26,8 @@ help:
 	@echo "make top-place   top through placement"
 	@echo "make model       protocol and pipeline models"
 	@echo "make bench-drain-order  drains through one gather column, on the sources and mutated copies"
+	@echo "make bench-bank-order   close order of one bank, on the sources and a mutated copy"
+	@echo "make close-order-proof  proof of the close order's count term at 8 and 16 entries"
 	@echo "make handoff     views of both levels for chip integration"
 	@echo "make release     release bars of both levels, after make signoff"
 
@@ -93,6 +95,100 @@ bench-drain-order:
 	if [ $$good -eq $$runs ]; then echo "PASS drain order: $$good of $$runs runs as listed"; \
 	else echo "FAIL drain order: $$good of $$runs runs as listed"; exit 1; fi
 
+# The bank's close order case, simulated in four states on a copy of the
+# sources and on a copy with one bit of the close order match inverted (bank
+# draw 20). The sources must pass. The mutation must fail with an error that
+# the case prints, so a crash or a time-out is not a catch.
+BANK_ORDER_WORK ?= $(BUILD)/bank_order
+BANK_ORDER_MUTATIONS := tests/cases/mutants/close_order_match_15_inverted.sed
+BANK_ORDER_FILES := tb/fakeregfile_64x64.sv tb/ICGx2_ASAP7_75t_R.sv tb/vsc_tb_bank_order.sv
+
+bench-bank-order:
+	@rm -rf $(BANK_ORDER_WORK) && mkdir -p $(BANK_ORDER_WORK)
+	@good=0; runs=0; \
+	for mutation in design $(BANK_ORDER_MUTATIONS); do \
+	  name=$$(basename $$mutation .sed); copy=$(BANK_ORDER_WORK)/$$name; log=$$copy/bench.log; \
+	  runs=$$((runs + 1)); \
+	  mkdir -p $$copy && cp -r rtl $$copy/; \
+	  if [ $$mutation != design ]; then \
+	    sed -i -f $$mutation $$copy/rtl/*.sv; \
+	    if diff -rq rtl $$copy/rtl > /dev/null; then \
+	      echo "bank order: $$name changes no RTL file"; continue; \
+	    fi; \
+	  fi; \
+	  { echo $$copy/rtl/vsc_pkg.sv; ls $$copy/rtl/*.sv | grep -v /vsc_pkg.sv; printf '%s\n' $(BANK_ORDER_FILES); } > $$copy/files.f; \
+	  tools/simulate.sh --log $$log vsc_tb_bank_order $$copy/files.f > /dev/null; \
+	  status=$$?; \
+	  verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	  errors=$$(grep -c ' ERROR ' $$log); \
+	  if [ $$mutation = design ]; then \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$errors -eq 0 ]; then \
+	      good=$$((good + 1)); \
+	      echo "bank order: design: passes, $$(grep -h 'drained$$' $$log | sed 's/^\[\([0-9]*\)\] \(.*\): drained$$/\2 drained by cycle \1/' | paste -sd, | sed 's/,/, /g')"; \
+	    else \
+	      echo "bank order: design: expected to pass, exit $$status, $$errors errors, see $$log"; \
+	    fi; \
+	  elif [ "$$verdict" = "BENCH FAIL" ] && [ $$errors -gt 0 ]; then \
+	    good=$$((good + 1)); \
+	    echo "bank order: $$name: caught, $$(grep -h -m1 ' ERROR ' $$log)"; \
+	  elif [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "bank order: $$name: the bench passes on this mutation"; \
+	  else \
+	    echo "bank order: $$name: fails, but with no error that the case prints, see $$log"; \
+	  fi; \
+	done; \
+	if [ $$good -eq $$runs ]; then echo "PASS bank order: $$good of $$runs runs as listed"; \
+	else echo "FAIL bank order: $$good of $$runs runs as listed"; exit 1; fi
+
+# Proof that top mutant #109 (the count term of the close order match stuck
+# at 1) changes nothing, in the bank's CAM and close logic at 8 and 16
+# entries, by k-induction with five invariants of the order list. A cover
+# shows that a stale slot past the count does meet a close. Every bad input in
+# the case folder must end in a counterexample from reset at 8 entries, so an
+# error or a time-out is not a catch. Task prove_32, at the design's size,
+# gave no answer in 15 minutes and is left out.
+CLOSE_ORDER_WORK ?= $(BUILD)/close_order
+CLOSE_ORDER_CASES := tests/cases/close_order
+CLOSE_ORDER_PROOF := tb/vsc_close_order_proof.sby
+CLOSE_ORDER_TASKS ?= prove_8 stale_8 prove_16 stale_16
+
+close-order-proof:
+	@rm -rf $(CLOSE_ORDER_WORK) && mkdir -p $(CLOSE_ORDER_WORK)
+	@good=0; runs=0; \
+	for task in $(CLOSE_ORDER_TASKS); do \
+	  runs=$$((runs + 1)); start=$$(date +%s); log=$(CLOSE_ORDER_WORK)/design_$$task.log; \
+	  echo "close order: $$task started"; \
+	  sby -f --prefix $(CLOSE_ORDER_WORK)/design $(CLOSE_ORDER_PROOF) $$task > $$log 2>&1; \
+	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  verdict=$$(cut -d' ' -f1 $(CLOSE_ORDER_WORK)/design_$$task/status 2>/dev/null); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = PASS ]; then \
+	    good=$$((good + 1)); \
+	    echo "close order: $$task: PASS in $$seconds s, $$(grep -h -m1 'summary: successful proof\|summary: *reached cover' $$log | sed 's/^.*summary: *//; s/^successful proof by k-induction\.$$/proved by k-induction/; s/^reached cover statement .* at \([a-z_]*\) step \([0-9]*\)$$/\1 reached at step \2/')"; \
+	  else \
+	    echo "close order: $$task: $${verdict:-no verdict} after $$seconds s (exit $$status), see $$log"; \
+	  fi; \
+	done; \
+	for case in $(wildcard $(CLOSE_ORDER_CASES)/*.sed); do \
+	  name=$$(basename $$case .sed); copy=$(CLOSE_ORDER_WORK)/$$name; log=$$copy/prove_8.log; \
+	  runs=$$((runs + 1)); \
+	  mkdir -p $$copy && cp tb/vsc_close_order_proof.sv $$copy/; \
+	  sed -i -f $$case $$copy/vsc_close_order_proof.sv; \
+	  if cmp -s tb/vsc_close_order_proof.sv $$copy/vsc_close_order_proof.sv; then \
+	    echo "close order: $$name changes nothing in the scope"; continue; \
+	  fi; \
+	  sed "s#^tb/vsc_close_order_proof.sv\$$#$$copy/vsc_close_order_proof.sv#" $(CLOSE_ORDER_PROOF) > $$copy/proof.sby; \
+	  sby -f --prefix $$copy/proof $$copy/proof.sby prove_8 > $$log 2>&1; \
+	  verdict=$$(cut -d' ' -f1 $$copy/proof_prove_8/status 2>/dev/null); \
+	  if [ "$$verdict" = FAIL ] && grep -q 'summary: counterexample trace \[basecase\]' $$log; then \
+	    good=$$((good + 1)); \
+	    echo "close order: $$name: refuted, $$(grep -h -m1 'summary: *failed assertion .* step' $$log | sed 's/^.* at \([a-z_]*\) step \([0-9]*\)$$/\1 fails at step \2/')"; \
+	  else \
+	    echo "close order: $$name: expected a counterexample from reset, got $${verdict:-no verdict}, see $$log"; \
+	  fi; \
+	done; \
+	if [ $$good -eq $$runs ]; then echo "PASS close order: $$good of $$runs runs as listed"; \
+	else echo "FAIL close order: $$good of $$runs runs as listed"; exit 1; fi
+
 # constraints and taps before routing
 early-bank: build/vsc_bank/5_place.odb
 	signoff run signoff/vsc_bank.toml --early build/vsc_bank/5_place.def
@@ -104,7 +200,7 @@ early-top: build/synth/vsc_top/synth.v
 # The steps run side by side, each into its own log under build/ci, and the
 # logs are printed in the order of CI_STEPS once every step has ended. Each
 # step is counted, so that a failed step never hides behind a later one.
-CI_STEPS ?= lock bench-top bench-bank bench-drain-order bank-place bank-check bank-equiv early-bank early-top
+CI_STEPS ?= lock bench-top bench-bank bench-drain-order bench-bank-order bank-place bank-check bank-equiv early-bank early-top
 CI_JOBS ?= 4
 CI_DIR := $(BUILD)/ci
 

@@ -84,17 +84,16 @@ entry is missing from the counted slots, which the assertion
 ``close_listed`` rules out in every bench run. The invariant behind that
 assertion ties the CAM's open bits and its write command register to the
 order list, and the checker found no relation between the registers without
-it. An open tool was then tried by hand on the same scope, outside the
-project's checks. SymbiYosys with the CAM's match vector and the full and age
-terms cut free checked that the mutated terms ``order_found`` and
-``order_shift`` equal the design's in every reachable state, with five
-invariants (every open entry is listed or waits in the write command
-register, that entry is open, the closing entry is open and not waiting, and
-the count equals the open entries less the waiting one). By k-induction this
-proved at 8 entries in 2 s and at 16 in 21 s. At 32 neither yices nor z3
-finished the induction step in 40 minutes, and ABC's pdr gave no answer in 30
-minutes with the invariants or without them, so the design's size remains
-undecided.
+it. An open prover was then tried on the same scope, with the CAM's match
+vector and the full and age terms cut free, to check that the mutated terms
+``order_found`` and ``order_shift`` equal the design's in every reachable
+state, with five invariants (every open entry is listed or waits in the write
+command register, that entry is open, the closing entry is open and not
+waiting, and the count equals the open entries less the waiting one). Those
+first attempts were not kept. The proof now stands in the repository as
+``make close-order-proof``, and its figures are those of run mutants_1_3. By
+k-induction it proves at 8 and 16 entries, and at 32 it gave no answer in 15
+minutes, so the design's size remains undecided.
 
 Bank #20 changes the close order. With 16 or more entries in the order list,
 a close of the entry in slot 15 or later shifts slot 15 as well, so the list
