@@ -28,12 +28,39 @@ $(BANK_DIR)/3_scan.odb $(BANK_DIR)/scan_chains.txt &: flow/bank/3_scan.tcl $(BAN
 $(BANK_DIR)/4_pdn.odb: flow/bank/4_pdn.tcl $(BANK_DIR)/3_scan.odb $(BANK_VIEWS)
 	$(call bank_stage,flow/bank/4_pdn.tcl,4_pdn)
 
-$(BANK_DIR)/5_place.odb: flow/bank/5_place.tcl $(BANK_DIR)/4_pdn.odb $(BANK_SDC) $(BANK_VIEWS)
+$(BANK_DIR)/5_place.odb $(BANK_DIR)/5_place_chains.txt &: flow/bank/5_place.tcl flow/spare_cells.tcl $(BANK_DIR)/4_pdn.odb $(BANK_DIR)/scan_chains.txt $(BANK_SDC) $(BANK_VIEWS)
 	$(call bank_stage,flow/bank/5_place.tcl,5_place)
 
-# Floorplan and scan targets of the placed bank
+# Floorplan, scan and spare-cell targets of the placed bank
 bank-check: $(BANK_DIR)/5_place.odb flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(BANK_DIR)/5_place.def
+
+# The same check on the case folder's faulty bank and on two copies of the
+# placed bank, one without a spare cell and one with a spare flop taken off
+# its chain, must fail each time on the fault that it holds.
+FLOORPLAN_CASES := tests/cases/floorplan
+FLOORPLAN_WORK := build/checks/floorplan
+
+.PHONY: floorplan-selftest
+
+floorplan-selftest: $(BANK_DIR)/5_place.odb flow/check_floorplan.py
+	@mkdir -p $(FLOORPLAN_WORK)
+	sed -f $(FLOORPLAN_CASES)/spare_removed.sed $(BANK_DIR)/5_place.def > $(FLOORPLAN_WORK)/spare_removed.def
+	$(PYTHON) $(FLOORPLAN_CASES)/spare_off_chain.py $(BANK_DIR)/5_place.def $(FLOORPLAN_WORK)/spare_off_chain.def spare_drain_SDFHx1_1
+	@status=0; \
+	for case in $(FLOORPLAN_CASES)/bad_bank.def:"FAIL scan chains" \
+	    $(FLOORPLAN_WORK)/spare_removed.def:"FAIL spare cells: cluster cam holds 2 NAND2x1" \
+	    $(FLOORPLAN_WORK)/spare_off_chain.def:"FAIL spare cells: spare_drain_SDFHx1_1 is on no scan chain"; do \
+	  file=$${case%%:*}; fault=$${case#*:}; \
+	  if $(PYTHON) flow/check_floorplan.py $$file > $(FLOORPLAN_WORK)/$$(basename $$file .def).log 2>&1; then \
+	    echo "floorplan selftest: $$file passed the check"; status=1; \
+	  elif grep -q "$$fault" $(FLOORPLAN_WORK)/$$(basename $$file .def).log; then \
+	    echo "floorplan selftest: $$file fails with '$$fault'"; \
+	  else \
+	    echo "floorplan selftest: $$file fails, but not with '$$fault'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Pictures of the floorplan and the placement
 bank-pictures: $(BANK_DIR)/5_place.odb

@@ -2,7 +2,9 @@
 """Floorplan and scan check of a placed bank."""
 
 import argparse
+import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -27,7 +29,49 @@ BANK = {
     "chains": 2,
     "signal_layers": ("M2", "M6"),
     "settings": "flow/bank/5_place.tcl",
+    # cluster: clock port and the unit registers it stands by
+    "clusters": {
+        "cam": ("clk", ["u_cam.*"], ["u_cam.write_*"]),
+        "close": ("clk", ["u_close.*"], []),
+        "drain": ("clk", ["u_drain.*"], []),
+        "write": ("clk", ["u_cam.write_*", "u_queue.*"], []),
+    },
+    "buffer_row": None,
+    "revision_ties": 0,
 }
+
+TOP = {
+    "design": "vsc_top",
+    "own_chains": (16, 17, 18, 19),
+    "unscanned": ("u_reset_sync.*",),
+    "clusters": {
+        "lanes": ("clk", ["u_lane_queue.*", "u_unstripe.*"], []),
+        "descriptors": ("clk", ["u_desc_queue.*"], []),
+        "distributor": ("clk", ["u_distributor.*"], []),
+        "columns01": ("clk", ["u_column0.*", "u_column1.*"], []),
+        "columns23": ("clk", ["u_column2.*", "u_column3.*"], []),
+        "gather": ("clk", ["u_gather*"], []),
+        "arbiter": ("clk", ["u_arbiter.*"], []),
+        "l2": ("clk", ["u_l2_port.*"], []),
+        "counters": ("clk", ["u_counters.*", "u_flush_control.*"], []),
+        "crossings": ("clk", ["u_cfg_cdc.*", "u_stat_cdc.*"], []),
+        "ahb": ("hclk", ["u_ahb.*"], []),
+        "ahb_crossings": ("hclk", ["u_cfg_cdc.*", "u_stat_cdc.*"], []),
+    },
+    # name, pairs, pitch and master of the spine's buffer row
+    "buffer_row": ("spine_buffer", 9, 50.0, "BUFx4_ASAP7_75t_R"),
+    "revision_ties": 4,
+}
+
+# Cell mix of one spare cluster, as the placement stage lays it
+SPARE_MIX = {
+    "INVx2_ASAP7_75t_R": 2, "BUFx2_ASAP7_75t_R": 2, "NAND2x1_ASAP7_75t_R": 3, "NOR2x1_ASAP7_75t_R": 3,
+    "AND3x1_ASAP7_75t_R": 1, "AND4x1_ASAP7_75t_R": 1, "OR3x1_ASAP7_75t_R": 1, "OR4x1_ASAP7_75t_R": 1,
+    "AOI22x1_ASAP7_75t_R": 2, "OAI22x1_ASAP7_75t_R": 2, "XOR2x2_ASAP7_75t_R": 1, "XNOR2x2_ASAP7_75t_R": 1,
+    "SDFHx1_ASAP7_75t_R": 3, "TIELOx1_ASAP7_75t_R": 4, "TIEHIx1_ASAP7_75t_R": 1,
+}
+# A spare cell stands within this distance of a control register of its units.
+SPARE_REACH_UM = 20.0
 
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -94,10 +138,12 @@ def read_def(path):
     for words in section(text, "COMPONENTS"):
         name, master = words[1], words[2]
         place = None
+        status = None
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED", "FIRM", "COVER"):
                 place = (int(words[index + 2]) / scale, int(words[index + 3]) / scale, words[index + 5])
-        components[name] = {"master": master, "place": place}
+                status = word
+        components[name.replace("\\", "")] = {"master": master, "place": place, "status": status}
     design["components"] = components
 
     pins = {}
@@ -123,7 +169,7 @@ def read_def(path):
         members = []
         index = 2
         while index < len(words) and words[index] == "(":
-            members.append((words[index + 1], words[index + 2]))
+            members.append((words[index + 1].replace("\\", ""), words[index + 2]))
             index += 4
         for position, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED") and position + 1 < len(words):
@@ -332,13 +378,21 @@ def check_chains(design, macros, profile):
         return None
 
     flops = {name for name, component in components.items() if FLOP.match(component["master"])}
+    flops = {name for name in flops if not any(fnmatch.fnmatchcase(name, pattern) for pattern in profile.get("unscanned", ()))}
     unscanned = sorted(name for name in flops if not SCAN_FLOP.match(components[name]["master"]))
     if unscanned:
         raise Failed(f"{len(unscanned)} flops have no scan twin, such as {unscanned[0]}")
 
-    chains = sorted(name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name))
-    if len(chains) != profile["chains"]:
-        raise Failed(f"{len(chains)} scan inputs, expected {profile['chains']} chains")
+    if "own_chains" in profile:
+        chains = [f"scan_in[{number}]" for number in profile["own_chains"]]
+        absent = [name for name in chains if name not in design["pins"]]
+        if absent:
+            raise Failed(f"no port {absent[0]}")
+    else:
+        chains = sorted(name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name))
+        if len(chains) != profile["chains"]:
+            raise Failed(f"{len(chains)} scan inputs, expected {profile['chains']} chains")
+    design["chain_of"] = {}
 
     on_chain = {}
     lengths = []
@@ -362,6 +416,7 @@ def check_chains(design, macros, profile):
             if flop in on_chain:
                 raise Failed(f"{flop} stands on chains {on_chain[flop]} and {chain}")
             on_chain[flop] = chain
+            design.setdefault("chain_position", {})[flop] = length
             roots.add(clock_root(flop))
             length += 1
             net = net_of.get((flop, "QN"))
@@ -369,11 +424,137 @@ def check_chains(design, macros, profile):
                 raise Failed(f"chain {chain} stops at {flop}, whose QN is open")
         if len(roots) != 1 or None in roots:
             raise Failed(f"chain {chain} holds flops of clocks {sorted(str(root) for root in roots)}")
-        lengths.append(f"{length} on {roots.pop()}")
+        root = roots.pop()
+        for flop, number in on_chain.items():
+            if number == chain:
+                design["chain_of"][flop] = (chain, root)
+        lengths.append(f"{length} on {root}")
     missing = sorted(flops - set(on_chain))
     if missing:
         raise Failed(f"{len(missing)} flops on no chain, such as {missing[0]}")
     return f"{len(chains)} chains ({', '.join(lengths)}), every one of {len(flops)} flops on a chain"
+
+
+def bus_of(name):
+    """A register's bus: its name without the cell suffix and bit indices."""
+    return re.sub(r"\[\d+\]", "", name.split("$")[0])
+
+
+def centre_of(component, macros):
+    box = box_of(component, macros)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def control_registers(design, clock, includes, excludes):
+    """Scan flops of the units on the given clock, in buses of 32 bits or fewer."""
+    buses = {}
+    for name, component in design["components"].items():
+        if not SCAN_FLOP.match(component["master"]) or name.startswith("spare_"):
+            continue
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in includes):
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in excludes):
+            continue
+        if design["chain_of"].get(name, (None, None))[1] != clock:
+            continue
+        buses.setdefault(bus_of(name), []).append(name)
+    return [name for members in buses.values() if len(members) <= 32 for name in members]
+
+
+def within_reach(centre, places):
+    return any(math.hypot(centre[0] - x, centre[1] - y) <= SPARE_REACH_UM for x, y in places)
+
+
+def check_spares(design, macros, profile):
+    if "chain_of" not in design:
+        raise Failed("the scan chains were not traced")
+    components = design["components"]
+    notes = []
+    for cluster, (clock, includes, excludes) in profile["clusters"].items():
+        registers = control_registers(design, clock, includes, excludes)
+        if not registers:
+            raise Failed(f"cluster {cluster}: no control registers on {clock}")
+        places = [centre_of(components[name], macros) for name in registers]
+        cells = {name: component for name, component in components.items()
+                 if re.fullmatch(rf"spare_{cluster}_[A-Z][A-Z0-9]*x\d+_\d+", name)}
+        for master, count in SPARE_MIX.items():
+            found = sum(1 for component in cells.values() if component["master"] == master)
+            if found != count:
+                raise Failed(f"cluster {cluster} holds {found} {master}, expected {count}")
+        if len(cells) != sum(SPARE_MIX.values()):
+            raise Failed(f"cluster {cluster} holds {len(cells)} cells, expected {sum(SPARE_MIX.values())}")
+        for name, component in sorted(cells.items()):
+            if component["status"] != "FIXED":
+                raise Failed(f"{name} is {component['status']}, not fixed")
+            if not within_reach(centre_of(component, macros), places):
+                raise Failed(f"{name} stands more than {SPARE_REACH_UM:.0f} um from every control register of cluster {cluster}")
+            if SCAN_FLOP.match(component["master"]):
+                chain = design["chain_of"].get(name)
+                if chain is None:
+                    raise Failed(f"{name} is on no scan chain")
+                if chain[1] != clock:
+                    raise Failed(f"{name} is on chain {chain[0]} of {chain[1]}, not of {clock}")
+        notes.append(cluster)
+    detail = f"{len(notes)} clusters of {sum(SPARE_MIX.values())} cells, fixed, within {SPARE_REACH_UM:.0f} um of their units' control registers, flops on chains of their clocks"
+
+    if profile["buffer_row"]:
+        row, pairs, pitch, master = profile["buffer_row"]
+        banks = {name: box_of(component, macros) for name, component in components.items()
+                 if re.fullmatch(r"u_bank\d", name)}
+        if len(banks) != 8:
+            raise Failed(f"{len(banks)} banks placed, expected 8")
+        middle_y = (banks["u_bank4"][3] + banks["u_bank0"][1]) / 2
+        middle_x = (banks["u_bank1"][2] + banks["u_bank2"][0]) / 2
+        for pair in range(pairs):
+            slot = middle_x + (pair - pairs // 2) * pitch
+            names = [f"spare_{row}_{2 * pair}", f"spare_{row}_{2 * pair + 1}", f"spare_{row}_TIELOx1_{pair}"]
+            for name in names:
+                component = components.get(name)
+                if component is None:
+                    raise Failed(f"{name} of the buffer row is missing")
+                expected = "TIELOx1_ASAP7_75t_R" if "TIELO" in name else master
+                if component["master"] != expected:
+                    raise Failed(f"{name} is a {component['master']}, not a {expected}")
+                if component["status"] != "FIXED":
+                    raise Failed(f"{name} is {component['status']}, not fixed")
+                x, y = centre_of(component, macros)
+                if abs(x - slot) > 5.0 or abs(y - middle_y) > 3.0:
+                    raise Failed(f"{name} at ({x:.1f}, {y:.1f}) is off its place ({slot:.1f}, {middle_y:.1f}) on the spine")
+        extra = [name for name in components if name.startswith(f"spare_{row}_")]
+        if len(extra) != 3 * pairs:
+            raise Failed(f"the buffer row holds {len(extra)} cells, expected {3 * pairs}")
+        detail += f"; buffer row of {2 * pairs} {master} every {pitch:.0f} um along the spine"
+
+    if profile["revision_ties"]:
+        registers = control_registers(design, "hclk", ["u_ahb.*"], [])
+        places = [centre_of(components[name], macros) for name in registers]
+        net_of = {}
+        for net, members in design["nets"].items():
+            for member in members:
+                net_of[member] = net
+        for bit in range(profile["revision_ties"]):
+            pair = []
+            driving = 0
+            for side, master, pin in (("u_high", "TIEHIx1_ASAP7_75t_R", "H"), ("u_low", "TIELOx1_ASAP7_75t_R", "L")):
+                name = f"u_ahb.u_revision{bit}.{side}"
+                component = components.get(name)
+                if component is None or component["master"] != master:
+                    raise Failed(f"revision tie {name} is missing")
+                if component["status"] != "FIXED":
+                    raise Failed(f"{name} is {component['status']}, not fixed")
+                centre = centre_of(component, macros)
+                if not within_reach(centre, places):
+                    raise Failed(f"{name} stands outside the AHB slave's region")
+                pair.append(centre)
+                net = net_of.get((name, pin))
+                if net is not None and len(design["nets"][net]) > 1:
+                    driving += 1
+            if math.hypot(pair[0][0] - pair[1][0], pair[0][1] - pair[1][1]) > 2.0:
+                raise Failed(f"the ties of revision bit {bit} do not stand side by side")
+            if driving != 1:
+                raise Failed(f"revision bit {bit} is driven by {driving} of its two ties")
+        detail += f"; {2 * profile['revision_ties']} revision ties in pairs beside the AHB slave"
+    return detail
 
 
 def check_layers(design, profile):
@@ -402,13 +583,15 @@ def check_layers(design, profile):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed bank to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan, scan and spare-cell targets.")
     parser.add_argument("def_file", help="the placed DEF")
+    parser.add_argument("--level", choices=("vsc_bank", "vsc_top"), default="vsc_bank",
+                        help="the top is held to its own chains and spare cells alone")
     parser.add_argument("--settings", help="the flow script that sets the routing layers")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; default: the kit's cells and SRAM")
     args = parser.parse_args()
 
-    profile = dict(BANK)
+    profile = dict(BANK if args.level == "vsc_bank" else TOP)
     if args.settings:
         profile["settings"] = args.settings
     lefs = args.lef
@@ -419,7 +602,7 @@ def main():
             return 1
         kit = os.path.join(home, "platforms", "asap7", "lef")
         lefs = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_28_*_1x_*.lef")))
-        lefs.append(os.path.join(kit, f"{profile['sram']}.lef"))
+        lefs.append(os.path.join(kit, "fakeregfile_64x64.lef"))
 
     print(f"check_floorplan: {args.def_file}", flush=True)
     try:
@@ -438,7 +621,10 @@ def main():
         ("pins", lambda: check_pins(design, profile)),
         ("scan chains", lambda: check_chains(design, macros, profile)),
         ("routing layers", lambda: check_layers(design, profile)),
+        ("spare cells", lambda: check_spares(design, macros, profile)),
     ]
+    if args.level == "vsc_top":
+        checks = [check for check in checks if check[0] in ("scan chains", "spare cells")]
     passed = failed = 0
     for name, check in checks:
         try:

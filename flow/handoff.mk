@@ -26,7 +26,19 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
-.PHONY: handoff handoff-check handoff-selftest
+.PHONY: handoff handoff-check handoff-selftest spare-report
+
+# Spare cells of both routed levels
+HANDOFF_SPARES := $(HANDOFF_DIR)/spare_cells.rst
+
+spare-report: $(HANDOFF_SPARES)
+
+$(HANDOFF_SPARES): $(call HANDOFF_DB,vsc_bank) $(call HANDOFF_DB,vsc_top) flow/spare_report.py flow/check_floorplan.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/spare_report.py --bank build/vsc_bank/final.def --top build/$(HANDOFF_TOP_RUN)/final.def \
+	  --bank-lef $(BANK_LEF) --out $@
+
+HANDOFF_FILES += $(HANDOFF_SPARES)
 
 handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF_DIR) && md5sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > manifest.md5

@@ -51,8 +51,16 @@ $(TOP_DIR)/3_pdn.odb: flow/top/3_pdn.tcl $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPT
 $(TOP_DIR)/4_place.odb: flow/top/4_place.tcl $(TOP_DIR)/3_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/4_place.tcl,$(TOP_DIR),4_place)
 
-$(TOP_DIR)/5_scan.odb $(TOP_DIR)/scan_chains.txt &: flow/top/5_scan.tcl $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_SCRIPTS)
+$(TOP_DIR)/5_scan.odb $(TOP_DIR)/scan_chains.txt &: flow/top/5_scan.tcl flow/spare_cells.tcl $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_SCRIPTS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/5_scan.tcl,$(TOP_DIR),5_scan)
+
+# Scan and spare-cell targets of the placed top
+KIT_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+.PHONY: top-check
+
+top-check: $(TOP_DIR)/5_scan.odb flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py $(TOP_DIR)/5_scan.def --level vsc_top $(addprefix --lef ,$(KIT_LEFS) $(BANK_LEF))
 
 TOP_CORNERS := flow/top/corners.tcl $(ABSTRACT_DIR)/vsc_bank_SS.lib $(ABSTRACT_DIR)/vsc_bank_FF.lib
 

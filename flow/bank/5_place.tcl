@@ -49,12 +49,50 @@ set density [expr {min(0.8, $used / $core_area + 0.1)}]
 puts [format "place: %.1f%% of the core used, target density %.2f" [expr {100 * $used / $core_area}] $density]
 global_placement -timing_driven -routability_driven -density $density
 
+# Place the spare clusters
+# Each cluster stands by the control registers of the units that it serves,
+# and its flops hang below the root gate like every other register.
+source flow/spare_cells.tcl
+set clusters {
+  cam   {u_cam.*}                 {u_cam.write_*}
+  close {u_close.*}               {}
+  drain {u_drain.*}               {}
+  write {u_cam.write_* u_queue.*} {}
+}
+set gated_clock [[[$block findInst u_root_gate.u_icg] findITerm GCLK] getNet]
+set chains [dict create]
+set handle [open $stages/scan_chains.txt]
+foreach line [split [string trim [read $handle]] \n] {
+    lassign $line chain name
+    dict lappend chains $chain [$block findInst $name]
+}
+close $handle
+set scan_enable [[[lindex [dict get $chains 0] 0] findITerm SE] getNet]
+set spare_flops {}
+foreach {cluster includes excludes} $clusters {
+    set registers [spare_control_registers $includes $excludes]
+    lappend spare_flops {*}[spare_cluster $cluster $registers $gated_clock $scan_enable]
+}
+
+# Splice the spare flops into the chains
+set chains [spare_splice $chains $spare_flops]
+set handle [open $stages/5_place_chains.txt w]
+dict for {chain order} $chains {
+    foreach inst $order {
+        puts $handle "$chain [$inst getName]"
+    }
+    puts "place: chain $chain holds [llength $order] flops"
+}
+close $handle
+spare_keep
+
 # Repair slew, capacitance and fan-out
 estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Legalize, then fix the spare cells where they landed
 detailed_placement
+spare_fix
 improve_placement
 check_placement -verbose
 

@@ -18,6 +18,20 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 # Read the constraints at the slow corner
 read_top_constraints SS $results/2_floorplan_sdc.log
 
+# Keep both ties of each revision pair
+# Repair would take the tie that drives a bit for a constant and remove it,
+# and a later sweep the one that drives nothing.
+set revision_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_ahb.u_revision?.u_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_ties
+  }
+}
+if {$revision_ties != 8} {
+  error "floorplan: found $revision_ties revision ties, expected 8"
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]

@@ -2,6 +2,8 @@
 
 source [file dirname [info script]]/libraries.tcl
 
+source [file dirname [info script]]/../spare_cells.tcl
+
 read_kit_liberty SS
 read_bank_liberty SS
 read_db $results/4_place.odb
@@ -52,33 +54,6 @@ proc port_net {name} {
 set scan_en [port_net scan_en]
 set test_mode [port_net test_mode]
 
-# Find the clock port behind a clock pin
-# The trace climbs through buffers, inverters and clock gates to a port.
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Swap every flop for its scan twin
 # DFFHQNxN becomes SDFHxN of the same drive and flavour under the same name,
 # placed where the flop stood. The reset synchronizer's two flops have an
@@ -99,7 +74,7 @@ foreach inst [$block getInsts] {
   if {$twin eq "NULL"} {
     error "scan: no scan twin for $name"
   }
-  set root [clock_port [$inst findITerm CLK]]
+  set root [clock_root $inst]
   if {$root ni {clk hclk}} {
     error "scan: [$inst getName] is clocked from '$root', not from clk or hclk"
   }
@@ -135,7 +110,66 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 global_placement -incremental -timing_driven -density 0.6
+
+# Place the spare clusters
+# Each cluster stands by the control registers of the units that it serves.
+# Its flops hang on the port's clock net, so that the tree takes them in
+# like every other register.
+set clusters {
+  lanes          clk  {u_lane_queue.* u_unstripe.*}
+  descriptors    clk  {u_desc_queue.*}
+  distributor    clk  {u_distributor.*}
+  columns01      clk  {u_column0.* u_column1.*}
+  columns23      clk  {u_column2.* u_column3.*}
+  gather         clk  {u_gather*}
+  arbiter        clk  {u_arbiter.*}
+  l2             clk  {u_l2_port.*}
+  counters       clk  {u_counters.* u_flush_control.*}
+  crossings      clk  {u_cfg_cdc.* u_stat_cdc.*}
+  ahb            hclk {u_ahb.*}
+  ahb_crossings  hclk {u_cfg_cdc.* u_stat_cdc.*}
+}
+set spare_flops {clk {} hclk {}}
+foreach {cluster clock includes} $clusters {
+  set registers [spare_control_registers $includes {} $clock]
+  set clock_net [[$block findBTerm $clock] getNet]
+  dict lappend spare_flops $clock {*}[spare_cluster $cluster $registers $clock_net $scan_en]
+  if {$cluster eq "ahb"} {
+    set ahb_registers $registers
+  }
+}
+
+# Set the revision ties side by side beside the AHB slave's cluster
+# Each pair stands together, so that a metal fix moves a bit's net from
+# one tie to the other over a short way.
+set revision_ties {}
+foreach bit {0 1 2 3} {
+  foreach side {u_high u_low} {
+    set tie [$block findInst u_ahb.u_revision$bit.$side]
+    if {$tie eq "NULL"} {
+      error "scan: no revision tie u_ahb.u_revision$bit.$side"
+    }
+    lappend revision_ties $tie
+  }
+}
+lassign [spare_centroid $ahb_registers] x y
+spare_set_down $revision_ties $x [expr {$y + 4 * round(0.27 * [$block getDbUnitsPerMicron])}] 1
+
+# Lay the spare buffer row along the spine
+# Two x4 buffers stand every 50 um on the spine's middle line, centred on
+# the centre channel, so that a new connection along the spine can be
+# buffered in metal.
+set dbu [$block getDbUnitsPerMicron]
+set spine_low [[[$block findInst u_bank4] getBBox] yMax]
+set spine_high [[[$block findInst u_bank0] getBBox] yMin]
+set channel_west [[[$block findInst u_bank1] getBBox] xMax]
+set channel_east [[[$block findInst u_bank2] getBBox] xMin]
+set spine_middle [expr {($spine_low + $spine_high) / 2.0 / $dbu}]
+set channel_middle [expr {($channel_west + $channel_east) / 2.0 / $dbu}]
+spare_buffer_row spine_buffer [expr {$channel_middle - 4 * 50.0}] 50.0 9 $spine_middle BUFx4_ASAP7_75t_R
+
 detailed_placement
+spare_fix
 check_placement -verbose
 
 # Open the inferred clock gates in test mode
@@ -246,6 +280,11 @@ for {set part 0} {$part < 3} {incr part} {
 # Order the fabric chain from its west end
 dict set orders 19 [pair_synchronizers [serpentine [located [dict get $flops hclk]] $column_width 0]]
 
+# Put each spare flop into the nearest hop of a chain of its clock
+set core_orders [spare_splice [dict remove $orders 19] [dict get $spare_flops clk] 0]
+set fabric_orders [spare_splice [dict filter $orders key 19] [dict get $spare_flops hclk] 0]
+set orders [dict merge $core_orders $fabric_orders]
+
 # Give each chain input a port buffer beside its pin
 # The scan inputs of the top's own chains are unread in the netlist, so
 # placement gave them no buffer.
@@ -345,7 +384,7 @@ proc buffer_by_area {net iterms bin master_name prefix} {
 # Build the scan enable tree
 set enables {}
 dict for {root insts} $flops {
-  foreach inst $insts {
+  foreach inst [concat $insts [dict get $spare_flops $root]] {
     lappend enables [$inst findITerm SE]
   }
 }
@@ -357,11 +396,15 @@ set leaves [buffer_by_area $test_mode $gate_enables 20.0 BUFx4_ASAP7_75t_R test_
 puts "scan: [llength $gate_enables] gate test enables on $leaves leaf buffers"
 
 # Remove the ties and buffers that drove the scan outputs and gate enables
+# The spare cells and revision ties are kept from here on, and the sweep
+# passes them by.
+spare_keep
 set removed 0
 set sweeping 1
 while {$sweeping} {
   set sweeping 0
   foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
     set output ""
     foreach iterm [$inst getITerms] {
