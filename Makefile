@@ -200,7 +200,7 @@ early-top: build/synth/vsc_top/synth.v
 # The steps run side by side, each into its own log under build/ci, and the
 # logs are printed in the order of CI_STEPS once every step has ended. Each
 # step is counted, so that a failed step never hides behind a later one.
-CI_STEPS ?= lock bench-top bench-bank bench-drain-order bench-bank-order bank-place bank-check bank-equiv early-bank early-top
+CI_STEPS ?= lock bench-top bench-bank bench-drain-order bench-bank-order bank-place bank-check floorplan-selftest bank-equiv early-bank early-top top-check-placed
 CI_JOBS ?= 4
 CI_DIR := $(BUILD)/ci
 
@@ -224,7 +224,14 @@ ci:
 
 # The steps that read the placed bank wait for its step, and are not run
 # when it failed, to avoid three builds of the same placement at once.
-CI_PLACED := bank-check bank-equiv early-bank
+CI_PLACED := bank-check floorplan-selftest bank-equiv early-bank top-check-placed
+
+# The top placed beside views of the placed bank, for its spare cells and
+# chains; the views of the routed bank come only in make signoff.
+.PHONY: top-check-placed
+
+top-check-placed:
+	$(MAKE) --no-print-directory top-check BANK_DB=build/vsc_bank/5_place.odb
 
 $(CI_PLACED:%=$(CI_DIR)/%.rc): $(CI_DIR)/bank-place.rc
 
@@ -245,8 +252,9 @@ $(CI_DIR)/%.rc: | $(GRADE_CHECK)
 
 # whole sign-off: both levels rebuilt to GDS, the sign-off command on each
 # alone (the partition first, since the top reads its run), then the views,
-# every own check on the layouts and the two reports.
-SIGNOFF_STEPS ?= signoff-bank signoff-top handoff own-checks trunk-report idle-report
+# every own check on the layouts, the two reports, the placed top's scan and
+# spare-cell check, and the release bars of both levels in the same build.
+SIGNOFF_STEPS ?= signoff-bank signoff-top handoff own-checks trunk-report idle-report top-check release
 
 # The whole runs renew runs/signoff.csv, which is committed with their figures.
 SIGNOFF_RECORD ?= --record
