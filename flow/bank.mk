@@ -92,7 +92,7 @@ $(BANK_DIR)/7_eco.odb $(BANK_DIR)/7_eco.spef &: flow/bank/eco.tcl $(BANK_DIR)/7_
 	$(call bank_stage,flow/bank/eco.tcl,7_eco)
 
 # Routed leakage recovery, which changes cells' flavours and no wire
-$(BANK_DIR)/7_leakage.odb: flow/bank/7_leakage.tcl flow/recover_leakage.tcl $(BANK_DIR)/7_eco.odb $(BANK_DIR)/7_eco.spef $(BANK_SDC) $(BANK_CORNERS)
+$(BANK_DIR)/7_leakage.odb: flow/bank/7_leakage.tcl flow/recover_leakage.tcl $(BANK_DIR)/7_eco.odb $(BANK_SDC) $(BANK_CORNERS)
 	$(call bank_stage,flow/bank/7_leakage.tcl,7_leakage)
 
 $(BANK_DIR)/final.gds $(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_DIR)/final.spef &: flow/bank/8_finish.tcl flow/bank/gds_merge.py $(BANK_DIR)/7_leakage.odb $(BANK_SDC) $(BANK_CORNERS)

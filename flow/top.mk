@@ -71,7 +71,7 @@ $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef &: flow/top/7_route.tcl $(TOP_DIR
 	$(call top_run,$(LAYOUT_RUN) flow/top/7_route.tcl,$(TOP_DIR),7_route)
 
 # Routed leakage recovery, which changes cells' flavours and no wire
-$(TOP_DIR)/7_leakage.odb: flow/top/7_leakage.tcl flow/recover_leakage.tcl $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS)
+$(TOP_DIR)/7_leakage.odb: flow/top/7_leakage.tcl flow/recover_leakage.tcl $(TOP_DIR)/7_route.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/7_leakage.tcl,$(TOP_DIR),7_leakage)
 
 # Sign-off times power at TT, so the typical view is made with the others.

@@ -47,3 +47,5 @@ top_24_floor30,2026-12-21,vsc_top,final,31755,4684,80.4,0.029,0.000,0.010,0,0,"t
 bank_16_clean,2026-12-21,vsc_bank,final,26229,4215.1,55.4,0.020,0.000,0.009,0,0,"run clean_1_2: one make signoff from a clean checkout of bbcc8b1 with --record: SIGNOFF PASS (28 checks); DEF identical to bank_15_leakage; mutants 29 of 30 (28 by the own bench)"
 top_25_clean,2026-12-21,vsc_top,final,31755,4684,80.4,0.020,0.000,0.011,0,0,"run clean_1_2: SIGNOFF PASS (29 checks); DEF identical to top_24_floor30; own checks 10 of 10; idle 10.8% SS, 9.1% TT, 9.1% FF; insertion 539.8 ps, skew 54.7 ps"
 release_1_2,2026-12-21,vsc_top,final,31755,4684,80.4,0.020,0.000,0.011,0,0,"make release on the bank_15_leakage and top_24_floor30 layouts (same DEFs as run clean_1_2): SIGNOFF PASS vsc_bank (29 checks) and vsc_top (30 checks, record 19 items)"
+bank_17_correlation,2026-12-21,vsc_bank,leakage,26229,4215.1,55.4,0.011,0.000,0.009,,,"run timing_correlation_1_3: leakage stage timed with the open extractor's parasitics (read before the constraints) and a 10.5 ps floor, from the 1.2 routed bank in a scratch build folder; 1,288 of 1,405 LVT cells moved, stage setup 10.5 ps; sign-off timing alone: setup +10.8 ps, hold +9.0 ps; on the 1.2 layout the stage's session read 12.3 ps before the change and 19.7 ps after, sign-off 19.7 ps"
+top_26_correlation,2026-12-21,vsc_top,leakage,31755,4684,80.4,0.011,0.000,0.011,,,"run timing_correlation_1_3: leakage stage as bank_17_correlation, from the 1.2 routed top with the 1.2 bank views; 724 of 943 LVT cells moved, stage setup 10.7 ps; sign-off timing alone: setup +10.8 ps, hold +11.1 ps; on the 1.2 layout the stage's session read 28.7 ps before the change and 19.7 ps after, sign-off 19.5 ps"

@@ -9,22 +9,26 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
     source $::env(LAYOUT_HOOK)
 }
 
+# Time the routed layout as sign-off extracts it
+# The parasitics go in ahead of the constraints, as in sign-off, so that the
+# port budgets take their reference register from the extracted clock tree.
+extract_routed $stages/7_leakage.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $stages/7_leakage.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/vsc_bank.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* ICGx*DC*}
-
-# Time the routed layout from its own extraction
-foreach corner {SS FF} {
-    read_spef -corner $corner $stages/7_eco.spef
-}
 report_stage leakage "routed"
 
 # Move LVT cells to RVT where setup allows
-# This session reads setup about 8 ps below sign-off, so a floor of 12 ps
-# leaves sign-off near 20 ps. Hold may not fall below its routed figure.
+# Timed so, the release 1.2 bank read at most 0.17 ps more setup slack than
+# sign-off on any endpoint under 100 ps of slack there (run
+# timing_correlation_1_3). The floor is sign-off's 10 ps bar with that
+# difference rounded up. Hold may not fall below its routed figure.
 source flow/recover_leakage.tcl
 set hold_floor [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF])}]
-recover_leakage 12.0 $hold_floor
+recover_leakage 10.5 $hold_floor
 report_stage leakage "recovered"
 
 write_db $stages/7_leakage.odb

@@ -10,24 +10,26 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
   source $::env(LAYOUT_HOOK)
 }
 
+# Time the routed layout as sign-off extracts it
+# The parasitics go in ahead of the constraints, as in sign-off, so that the
+# port budgets take their reference register from the extracted clock tree.
+extract_routed $results/7_leakage.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $results/7_leakage.spef
+}
 set ::clock_tree_built 1
 read_corner_constraints $results/7_leakage_sdc.log 0
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* *_ASAP7_75t_SL SDF* ICGx*DC*}
-
-# Time the routed layout from its own extraction
-foreach corner {SS FF} {
-  read_spef -corner $corner $results/7_route.spef
-}
 report_stage leakage "routed"
 
 # Move LVT cells to RVT where setup allows
-# On the long spine wires, such as the gather valid into the busy flag,
-# sign-off read setup 12.4 ps below this session after a floor of 15 ps took
-# that path to 2.6 ps (run top_23_levers). The floor of 30 ps keeps such
-# paths above 10 ps at sign-off. Hold may not fall below its routed figure.
+# Timed so, the release 1.2 top read at most 0.44 ps more setup slack than
+# sign-off on any endpoint under 100 ps of slack there (run
+# timing_correlation_1_3). The floor is sign-off's 10 ps bar with that
+# difference rounded up. Hold may not fall below its routed figure.
 source flow/recover_leakage.tcl
 set hold_floor [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF])}]
-recover_leakage 30.0 $hold_floor
+recover_leakage 10.5 $hold_floor
 report_stage leakage "recovered"
 
 write_db $results/7_leakage.odb
