@@ -61,13 +61,14 @@ foreach gds {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds} {
 puts [exec {*}$merge 2>@1]
 
 # Time the final layout at both corners
-set ::clock_tree_built 1
-read_sdc constraints/vsc_bank.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stages/final.spef
+# The parasitics come from the open extractor, as in the leakage stage, and
+# go in ahead of the constraints, so that this report reads as sign-off does.
+extract_routed $stages/final.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $stages/final.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/vsc_bank.sdc
 set report $stages/final.rpt
 file delete $report
 foreach corner {SS FF} {

@@ -53,14 +53,15 @@ puts "finish: wrote $results/final.odb, final.def and final.v"
 
 # Time the extracted layout in the functional mode at both corners
 # scan_en stays held by case analysis here, as sign-off holds it.
-set ::clock_tree_built 1
-read_corner_constraints $results/8_finish_sdc.log 0
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
+# The parasitics come from the open extractor, as in the leakage stage, and
+# go in ahead of the constraints.
+extract_routed $results/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $results/final.spef
 }
+set ::clock_tree_built 1
+read_corner_constraints $results/8_finish_sdc.log 0
+source $platform/setRC.tcl
 report_stage finish "extracted"
 report_arrivals finish
 
