@@ -14,7 +14,7 @@ BANK_PARASITICS ?= build/signoff/vsc_bank/parasitics/{corner}.spef
 TOP_PARASITICS ?= build/signoff/vsc_top/parasitics/{corner}.spef
 BANK_REPORT ?= build/signoff/vsc_bank/report.json
 TOP_REPORT ?= build/signoff/vsc_top/report.json
-BANK_CHAINS ?= build/vsc_bank/scan_chains.txt
+BANK_CHAINS ?= build/vsc_bank/5_place_chains.txt
 TOP_CHAINS ?= build/vsc_top/scan_chains.txt
 
 # Synthesized netlists for the four-state check
