@@ -24,25 +24,27 @@ foreach line [split $sdc_text \n] {
 }
 close $sdc_out
 
+# Take the routed bank's wires from its finish stage
+# That extraction is the open extractor's, as sign-off's is, and goes in
+# ahead of the constraints. With the layout tool's own extraction the view's
+# minimum period took the bank's worst path 17 ps below sign-off's, 1.0047 ns
+# at SS, and the top's sign-off failed on it (run clean_1_3).
+set routed [design_is_routed]
+if {$routed} {
+  set spef [file rootname $bank_db].spef
+  if {![file exists $spef]} {
+    error "abstract: no extraction $spef beside $bank_db"
+  }
+  read_spef $spef
+}
+
 # Read the constraints as sign-off does for this corner
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_CORNER) $corner
-set routed [design_is_routed]
 set ::clock_tree_built $routed
 read_sdc $view_sdc
-
-# Take wires from extraction once routed, from the placement before
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
-  # Time with the extracted wires
-  # The extraction reaches the timer only once it is written and read back.
-  # Without that the bank's mean latency read 150 ps at SS instead of 200 ps,
-  # and the top's tree put the bank registers some 60 ps after the spine's.
-  set spef $abstract_dir/vsc_bank_$corner.spef
-  write_spef $spef
-  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
