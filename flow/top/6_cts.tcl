@@ -31,6 +31,31 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* *_ASAP7_75t_SL SDF* ICG
 clock_tree_synthesis -max_skew 40
 report_cts -out_file $reports/6_cts_tree.rpt
 
+# Put the trunk on LVT buffers
+# With every buffer on RVT, two layouts from the same sources put the
+# spine's registers at a mean of 482 and 529 ps and the latest bank register
+# at 550 and 611 ps, against the 595 ps insertion cap (run clean_1_3). The
+# buffers that drive no register, about 150 from clk to the leaf buffers,
+# go to LVT, which took the spine's mean back to 426 ps. The leaf buffers
+# stay RVT.
+set trunk_buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF*_ASAP7_75t_R $master]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers} continue
+  replace_cell [get_cells [$inst getName]] [string map {_75t_R _75t_L} $master]
+  incr trunk_buffers
+}
+puts "cts: $trunk_buffers trunk buffers moved to LVT"
+
 # Give each bank clock pin a driver of its own beside it
 # The tree drives the two banks of a column from one buffer in the middle
 # of the spine, whose output runs 17 um to each pin. A copy of that buffer
