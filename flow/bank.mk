@@ -71,7 +71,7 @@ bank-pictures: $(BANK_DIR)/5_place.odb
 # Each stage reads both the graded slow and the fast corner. The route hook
 # holds the clock trunks to M5 and M6.
 export ROUTE_HOOK := tools/route_hook.tcl
-BANK_CORNERS := flow/bank/stages.tcl $(GRADE_CHECK) $(LAYOUT_HOOK)
+BANK_CORNERS := flow/bank/stages.tcl flow/extract_routed.tcl $(GRADE_CHECK) $(LAYOUT_HOOK)
 
 .PHONY: bank-cts bank-route bank-eco bank-leakage bank-final bank-views bank-trunk bank-picture bank-signoff
 

@@ -62,7 +62,7 @@ KIT_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef
 top-check: $(TOP_DIR)/5_scan.odb flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(TOP_DIR)/5_scan.def --level vsc_top $(addprefix --lef ,$(KIT_LEFS) $(BANK_LEF))
 
-TOP_CORNERS := flow/top/corners.tcl $(ABSTRACT_DIR)/vsc_bank_SS.lib $(ABSTRACT_DIR)/vsc_bank_FF.lib
+TOP_CORNERS := flow/top/corners.tcl flow/extract_routed.tcl $(ABSTRACT_DIR)/vsc_bank_SS.lib $(ABSTRACT_DIR)/vsc_bank_FF.lib
 
 $(TOP_DIR)/6_cts.odb: flow/top/6_cts.tcl $(TOP_DIR)/5_scan.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_CORNERS)
 	$(call top_run,$(LAYOUT_RUN) flow/top/6_cts.tcl,$(TOP_DIR),6_cts)

@@ -63,7 +63,7 @@ puts [exec {*}$merge 2>@1]
 # Time the final layout at both corners
 # The parasitics come from the open extractor, as in the leakage stage, and
 # go in ahead of the constraints, so that this report reads as sign-off does.
-extract_routed $stages/final.spef
+extract_routed $stages/final.spef $extract_lefs
 foreach corner {SS FF} {
     read_spef -corner $corner $stages/final.spef
 }

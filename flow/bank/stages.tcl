@@ -30,31 +30,10 @@ proc read_corner {corner {scene ""}} {
 }
 
 # Extract the routed bank with the open extractor
-# The layout tool's own extraction gives short nets on the lower metals
-# about a fifth more capacitance than sign-off reads, so setup read some 7 ps
-# below sign-off. The open extractor with the kit's rules and cut resistances
-# (setRC.tcl gives them in kilohms), run on the DEF of the layout in hand,
-# writes sign-off's parasitics net for net.
-proc extract_routed {spef} {
-    global platform
-    set base [file rootname $spef]_extract
-    write_def $base.def
-    set script {}
-    foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_64x64.lef} {
-        lappend script [list read_lef $platform/lef/$lef]
-    }
-    lappend script [list read_def $base.def]
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-        lappend script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
-    }
-    lappend script [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules] [list write_spef $spef]
-    set handle [open $base.tcl w]
-    puts $handle [join $script \n]
-    close $handle
-    if {[catch {exec openroad -no_init -exit -threads 4 $base.tcl > $base.log 2>@1}]} {
-        error "the open extractor failed, see $base.log"
-    }
-    puts "extract: wrote $spef with the open extractor"
+source flow/extract_routed.tcl
+set extract_lefs {}
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_64x64.lef} {
+    lappend extract_lefs $platform/lef/$lef
 }
 
 # Read the graded slow and the stock fast corner together

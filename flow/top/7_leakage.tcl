@@ -13,7 +13,7 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 # Time the routed layout as sign-off extracts it
 # The parasitics go in ahead of the constraints, as in sign-off, so that the
 # port budgets take their reference register from the extracted clock tree.
-extract_routed $results/7_leakage.spef
+extract_routed $results/7_leakage.spef $extract_lefs
 foreach corner {SS FF} {
   read_spef -corner $corner $results/7_leakage.spef
 }

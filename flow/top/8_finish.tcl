@@ -55,7 +55,7 @@ puts "finish: wrote $results/final.odb, final.def and final.v"
 # scan_en stays held by case analysis here, as sign-off holds it.
 # The parasitics come from the open extractor, as in the leakage stage, and
 # go in ahead of the constraints.
-extract_routed $results/final.spef
+extract_routed $results/final.spef $extract_lefs
 foreach corner {SS FF} {
   read_spef -corner $corner $results/final.spef
 }

@@ -23,34 +23,12 @@ proc read_corner_views {} {
 }
 
 # Extract the routed top with the open extractor
-# The layout tool's own extraction gives M6 and M7 wires about 3% less
-# capacitance than sign-off reads, and the spine's repeated nets up to 13%
-# less, so the gather valid into the busy flag read setup 11 ps above
-# sign-off. The open extractor with the kit's rules and cut resistances
-# (setRC.tcl gives them in kilohms), run on the DEF of the layout in hand,
-# writes sign-off's parasitics net for net.
-proc extract_routed {spef} {
-  global platform abstract_dir
-  set base [file rootname $spef]_extract
-  write_def $base.def
-  set script [list [list read_lef $platform/lef/asap7_tech_1x_201209.lef]]
-  foreach flavour {R L SL} {
-    lappend script [list read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef]
-  }
-  lappend script [list read_lef $platform/lef/fakeregfile_64x64.lef] [list read_lef $abstract_dir/vsc_bank.lef]
-  lappend script [list read_def $base.def]
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    lappend script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
-  }
-  lappend script [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules] [list write_spef $spef]
-  set handle [open $base.tcl w]
-  puts $handle [join $script \n]
-  close $handle
-  if {[catch {exec openroad -no_init -exit -threads 4 $base.tcl > $base.log 2>@1}]} {
-    error "the open extractor failed, see $base.log"
-  }
-  puts "extract: wrote $spef with the open extractor"
+source [file dirname [info script]]/../extract_routed.tcl
+set extract_lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach flavour {R L SL} {
+  lappend extract_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
+lappend extract_lefs $platform/lef/fakeregfile_64x64.lef $abstract_dir/vsc_bank.lef
 
 # Read the constraints for both corners at once
 # With no corner named, the constraints take the worse derate of the two.
