@@ -10,7 +10,9 @@ the first whole sign-off runs found five more (C1 to C5). A review of release
 1.0 found four more (D1 to D4), and writing the release 1.1 bench two more
 (D5, D6). The release 1.1 change was reviewed once before it was made (E1 to
 E4). The release 1.2 plan was reviewed once before its layouts (F1, F2), and
-what landed for release 1.1 once after its release (G1, G2). Each finding was
+what landed for release 1.1 once after its release (G1, G2). The release 1.3
+plan was reviewed once before its layouts (H1 to H4), and what landed for
+release 1.2 once after its release (J1 to J4). Each finding was
 fixed, found already handled or listed as open, and the specification
 describes the design after the fix.
 
@@ -443,3 +445,112 @@ sign-off scripts.
      - CI on clean clones: 13.8 and 16.5 minutes before the release 1.2
        levers, 17.1 minutes at commit bbcc8b1 beside the clean sign-off run,
        and 12.6 minutes with nine steps at commit f20f92f
+   * - H1
+     - Spare flops behind a cluster clock gate whose enable is tied low and
+       whose test enable is on ``test_mode`` get no clock in ``func``: the
+       bank's placement stage stops in ``check_setup``, the command's
+       ``constrained`` check fails at both levels, and the own clock check
+       finds registers with no arrival. Freeing the enable puts the flops a
+       gate stage (40 to 65 ps at graded SS) behind their leaf, 580 to 605 ps
+       against the 595 ps insertion cap and 95 to 120 ps of skew.
+     - high
+     - No spare clock gates. The spare flops are ordinary sinks of the tree,
+       placed before it is built, with D tied low and the scan enable on
+       ``scan_en``; a bank's hang below its root gate. The 36 at the top get
+       an edge every cycle in idle.
+     - ``check_setup`` in both placement stages, the command's
+       ``constrained`` and ``timing`` checks in both modes, the own clock
+       check over every register and the idle check at SS, TT and FF (run
+       clean_1_3)
+   * - H2
+     - A spare gate hung on the nearest register leaf makes that leaf a trunk
+       net, which the route stage does not hold to the trunk layers. With
+       32.8 um leaves (run bank_06_trunk_layers), four take the bank from
+       98.96% to 93.7% and ten take the top from 98.64% to 90.5%, both under
+       95%.
+     - high
+     - As H1: no spare gate stands on the tree.
+     - own trunk check and ``make trunk-report`` on the 1.3 routed databases
+       (run clean_1_3)
+   * - H3
+     - The first mix summed to 18 cells, not 20, with two buffers a cluster.
+       The 1.1 fix used 21 logic cells, three flops and 15 repair cells,
+       seven of them buffers along one 400 um spine wire, and its drop term
+       used four-input gates. Twice the fix needs about 42 logic cells and
+       six flops in the units that it touched and about 14 buffers along the
+       spine.
+     - medium
+     - 20 logic cells (three- and four-input AND and OR among them) and three
+       flops a cluster, and a row of 18 spare x4 buffers, two every 50 um
+       along the spine (specification, section Spare cells). A bank takes
+       112 cells and stays inside its 54 +/- 2% placed band.
+     - the spare-cell report's counts by cluster, the floorplan check in CI
+       (``bank-check``, ``top-check-placed``)
+   * - H4
+     - Clusters placed before global placement at the top have no registers
+       to stand beside. The scan stage removes every buffer and tie whose
+       output drives nothing, so the spare buffers and the unused tie of each
+       revision pair go, and a later change of revision needs a base layer.
+       Both levels' scan stages stitch only the flops that they swap, so
+       spare flops placed later are on no chain.
+     - high
+     - Clusters are set down after global placement at the centroid of their
+       units' control registers, legalized and fixed, and kept under
+       ``dont_touch``. The floorplan stage keeps both revision ties, and the
+       top's sweep passes every kept cell by. Each spare flop is spliced into
+       the nearest hop of a chain of its clock.
+     - the floorplan check in CI, seen to fail on a placed bank without one
+       spare cell and on one with a spare flop off its chain (``make
+       floorplan-selftest``), and the own scan check on the 1.3 chain
+       lengths (run clean_1_3)
+   * - J1
+     - Bank mutant #20 (one bit of the close order match inverted) changes an
+       output: with 16 or more lines open, a close in slot 15 or later loses
+       an open entry, and the threshold rule stalls. The case that catches
+       it, ``tb/vsc_tb_bank_order.sv``, ran only in ``make mutant-proofs``,
+       so the command's bank draw counted #20 as a survivor and CI never ran
+       the case.
+     - low
+     - The case is a second extra bench of the bank's sign-off
+       configuration, with the bank alone as ``dut``, and ``make
+       bench-bank-order`` runs it in CI on the sources and on a copy with
+       #20's change.
+     - run mutants_1_3 (bank draw 30 of 30 and 20 of 20, #20 caught by the
+       case), ``make bench-bank-order`` in CI
+   * - J2
+     - The record of run mutant_proofs_g1 cited k-induction proofs of top
+       #109 at 8 and 16 entries, run by hand in an open prover, which the
+       repository could not repeat.
+     - low
+     - The proof scope, its five invariants as assertions and its script are
+       committed. ``make close-order-proof`` runs it outside CI (the open
+       prover stands in because the equivalence checker was undecided there)
+       and fails on anything but a proof, or on a bad input that is not
+       refuted. At 32 entries the proof stays undecided, and #109 still
+       survives the top's draw.
+     - ``make close-order-proof`` (run mutants_1_3): proved at 8 entries in
+       3 s and at 16 in 38 s, two bad inputs refuted
+   * - J3
+     - The top's leakage floor was 30 ps, not the 15 ps that the
+       specification gave, because sign-off read the gather valid into the
+       busy flag 12.4 ps below the stage's session (run top_23_levers). The
+       flow's timing was optimistic on the spine's long wires and the floor
+       was padding for an unknown cause.
+     - medium
+     - The worst 20 setup paths of each level were compared, flow session
+       against sign-off, by cell and wire delay, derate and slew. The cause
+       is the layout tool's extraction, which gives short nets about a fifth
+       more capacitance and long M6 and M7 wires 3% to 13% less than
+       sign-off's. The leakage and finish stages now extract with the open
+       extractor as sign-off does, and read the parasitics before the
+       constraints. Both floors are 10 ps plus the remaining difference,
+       10.5 ps, and the specification says so (section Threshold flavours).
+     - run timing_correlation_1_3 (within 0.5 ps of sign-off on every
+       endpoint within 100 ps of failing, at both levels), run clean_1_3
+   * - J4
+     - The 1.2 release bars ran in the working folder on layouts with the
+       same DEFs, not in the clean run's build.
+     - low
+     - ``make signoff`` ends with ``make release``, so the release bars run
+       in the build that the clean sign-off made.
+     - run clean_1_3

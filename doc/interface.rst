@@ -519,7 +519,8 @@ Register map
      - ID
      - RO
      - 0x5653_0002
-     - Block identifier. Release 1.0 reads 0x5653_0001.
+     - Block identifier. Bits 3:0 are the revision, which a metal-only fix
+       can change from release 1.3 on. Release 1.0 reads 0x5653_0001.
 
 CTRL and the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

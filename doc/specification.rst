@@ -724,10 +724,16 @@ stage (``7_leakage``) that moves LVT cells back to RVT wherever timing allows.
 The flavours share footprints, pins and pin shapes, so no cell moves and no
 wire changes. The stage takes cells in bands from the most setup slack down,
 and takes back any group that brings setup below its floor, hold below its
-routed figure, or a net past the slew or load limit. The floor is 12 ps in the
-bank and 15 ps at the top, in sessions that read setup about 8 and 3 ps below
-sign-off. Clock gates and clock buffers keep the flavour that the tree stage
-gave them, since a swap there would move the leaves' arrival.
+routed figure, or a net past the slew or load limit. The stage times the
+routed layout with the open extractor's parasitics, made with the kit's rules
+and cut resistances as in sign-off, and reads them before the constraints.
+Timed this way, its setup slack is within 0.5 ps of sign-off's on every
+endpoint within 100 ps of failing (run timing_correlation_1_3), where the
+layout tool's own extraction had read the bank up to 12 ps low and the top's
+long spine wires up to 11 ps high. Each level must keep at least +10 ps of
+setup at sign-off, so the floor is 10.5 ps in the bank and at the top. Clock
+gates and clock buffers keep the flavour that the tree stage gave them, since
+a swap there would move the leaves' arrival.
 
 
 Floorplan
@@ -918,7 +924,19 @@ top_13_clock the banks were 17.4 ps ahead and one stage gives 38.6 ps, so
 none was kept. The bank's latency and timing views must be timed with the
 bank's extracted wires. Without them the latency read 150 ps instead of
 200 ps at SS, and two needless stages put the bank registers 60 to 85 ps
-after the spine's. The root gate and the always-on gate of a bank stand at
+after the spine's. From release 1.3 the views read the open extractor's
+parasitics of the routed bank, as sign-off does. The layout tool's own
+extraction reads the bank's worst path 17 ps low, and with the bank closed
+at a 10.5 ps floor the view's minimum period became 1.0047 ns, which the
+top's sign-off failed (run clean_1_3).
+
+The top's tree is built from RVT buffers, and the buffers that drive no
+register, from ``clk`` through the trunk to the leaf buffers, are moved to
+LVT as soon as it is built. With every buffer on RVT, two release 1.3
+layouts from the same sources put the spine's registers at a mean of 482
+and 529 ps at SS, and the later one took the latest bank register to
+610.5 ps, past the 595 ps cap. With the LVT trunk the mean falls by about
+100 ps (run clean_1_3). The root gate and the always-on gate of a bank stand at
 the same depth, so the bank's reset and wake registers arrive with the rest.
 
 In the bank, the root gate and the always-on gate stand in the lowest row on
@@ -1118,44 +1136,216 @@ credit error bit of the status image held in ``vsc_stat_cdc`` on ``clk``, and
 that bit of the AHB copy on ``hclk``) and stitched each into the nearest
 chain of its clock, 16, 18 and 19. Release 1.2 lays the top out again, so
 the scan stage stitches every chain anew by location, with five more flops,
-the reset tails of the drain path's beat gates. The release 1.0 lengths are
-those of run top_17_closure, 1.1 those of run top_18_eco_1_1 and 1.2 those of
-run clean_1_2.
+the reset tails of the drain path's beat gates. Release 1.3 splices the spare
+flops into the nearest hop of a chain of their clock, six into each of a
+bank's two chains, 30 into the top's ``clk`` chains and six into its ``hclk``
+chain, and the top's chains are stitched anew by location. The release 1.0
+lengths are those of run top_17_closure, 1.1 those of run top_18_eco_1_1, 1.2
+those of run clean_1_2 and 1.3 those of run clean_1_3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 22 22 24
+   :widths: 12 12 19 19 19 19
 
    * - Chain
      - Clock
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - 0 to 15
      - ``clk``
      - 3,010 flops each
      - unchanged
      - unchanged
+     - 3,016 flops each
    * - 16
      - ``clk``
      - 2,037 flops
      - 2,038 flops
      - 2,039 flops
+     - 2,051 flops
    * - 17
      - ``clk``
      - 2,037 flops
      - unchanged
      - 2,040 flops
+     - 2,046 flops
    * - 18
      - ``clk``
      - 2,038 flops
      - 2,039 flops
      - 2,040 flops
+     - 2,052 flops
    * - 19
      - ``hclk``
      - 185 flops
      - 186 flops
      - 186 flops
+     - 192 flops
+
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells, so that a later functional fix
+can be made in the metal and via layers alone. Spare cells stand in clusters,
+each beside the control registers of the units that it serves, because a fix
+changes control far more often than a data path. A long spine wire gets a row
+of spare buffers instead.
+
+The mix comes from the release 1.1 fix. It added 21 logic cells and three
+flops (two on ``clk``, one on ``hclk``) in the drain arbiter, the status
+crossing and the AHB slave, and 15 repair cells, of which seven were buffers
+on one 400 um spine wire and four were hold and delay cells. Its drop term
+used four-input gates. A cluster therefore holds 20 RVT logic cells of the
+kinds that synthesis already uses, three scan flops and their ties, so that
+the clusters of the units that the 1.1 fix touched hold its logic and flops
+twice over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Cell
+     - Per cluster
+     - Use in a fix
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+     - polarity, a short connection
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - decode, qualify
+   * - ``AND3x1``, ``AND4x1``, ``OR3x1``, ``OR4x1``
+     - 1 each
+     - a wide condition, such as a count at its limit
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - a small mux, a load enable as a mux in D, a two-term condition
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - compare (synthesis uses no smaller drive of either)
+   * - ``SDFHx1``
+     - 3
+     - a new state bit
+   * - ``TIELOx1``
+     - 4
+     - hold every input, at most 15 pins a tie
+   * - ``TIEHIx1``
+     - 1
+     - a constant one for the fix, driving nothing until then
+
+A cluster is 28 cells. The bank has four and the top twelve, two of them on
+``hclk``. The top's tenth ``clk`` cluster stands by the gather stages, the
+only control units of the drain path without a cluster of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Cluster
+     - Clock
+     - Units (instances)
+   * - bank ``cam``
+     - ``clk``
+     - CAM and allocation (``u_cam`` but its write command)
+   * - bank ``close``
+     - ``clk``
+     - closing and threshold (``u_close``)
+   * - bank ``drain``
+     - ``clk``
+     - drain queue and credits (``u_drain``)
+   * - bank ``write``
+     - ``clk``
+     - write command and SRAM control (``u_cam.write_*``, ``u_queue``)
+   * - top ``lanes``
+     - ``clk``
+     - lane queue and unstripe
+   * - top ``descriptors``
+     - ``clk``
+     - descriptor queue and strides
+   * - top ``distributor``
+     - ``clk``
+     - distributor
+   * - top ``columns01``, ``columns23``
+     - ``clk``
+     - column registers 0 and 1, 2 and 3
+   * - top ``gather``
+     - ``clk``
+     - the four gather stages
+   * - top ``arbiter``
+     - ``clk``
+     - drain arbiter
+   * - top ``l2``
+     - ``clk``
+     - L2 port and credits
+   * - top ``counters``
+     - ``clk``
+     - counters and flush control
+   * - top ``crossings``
+     - ``clk``
+     - core side of the configuration and status crossings
+   * - top ``ahb``
+     - ``hclk``
+     - AHB slave
+   * - top ``ahb_crossings``
+     - ``hclk``
+     - AHB side of both crossings
+
+A unit's control registers are its flops in buses of 32 bits or fewer, found
+by hierarchy. Wider buses are data and per-entry arrays. The clusters are set
+down after global placement, when the registers have places, each at the
+centroid of its control registers, or at the register nearest the centroid
+where that falls on a bank. The legalizer then moves them to the nearest free
+sites, and they are fixed there. Every spare cell is ``dont_touch`` from then
+on, so no repair, hold, leakage or ECO step sizes, swaps, moves or removes
+one, and the top's sweep of ties and buffers without loads passes them by.
+
+Every input of a spare logic cell is tied low and its output drives nothing.
+The spare flops are ordinary sinks of the clock tree, which is built after
+they are placed. Each has D tied low and its scan enable on ``scan_en``, and
+is spliced into the scan hop nearest to it, in a chain of its own clock and
+never behind the first stage of a synchronizer. A bank's spare flops hang
+below its root gate and get no edge while the bank idles. The 36 at the top
+get an edge every cycle of their clock. They are timed like every other
+register in both modes, with no exception. A fix that uses a spare flop moves
+only its D connection, so skew, insertion and the chains stay as signed off.
+There are no spare clock gates, since a gate off the tree has no clock and one
+on a leaf would put that leaf under the trunk rule. A fix that needs a gated
+register builds a load enable as a mux in D from the cluster's AOI and OAI
+cells.
+
+The top also has a row of 18 spare ``BUFx4`` along the spine's middle line,
+in pairs every 50 um, centred on the channel between the bank columns. Each
+pair shares a tie low on its inputs. A new connection along the spine can be
+buffered in metal from this row, as the 1.1 repair did with seven buffers on
+one wire.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID[3:0] is the revision, 0x2 from release 1.3 on, and the ID reads
+0x5653_0002 as before. Each bit comes from its own ``vsc_revision_tie``, a
+wrapper that holds a tie high and a tie low. Synthesis and layout keep both
+cells of each pair, and the four pairs stand side by side beside the AHB
+slave's cluster. The bit's net is on one cell of its pair, so a metal fix
+changes the revision by moving that connection.
+
+Cost and checks
+~~~~~~~~~~~~~~~
+
+A bank gains 112 cells, about 0.4% of its cells and under 0.3% of its core
+area, and its placed utilization stays within 54 +/- 2%. The top gains 371
+with the buffer row and the revision ties. The spare flops lengthen the scan
+chains (section Chain lengths by release).
+
+The floorplan check counts each cluster's cells, the buffer row and the eight
+revision ties in the placed design. It fails when one is missing, not fixed,
+more than 20 um from every control register of its units, or, for a flop, off
+a chain of its clock. CI runs it on the placed bank and on the top placed
+beside views of the placed bank. The spare-cell report of the hand-off (``make
+spare-report``) lists each cluster and the buffer row with their cells,
+places, clock and chain position, and the control registers within 20 um.
 
 
 Protocol models

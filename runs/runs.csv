@@ -49,3 +49,5 @@ top_25_clean,2026-12-21,vsc_top,final,31755,4684,80.4,0.020,0.000,0.011,0,0,"run
 release_1_2,2026-12-21,vsc_top,final,31755,4684,80.4,0.020,0.000,0.011,0,0,"make release on the bank_15_leakage and top_24_floor30 layouts (same DEFs as run clean_1_2): SIGNOFF PASS vsc_bank (29 checks) and vsc_top (30 checks, record 19 items)"
 bank_17_correlation,2026-12-21,vsc_bank,leakage,26229,4215.1,55.4,0.011,0.000,0.009,,,"run timing_correlation_1_3: leakage stage timed with the open extractor's parasitics (read before the constraints) and a 10.5 ps floor, from the 1.2 routed bank in a scratch build folder; 1,288 of 1,405 LVT cells moved, stage setup 10.5 ps; sign-off timing alone: setup +10.8 ps, hold +9.0 ps; on the 1.2 layout the stage's session read 12.3 ps before the change and 19.7 ps after, sign-off 19.7 ps"
 top_26_correlation,2026-12-21,vsc_top,leakage,31755,4684,80.4,0.011,0.000,0.011,,,"run timing_correlation_1_3: leakage stage as bank_17_correlation, from the 1.2 routed top with the 1.2 bank views; 724 of 943 LVT cells moved, stage setup 10.7 ps; sign-off timing alone: setup +10.8 ps, hold +11.1 ps; on the 1.2 layout the stage's session read 28.7 ps before the change and 19.7 ps after, sign-off 19.5 ps"
+bank_18_spares,2026-12-21,vsc_bank,final,26551,4245.1,55.8,0.019,0.000,0.009,0,0,"first layout with four spare clusters (112 cells, placed utilization 53.5%), release 1.2 leakage stage (own extraction, floor 12 ps); whole sign-off: SIGNOFF PASS (29 checks), setup +19.4 ps, hold +8.9 ps; chains 3,016 flops each"
+top_27_spares,2026-12-21,vsc_top,final,33162,4808,80.5,0.029,0.000,0.010,0,0,"first top with twelve clusters, the spine buffer row and the revision ties (371 cells), release 1.2 leakage stage (floor 30 ps); flow figures only, not signed off; 1,514 hold buffers at global route against 1,024 in 1.2; chains 2,051, 2,046, 2,052 and 192"
