@@ -3,12 +3,12 @@ Davenport-VSC integration notes
 
 The SoC carries four collectors, one beside each vector processor. Each is one
 instance of the hardened top ``vsc_top``, 451.818 x 235.440 um with about
-240,000 cells and 32 SRAMs. Its lane and descriptor ports face the processor
+250,000 cells and 32 SRAMs. Its lane and descriptor ports face the processor
 on the west, its L2 port is on the east and its AHB-Lite port on the south.
 Inside it the bank ``vsc_bank`` (98.874 x 99.090 um) is hardened once and
 placed eight times. Both outlines were frozen with the RTL and do not move
-with a new netlist. The cell count is eight banks of 26,161 cells and 30,619
-cells of the top (runs bank_12_closure and top_17_closure).
+with a new netlist. The cell count is eight banks of 26,551 cells and 36,295
+cells of the top (run clean_1_3).
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,63 @@ The ports, registers and reset behaviour are specified in the interface
 specification. The floorplan, clock tree and power grid are derived in the
 specification.
 
+
+Release 1.3
+-----------
+
+Release 1.3 lays both levels out again with spare cells and a revision field
+set in metal, with the function, ports, pins and pin order, outline, register
+map (ID still reads 0x5653_0002), latency and throughput of release 1.2.
+Every view of both levels is new, so take all of them from the 1.3 hand-off
+(``make handoff`` after ``make signoff`` on a clean checkout of the release
+commit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ID
+     - 0x5653_0002, all bits from logic
+     - 0x5653_0002, bits 3:0 the revision from four tie pairs that a metal
+       fix can change
+   * - spare cells, bank / top
+     - none
+     - 112 in four clusters / 371 in twelve clusters, the spine's buffer row
+       and the revision ties, listed in ``spare_cells.rst``
+   * - bank scan chains 0 to 15
+     - 3,010 flops each
+     - 3,016 flops each
+   * - scan chains 16, 17, 18 and 19
+     - 2,039, 2,040, 2,040 and 186 flops
+     - 2,051, 2,046, 2,052 and 192 flops
+   * - top clock tree
+     - RVT buffers
+     - LVT trunk (the buffers that drive no register), RVT leaves;
+       insertion 504.9 ps and skew 54.6 ps over every register at SS
+   * - idle standard-cell power, share of full load at SS, TT and FF
+     - 10.8%, 9.1%, 9.1%
+     - 10.7%, 9.0%, 9.0%
+   * - cells placed, bank / top
+     - 26,229 / 31,755
+     - 26,551 / 36,295
+
+The spare flops sit on the chains, so a test program built from the 1.2 views
+shifts the wrong number of bits on every chain and must be regenerated from
+the 1.3 netlists and chain lists (section Scan). The spare flops hold D low
+and load it in capture like any other flop. A later fix that uses spare cells
+changes only metal and vias, keeps every chain's length and comes as a new
+release with its own views. The spare-cell report (``spare_cells.rst`` in the
+hand-off) lists each cluster's cells, places, clock and chain position and
+the control registers within 20 um of it.
+
+The top's Liberty view at SS gives ``scan_in[3]`` and ``scan_in[6]`` up to
+8.6 ps less setup slack in the functional mode than the routed top, more than
+the 8 ps that the hand-off check allows, so those two arcs are pessimistic by
+that much (Davenport-VSC releases, section Release 1.3). Every other arc of
+the top's views is within 8 ps of the routed top.
 
 Release 1.2
 -----------
@@ -524,25 +581,30 @@ Scan
    * - 0 to 15
      - ``clk``
      - bank ``b`` on chains ``2b`` and ``2b+1``
-     - 3,010 each
+     - 3,016 each (releases 1.0 to 1.2: 3,010)
    * - 16 to 18
      - ``clk``
      - top
-     - 2,039, 2,040 and 2,040 (release 1.1: 2,038, 2,037 and 2,039;
-       release 1.0: 2,037, 2,037 and 2,038)
+     - 2,051, 2,046 and 2,052 (release 1.2: 2,039, 2,040 and 2,040;
+       release 1.1: 2,038, 2,037 and 2,039; release 1.0: 2,037, 2,037 and
+       2,038)
    * - 19
      - ``hclk``
      - top, AHB side
-     - 186 (release 1.0: 185)
+     - 192 (releases 1.1 and 1.2: 186; release 1.0: 185)
 
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, which opens all
 clock gates. Each chain stays in one clock domain, so no lock-up latch is needed
 between domains. The kit's scan flop has only an inverted output, so the chains
 invert between flops. The chain order is read from the routed netlist. The
-SRAMs are not on any chain. The 1.2 lengths are those of run clean_1_2, in
+SRAMs are not on any chain. The 1.3 lengths are those of run clean_1_3, in
 which the own scan check shifted 128 bits through every chain of the routed
-netlists in simulation. The 1.2 top is stitched anew by location, with the
-five reset-tail flops of the drain path's beat gates. The 1.0 lengths are
+netlists in simulation. Release 1.3 splices each spare flop into the nearest
+hop of a chain of its clock, and its top is stitched anew by location. The
+bank's chain list is written by its placement stage (``5_place_chains.txt``)
+and the top's by its scan stage (``scan_chains.txt``). The 1.2 lengths are
+those of run clean_1_2, where the top was stitched anew with the five
+reset-tail flops of the drain path's beat gates. The 1.0 lengths are
 those of run top_17_closure, and the 1.1 lengths those of the ECO's chain
 list (run top_18_eco_1_1). The two flops of the core reset
 synchronizer have no scan twin and stay off the chains.

@@ -51,3 +51,6 @@ bank_17_correlation,2026-12-21,vsc_bank,leakage,26229,4215.1,55.4,0.011,0.000,0.
 top_26_correlation,2026-12-21,vsc_top,leakage,31755,4684,80.4,0.011,0.000,0.011,,,"run timing_correlation_1_3: leakage stage as bank_17_correlation, from the 1.2 routed top with the 1.2 bank views; 724 of 943 LVT cells moved, stage setup 10.7 ps; sign-off timing alone: setup +10.8 ps, hold +11.1 ps; on the 1.2 layout the stage's session read 28.7 ps before the change and 19.7 ps after, sign-off 19.5 ps"
 bank_18_spares,2026-12-21,vsc_bank,final,26551,4245.1,55.8,0.019,0.000,0.009,0,0,"first layout with four spare clusters (112 cells, placed utilization 53.5%), release 1.2 leakage stage (own extraction, floor 12 ps); whole sign-off: SIGNOFF PASS (29 checks), setup +19.4 ps, hold +8.9 ps; chains 3,016 flops each"
 top_27_spares,2026-12-21,vsc_top,final,33162,4808,80.5,0.029,0.000,0.010,0,0,"first top with twelve clusters, the spine buffer row and the revision ties (371 cells), release 1.2 leakage stage (floor 30 ps); flow figures only, not signed off; 1,514 hold buffers at global route against 1,024 in 1.2; chains 2,051, 2,046, 2,052 and 192"
+top_28_lvt_trunk,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,"scratch layout before run clean_1_3: bank views from the open extraction (minimum period 0.9886 ns); all-RVT tree first put the latest bank register at 610.5 ps (own clock check), so the 156 trunk buffers went to LVT: insertion 504.9 ps, skew 54.6 ps; route repair inserted 4,997 buffers; sign-off slack, electrical, clocks and sdc pass, setup +10.9 ps, hold +11.3 ps; flat setup +5.1 ps"
+bank_19_clean,2026-12-21,vsc_bank,final,26551,4245.1,55.8,0.011,0.000,0.009,0,0,"run clean_1_3: one make signoff from a clean checkout of f3adf53 with --record: SIGNOFF PASS (28 checks); leakage floor 10.5 ps with the open extraction; four spare clusters, chains 3,016 flops each; mutants 30 of 30 (28 by the own bench)"
+top_29_clean,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,"run clean_1_3: SIGNOFF PASS (29 checks); DEF identical to top_28_lvt_trunk; own checks 9 of 10 (hand-off Liberty gap 8.6 ps at SS on scan_in[3], 8 ps allowed, pending); idle 10.7% SS, 9.0% TT, 9.0% FF; insertion 504.9 ps, skew 54.6 ps; flat setup +5.1 ps, hold +8.9 ps"
