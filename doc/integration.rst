@@ -89,7 +89,9 @@ the control registers within 20 um of it.
 The top's Liberty view at SS gives ``scan_in[3]`` and ``scan_in[6]`` up to
 8.6 ps less setup slack in the functional mode than the routed top, more than
 the 8 ps that the hand-off check allows, so those two arcs are pessimistic by
-that much (Davenport-VSC releases, section Release 1.3). Every other arc of
+that much (Davenport-VSC releases, section Release 1.3). Both pins drive
+about 100 um of wire to their first buffer, which the view lumps into the
+pin's capacitance. Every other arc of
 the top's views is within 8 ps of the routed top.
 
 Release 1.2
