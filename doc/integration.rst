@@ -91,7 +91,7 @@ The top's Liberty view at SS gives ``scan_in[3]`` and ``scan_in[6]`` up to
 the 8 ps that the hand-off check allows, so those two arcs are pessimistic by
 that much (Davenport-VSC releases, section Release 1.3). Both pins drive
 about 100 um of wire to their first buffer, which the view lumps into the
-pin's capacitance. Every other arc of
+pin's capacitance, the likely cause. Every other arc of
 the top's views is within 8 ps of the routed top.
 
 Release 1.2
