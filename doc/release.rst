@@ -2,8 +2,109 @@ Davenport-VSC releases
 ======================
 
 A release is named by its commit alone. Release 1.1 is an ECO on the routed
-top of release 1.0, and the bank is the same in both. Release 1.2 lays out
-both levels again.
+top of release 1.0, and the bank is the same in both. Releases 1.2 and 1.3
+lay out both levels again.
+
+Release 1.3
+-----------
+
+Release 1.3 is the design of commit f3adf53
+(``f3adf53d0267ff42faa8e250d311664f5504f680``), a base-layer respin of release 1.2 that adds spare cells and
+a revision field set in metal, so that a later functional fix can be made in
+the metal and via layers alone. The function, ports, pins and pin order,
+outline, partitions, power grid, register map (ID reads 0x5653_0002, bits 3:0
+now the revision), 9-cycle latency and throughput are those of release 1.2,
+and the RTL changes only by the revision wrapper.
+
+- Each bank holds four spare clusters and the top twelve, two of them on
+  ``hclk``. A cluster is 20 RVT logic cells, three scan flops and five ties,
+  set down beside the control registers of the units that it serves, fixed
+  and kept under ``dont_touch``. The top has a row of 18 spare x4 buffers
+  along the spine (specification, section Spare cells).
+- The spare flops are sinks of the clock tree and are spliced into the
+  nearest hop of a chain of their clock, so every chain but none of the
+  clocks changes (specification, section Chain lengths by release).
+- ID[3:0] comes from four tie pairs beside the AHB slave, with each bit's net
+  on one tie of its pair (specification, section Revision field).
+- The leakage and finish stages time the routed layout with the open
+  extractor, as sign-off does, and both leakage floors are 10.5 ps (run
+  timing_correlation_1_3). The bank's timing views for the top come from
+  the same extraction, and the top's clock trunk is on LVT buffers, as the
+  bank's is (specification, section Clock tree).
+
+One ``make signoff`` from a clean checkout of that commit built both levels,
+signed them off with ``--record``, ran the own checks and then ran ``make
+release`` in the same build (run clean_1_3)::
+
+    SIGNOFF PASS vsc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vsc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    own checks: 9 passed, 1 failed
+    SIGNOFF PASS vsc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vsc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: 7 passed, 1 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (clean_1_2)
+     - Release 1.3 (clean_1_3)
+   * - setup slack, graded SS, bank / top
+     - +19.7 / +19.5 ps
+     - +10.8 / +10.9 ps
+   * - hold slack, FF, bank / top
+     - +9.0 / +11.1 ps
+     - +8.9 / +11.3 ps
+   * - clock insertion and skew over every register
+     - 539.8 ps, 54.7 ps
+     - 504.9 ps, 54.6 ps
+   * - idle share of full load at SS, TT, FF
+     - 10.8%, 9.1%, 9.1%
+     - 10.7%, 9.0%, 9.0%
+   * - static IR drop, bank / top
+     - 0.56% / 1.09%
+     - 0.56% / 1.09%
+   * - trunk layers, bank / top
+     - 98.96% / 98.64%
+     - 98.97% / 98.61%
+   * - cells placed, bank / top
+     - 26,229 / 31,755
+     - 26,551 / 36,295
+   * - spare cells, bank / top
+     - none
+     - 112 / 371
+   * - chains 0 to 15, 16 to 18, 19
+     - 3,010; 2,039, 2,040, 2,040; 186
+     - 3,016; 2,051, 2,046, 2,052; 192
+   * - mutants caught by the own bench, top default and control draws
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+Nine of the ten own checks passed. The hand-off check failed on the top's
+Liberty view at SS, which reads the setup slack of ``scan_in[3]`` and
+``scan_in[6]`` 8.6 and 8.4 ps below the routed top, past the 8 ps allowed
+(5.7 ps at TT and 4.7 ps at FF). Both pins drive about 100 um of wire to
+their first buffer, which the view lumps into the pin's capacitance, the
+likely cause. The row
+``handoff_liberty_ss`` in ``signoff/pending`` holds it, so release 1.3 is not
+yet signed off, and its Liberty view at SS is pessimistic by up to 8.6 ps on
+those two ports. A buffer beside each bank chain's ``scan_in`` pin, as the
+top's own chains have, is the planned fix.
+
+Both levels now close at the +10 ps setup bar, since the leakage stages time
+as sign-off does and their floor is 10.5 ps. Commit 581a0ee after the release
+puts the open extraction of both levels into one procedure, and a layout of
+both levels from it gave the same final DEFs as the clean run (``fe703fa3...``
+for the bank and ``18a2d512...`` for the top). Later commits change documents
+and records.
+
+``make handoff`` writes the 1.3 views of both levels into ``build/handoff``,
+with the spare-cell report ``spare_cells.rst``. Every view is new, and the
+integration notes, section Release 1.3, say what an integrator sees change.
+A later metal-only fix gets its own sign-off configuration, whose
+``[frozen]`` table keeps the base layers, pins, pin order and outline of the
+1.3 routed databases.
 
 Release 1.2
 -----------
@@ -81,13 +182,21 @@ the layout scripts. ``make handoff`` writes the 1.2 views of both levels into
 ``build/handoff``; every view is new, and the integration notes, section
 Release 1.2, say what an integrator sees change.
 
-Rebuilding releases 1.0 and 1.1
--------------------------------
+Rebuilding releases 1.0 to 1.2
+------------------------------
 
 The tree after release 1.1 holds the 1.1 design in ``rtl/``, ``tb/`` and
 ``model/``: the three 1.1 patches are folded in, and the ECO stage, the
-patches and the 1.1 configuration are gone from it. Each earlier release is
-rebuilt from its own commit, in a clone of the repository:
+patches and the 1.1 configuration are gone from it. Release 1.3 adds the
+spare cells and the revision wrapper. Each earlier release is rebuilt from
+its own commit, in a clone of the repository with an empty ``build/``:
+
+- Release 1.2: ``git checkout bbcc8b1448431ee7d67330b378627c1f4062c891`` and
+  ``make signoff``, then ``make release`` (section Release 1.2). The same
+  build on a clean clone took 142 minutes (run clean_1_2). Its layouts were
+  rebuilt once more on another machine at the start of release 1.3, from
+  the 1.3 tree before its first change, and both final DEFs came out with
+  the MD5 sums of run clean_1_2.
 
 - Release 1.0: ``git checkout 4174ded678e46be87129de9aeb964436673eb568`` and
   ``make signoff``, which lays out both levels and signs them off

@@ -54,3 +54,4 @@ top_27_spares,2026-12-21,vsc_top,final,33162,4808,80.5,0.029,0.000,0.010,0,0,"fi
 top_28_lvt_trunk,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,"scratch layout before run clean_1_3: bank views from the open extraction (minimum period 0.9886 ns); all-RVT tree first put the latest bank register at 610.5 ps (own clock check), so the 156 trunk buffers went to LVT: insertion 504.9 ps, skew 54.6 ps; route repair inserted 4,997 buffers; sign-off slack, electrical, clocks and sdc pass, setup +10.9 ps, hold +11.3 ps; flat setup +5.1 ps"
 bank_19_clean,2026-12-21,vsc_bank,final,26551,4245.1,55.8,0.011,0.000,0.009,0,0,"run clean_1_3: one make signoff from a clean checkout of f3adf53 with --record: SIGNOFF PASS (28 checks); leakage floor 10.5 ps with the open extraction; four spare clusters, chains 3,016 flops each; mutants 30 of 30 (28 by the own bench)"
 top_29_clean,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,"run clean_1_3: SIGNOFF PASS (29 checks); DEF identical to top_28_lvt_trunk; own checks 9 of 10 (hand-off Liberty gap 8.6 ps at SS on scan_in[3], 8 ps allowed, pending); idle 10.7% SS, 9.0% TT, 9.0% FF; insertion 504.9 ps, skew 54.6 ps; flat setup +5.1 ps, hold +8.9 ps"
+release_1_3,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,"run clean_1_3: make release as the last step of make signoff in the same clean build: SIGNOFF PASS vsc_bank (29 checks) and vsc_top (30 checks, record 19 items); make signoff 143 minutes, 7 of 8 steps (own checks 9 of 10)"
