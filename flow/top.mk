@@ -4,7 +4,7 @@ TOP_DIR := build/vsc_top
 ABSTRACT_DIR := build/abstract
 TOP_NETLIST ?= build/synth/vsc_top/synth.v
 TOP_SDC := constraints/vsc_top.sdc
-TOP_SCRIPTS := flow/top/libraries.tcl $(LAYOUT_HOOK)
+TOP_SCRIPTS := flow/top/libraries.tcl $(LAYOUT_HOOK) $(GRADE_CHECK)
 
 # Bank views
 # They come from the routed bank; give BANK_DB=build/vsc_bank/STAGE.odb to

@@ -14,15 +14,20 @@ proc read_kit_lefs {} {
   read_lef $platform/lef/fakeregfile_64x64.lef
 }
 
-# Read the cell timing of one corner (SS, TT or FF); the SRAM has a typical view only.
+# Read the cell timing of one corner (SS, TT or FF)
+# The slow corner takes the graded copies, so that the bank's slow view
+# carries the grade in its arcs. A timing model leaves the constraints'
+# derates out, and the top derates the bank's arcs as its own cells, by
+# 1.05 only. The SRAM has a typical view only.
 proc read_kit_liberty {corner} {
   global platform
+  set folder [expr {$corner eq "SS" ? "build/grade" : "$platform/lib/NLDM"}]
   foreach flavour {RVT LVT SLVT} {
-    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
+    foreach file [lsort [glob $folder/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
       read_liberty $file
     }
   }
-  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+  read_liberty $folder/fakeregfile_64x64.lib
 }
 
 # Read the bank's abstract
