@@ -76,7 +76,7 @@ sign-off scripts.
        status.
      - ``+test=core_reset``, ``+test=ahb_reset``
    * - R6
-     - Strip-mined misaligned stores of 8 transfers each, base 0x1004 and 256
+     - Strip-mined unit-stride stores of 8 transfers each, base 0x1004 and 256
        bytes apart, gave 9 beats each, so the lane port lost a cycle a
        descriptor and ``in_beats_pct`` read 89.
      - medium
@@ -186,9 +186,10 @@ sign-off scripts.
        only whole stores.
      - ``+test=core_reset_source``, with a source that is not reset
    * - P2
-     - A misaligned store's residue carried into the next descriptor, whose
-       lane data came late. Neither aging nor FLUSH reaches the residue
-       register, so the last bytes of the first store could wait for ever.
+     - The residue of a store whose base is not a multiple of 32, carried into
+       the next descriptor, whose lane data came late. Neither aging nor FLUSH
+       reaches the residue register, so the last bytes of the first store
+       could wait for ever.
      - high
      - X3 sends a held residue as a beat of its own in any cycle that brings
        no beat, so it reaches its bank within 9 cycles. Back-to-back

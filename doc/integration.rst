@@ -264,7 +264,9 @@ Clocks and resets
    * - ``hclk``
      - 250 MHz AHB-Lite clock, asynchronous to ``clk``. It must be the clock
        of the AHB fabric that drives the port. If the SoC divides it from a
-       faster clock, the divided clock goes to this pin.
+       faster clock, the divided clock goes to this pin. Either clock may run
+       at any frequency up to its rated one, in any ratio and phase to the
+       other, and the bounds are given in cycles of each clock.
    * - ``rst_n``
      - Core reset, active low, at least 4 ``clk`` edges long with ``clk``
        running. Its release is synchronized inside and may come at any time.

@@ -26,7 +26,7 @@ Clocks, resets and test
      - south
      - in
      - 1
-     - Core clock, 1.0 GHz.
+     - Core clock, rated 1.0 GHz.
    * - ``rst_n``
      - south
      - in
@@ -37,7 +37,9 @@ Clocks, resets and test
      - south
      - in
      - 1
-     - AHB-Lite clock, 250 MHz, asynchronous to ``clk``.
+     - AHB-Lite clock, rated 250 MHz, asynchronous to ``clk``. Either clock
+       may run at any frequency up to its rated one, in any ratio and phase
+       to the other, and the bounds are given in cycles of each clock.
    * - ``hresetn``
      - south
      - in
@@ -265,12 +267,13 @@ Throughput
 With enough L2 credits (section L2 port) and no bank short of free entries:
 
 - A unit-stride store takes one lane transfer a cycle, sustained. So does a
-  strip-mined loop of misaligned unit-stride stores, when each descriptor
-  starts where the last one ended with the same EW.
+  strip-mined loop of unit-stride stores whose base is not a multiple of 32,
+  when each descriptor starts where the last one ended with the same EW.
 - A strided store sends one element a cycle, inactive ones included, so a
   transfer is taken every ``N`` cycles. The elements stop at ``vl``.
 - A misaligned descriptor consumes one transfer a cycle. An empty descriptor
-  takes one cycle.
+  takes one cycle. A misaligned descriptor with ``vl`` 0 takes one cycle, as
+  an empty one does.
 - No cycle is lost between two descriptors if the next one is taken at the
   latest at the edge that takes the last transfer of the one before.
   Otherwise at least one cycle is lost.
@@ -279,10 +282,10 @@ With enough L2 credits (section L2 port) and no bank short of free entries:
   its last transfer. A stream of one-transfer descriptors of that kind is
   therefore taken at one every two cycles. A store that ends on a 32-byte
   boundary takes no extra cycle.
-- When a misaligned unit-stride store's residue waits for lane data that is
-  late, the residue is sent as a beat of its own in the first cycle with no
-  beat behind it, and the later bytes of its half-line follow in a second beat
-  to the same address. No lane cycle is lost, and BEAT_COUNT counts both
+- When the residue of a unit-stride store whose base is not a multiple of 32
+  waits for lane data that is late, the residue is sent as a beat of its own
+  in the first cycle with no beat behind it, and the later bytes of its
+  half-line follow in a second beat to the same address. No lane cycle is lost, and BEAT_COUNT counts both
   beats.
 
 
@@ -334,8 +337,8 @@ A half-line write is transferred at each rising edge of ``clk`` at which
 half-line only when it holds a credit. Byte ``k`` goes to ``l2_addr + k`` where
 ``l2_be[k]`` is 1. ``l2_be`` is never zero. Bytes whose enable is 0 read 0, and
 the L2 must ignore them. ``l2_addr[5]`` selects the half of the 64-byte line.
-Once a core reset has ended, ``l2_addr``, ``l2_data`` and ``l2_be`` are 0 in
-every cycle in which ``l2_valid`` is low.
+Outside a core reset, ``l2_addr``, ``l2_data`` and ``l2_be`` are 0 in every
+cycle in which ``l2_valid`` is low.
 
 Credits
 ~~~~~~~
@@ -357,8 +360,8 @@ Credits
   ``l2_active`` rises, and adds one for each slot freed after that.
 
 A credit given in cycle ``j`` pays for an ``l2_valid`` in cycle ``j+11`` at the
-earliest. If the L2 returns the credit of a half-line ``d`` cycles after it
-receives it, it needs at least ``11 + d`` credits in circulation to take one
+earliest. If the L2 returns the credit of a half-line ``d`` cycles after the cycle in
+which ``l2_valid`` is high for it, it needs at least ``11 + d`` credits in circulation to take one
 half-line a cycle.
 
 From release 1.1 the count saturates at 255. A credit given in cycle ``j`` that
@@ -481,7 +484,7 @@ Register map
      - AGE
      - RW
      - 0x0000_0408
-     - [3:0] AGE_LIMIT in ticks, 0 = aging off. [11:8] AGE_SHIFT, one tick
+     - [3:0] AGE_LIMIT in ticks, 0 = no closes by age. [11:8] AGE_SHIFT, one tick
        every 2^AGE_SHIFT ``clk`` cycles.
    * - 0x08
      - THRESHOLD
@@ -558,7 +561,8 @@ AGE
 ~~~
 
 Each bank ticks every ``2^AGE_SHIFT`` cycles of ``clk``. An entry's age counts
-the ticks since the entry was allocated and stops at 15. With AGE_LIMIT ``A``
+the ticks since the entry was allocated and stops at 15. Ages go on counting
+while AGE_LIMIT is 0, and only the closes by age stop. With AGE_LIMIT ``A``
 not 0, an open entry allocated at edge ``a`` is closed at an edge between
 ``a + (A-1)*2^AGE_SHIFT + 3`` and ``a + A*2^AGE_SHIFT + 2``, one cycle later
 for each other entry of the bank that closes first. At the reset values (limit
@@ -568,9 +572,14 @@ THRESHOLD
 ~~~~~~~~~
 
 In each cycle in which fewer than FREE_THRESHOLD entries of a bank are free, the
-bank closes its oldest open entry, by allocation order, one a cycle. A closed
-entry becomes free only after its last half is read, about 12 cycles later, so
-a bank can close more entries than the shortfall. The reset value 14 keeps a
+bank closes its oldest open entry, by allocation order, one a cycle. It goes
+on closing one a cycle until its pressure register sees the first entry that
+it closed free again, so a bank can close more entries than the shortfall.
+With no contention, a bank of column ``c`` (banks ``c`` and ``c+4``) closes
+``9 + c`` entries for a shortfall of one when the first entry that it closes
+holds bytes in one half, and ``10 + c`` when that entry holds bytes in both
+halves. The count grows while the bank's lines wait for the arbiter or for L2
+credits. The reset value 14 keeps a
 bank that receives a new line each cycle from running out of entries, as
 derived in the specification, section Bank. A value above ``ENTRIES`` closes
 every open entry, oldest first. A value of 0 acts as 1, so a bank with no free
@@ -633,7 +642,8 @@ Crossings
    * - status image
      - ``clk`` to ``hclk``
      - A read returns BUSY, CREDIT_ERROR and counters at most 16 ``hclk``
-       plus 16 ``clk`` cycles old, and the counters lag their events by up
+       plus 16 ``clk`` cycles old, counted from the edge that takes the
+       read's address phase, and the counters lag their events by up
        to two more ``clk`` cycles.
    * - CORE_IN_RESET
      - ``clk`` to ``hclk``
@@ -766,7 +776,8 @@ Ordering and collisions
    * - AGE changed while entries are open
      - The new values apply from the edge the core takes them, to open entries
        with the age they already have. An entry whose age has reached a
-       lowered limit closes. AGE_LIMIT 0 stops aging. A new AGE_SHIFT gives
+       lowered limit closes. AGE_LIMIT 0 stops the closes by age, and ages go
+       on counting. A new AGE_SHIFT gives
        the next tick within ``2^AGE_SHIFT`` cycles.
    * - THRESHOLD changed while entries are open
      - A higher value closes the oldest open entries, one a cycle in each bank,

@@ -158,9 +158,9 @@ The residue carries into it when all of these hold in that cycle:
 - its base equals the end address of the last one (``base + vl*EW/8``, modulo
   2^40).
 
-A strip-mined loop of misaligned stores then moves one beat a cycle. Otherwise,
-when the end address is not a multiple of 32, X1 inserts one flush pseudo beat
-right after the last transfer. It carries no bytes and the end address, so X3
+A strip-mined loop of unit-stride stores whose base is not a multiple of 32
+then moves one beat a cycle. Otherwise, when the end address is not a multiple
+of 32, X1 inserts one flush pseudo beat right after the last transfer. It carries no bytes and the end address, so X3
 sends out the residue alone.
 
 A carried residue must not wait for the next store's lane data, which can be
@@ -346,13 +346,17 @@ column 3 with no contention:
    * - k+12
      - SRAM read of the last half. The entry is free.
 
-The latency is ``9 + c`` for column ``c``, at most 12. A stream of one new line
-a cycle into one bank allocates an entry at each edge. When the free count first
-reads ``T - 1`` for a threshold ``T``, 11 more entries are allocated before the
-first freed one comes back at ``k+12``, so the bank keeps a free entry if
+The latency is ``9 + c`` for column ``c``, at most 12, when the entry closed
+holds bytes in one half. An entry with bytes in both halves is granted twice,
+lower half first, and is free one edge later. A stream of one new line a cycle
+into one bank allocates an entry at each edge. When the free count first reads
+``T - 1`` for a threshold ``T``, 11 more entries are allocated before the first
+freed one comes back at ``k+12``, so the bank keeps a free entry if
 ``T - 12 >= 1``, that is ``T >= 13``. The reset value is 14. The extra entry
 keeps the rule true if the grant path across the spine needs one more register
-for timing, which adds one cycle for all columns alike. With a threshold of 14 a
+for timing, which adds one cycle for all columns alike. As built, with no such
+register, the extra entry also covers a stream whose oldest open entry holds
+both halves and so comes back at ``k+13``. Both together would need 15. With a threshold of 14 a
 streaming bank keeps about 2 entries free and 9 closed ones in flight, and 21 of
 32 entries stay open for merging. Lines of other banks waiting at the arbiter,
 or a shortage of L2 credits, lengthen the latency. The stream then slows to the
@@ -431,8 +435,8 @@ The L2 output register masks the last stage's beat by its valid and sits
 behind a gate that passes an edge after a cycle with a beat, the edge after
 that, and every edge in reset and one cycle after. It therefore loads zero at
 the edge after each beat and in reset, so ``l2_addr``, ``l2_data`` and
-``l2_be`` read zero whenever ``l2_valid`` is low, as the interface
-specification requires. Both kinds of gate follow the idle gating rules below.
+``l2_be`` read zero whenever ``l2_valid`` is low outside a core reset, as the
+interface specification requires. Both kinds of gate follow the idle gating rules below.
 
 L2 credits
 ~~~~~~~~~~
