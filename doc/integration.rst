@@ -221,9 +221,10 @@ example ``make build/handoff/vsc_top/vsc_top_SS.lib``.
    * - Liberty
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - Timing model of the level in the functional mode, each corner written
-       in a timer session of its own. The SS views include the long-life
-       grade. The bank's views are the ones that the top was built and signed
-       off with. The top's views are written from the final netlist and the
+       in a timer session of its own. The SS views are written from the
+       graded slow cells, so their delay arcs carry the long-life grade's 4%,
+       and the constraints' derates come on top as for any cell. The bank's
+       views are the ones that the top was built and signed off with. The top's views are written from the final netlist and the
        sign-off parasitics under the stand-alone constraints, without the port
        drivers. The clock tree delay sits on the clock pin.
    * - netlist
