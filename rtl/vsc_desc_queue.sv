@@ -20,6 +20,7 @@ module vsc_desc_queue
   output logic out_unit,
   output logic out_strided,
   output logic out_single,
+  output logic out_filled,
   input  logic out_pop,
   output logic accept_pulse
 );
@@ -33,6 +34,7 @@ module vsc_desc_queue
   logic unit_q [DEPTH];
   logic strided_q [DEPTH];
   logic single_q [DEPTH];
+  logic filled_q [DEPTH];
   logic [1:0] write_ptr_q;
   logic [1:0] read_ptr_q;
   logic [2:0] count_q;
@@ -85,7 +87,17 @@ module vsc_desc_queue
   assign bytes = 19'(in_vl) << in_ew;
 
   // Storage
+  // Reset the vl > 0 flag, so that the issue decision of X1, which reads it
+  // from the head, is never unknown after reset.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        filled_q[i] <= 1'b0;
+      end else if (push && write_ptr_q == 2'(i)) begin
+        filled_q[i] <= in_vl != '0;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (push && write_ptr_q == 2'(i)) begin
         base_q[i] <= in_base;
@@ -108,6 +120,7 @@ module vsc_desc_queue
   assign out_unit = unit_q[read_ptr_q];
   assign out_strided = strided_q[read_ptr_q];
   assign out_single = single_q[read_ptr_q];
+  assign out_filled = filled_q[read_ptr_q];
 
   // Check occupancy
   overflow_check: assert property (@(posedge clk) disable iff (!rst_n) push |-> count_q != 3'(DEPTH));

@@ -62,6 +62,7 @@ module vsc_top
   logic desc_head_unit;
   logic desc_head_strided;
   logic desc_head_single;
+  logic desc_head_filled;
   logic desc_pop;
   logic desc_pulse;
 
@@ -182,6 +183,7 @@ module vsc_top
     .out_unit(desc_head_unit),
     .out_strided(desc_head_strided),
     .out_single(desc_head_single),
+    .out_filled(desc_head_filled),
     .out_pop(desc_pop),
     .accept_pulse(desc_pulse)
   );
@@ -203,6 +205,7 @@ module vsc_top
     .desc_unit(desc_head_unit),
     .desc_strided(desc_head_strided),
     .desc_single(desc_head_single),
+    .desc_filled(desc_head_filled),
     .desc_pop(desc_pop),
     .out_valid(x1_valid),
     .out_data(x1_data),

@@ -18,6 +18,7 @@ module vsc_unstripe
   input  logic desc_unit,
   input  logic desc_strided,
   input  logic desc_single,
+  input  logic desc_filled,
   output logic desc_pop,
   output logic out_valid,
   output logic [BEAT_W-1:0] out_data,
@@ -47,6 +48,7 @@ module vsc_unstripe
 
   logic active_q;
   logic flush_q;
+  logic behind_q;
   logic last_q;
   logic [4:0] element_q;
   logic transfer_end_q;
@@ -59,10 +61,22 @@ module vsc_unstripe
   logic [18:0] remaining_q;
 
   logic [ADDR_W-1:0] head_end;
+  logic head_flush;
   logic carry_next;
+
+  logic unit_now;
+  logic strided_now;
+  logic last_now;
+  logic [4:0] element_now;
+  logic transfer_end_now;
+  logic [1:0] ew_now;
+  logic [ADDR_W-1:0] addr_now;
+  logic [18:0] remaining_now;
 
   logic [5:0] element_bytes;
   logic [4:0] last_element;
+  logic issue_active;
+  logic issue_head;
   logic issue;
   logic issue_last;
   logic take;
@@ -72,6 +86,7 @@ module vsc_unstripe
   logic element_beat;
   logic beat;
   logic [ADDR_W-1:0] step;
+  logic [ADDR_W-1:0] addr_step;
 
   logic [BEAT_W-1:0] order8;
   logic [BEAT_W-1:0] order16;
@@ -92,25 +107,44 @@ module vsc_unstripe
   assign head_end = desc_base + ADDR_W'(desc_bytes);
 
   // Decide residue carry into the queue head
-  assign carry_next = desc_valid & desc_unit & (desc_bytes != '0) & (desc_ew == ew_q) & (desc_base == end_q);
+  assign carry_next = desc_valid & desc_unit & desc_filled & (desc_ew == ew_q) & (desc_base == end_q);
+
+  // Work on the queue head while idle
+  // An idle X1 issues the first step of the head at the edge that loads it,
+  // so that a descriptor taken with its transfer costs no cycle. The select
+  // is active_q alone, and the head comes from registers.
+  assign unit_now = active_q ? unit_q : desc_unit;
+  assign strided_now = active_q ? strided_q : desc_strided;
+  assign last_now = active_q ? last_q : desc_single;
+  assign element_now = active_q ? element_q : '0;
+  assign transfer_end_now = active_q & transfer_end_q;
+  assign ew_now = active_q ? ew_q : desc_ew;
+  assign addr_now = !active_q ? desc_base : behind_q ? addr_step : addr_q;
+  assign remaining_now = active_q ? remaining_q : desc_bytes;
 
   // Sequence transfers and elements
-  assign element_bytes = 6'd1 << ew_q;
-  assign last_element = 5'd31 >> ew_q;
-  assign issue = active_q & ~flush_q & lane_valid;
-  assign issue_last = issue & last_q;
-  assign take = issue & (~strided_q | last_q | transfer_end_q);
+  assign element_bytes = 6'd1 << ew_now;
+  assign last_element = 5'd31 >> ew_now;
+  assign issue_active = active_q & ~flush_q & lane_valid;
+  assign issue_head = ~active_q & desc_valid & desc_filled & lane_valid;
+  assign issue = issue_active | issue_head;
+  assign issue_last = issue_active & last_q;
+  assign take = issue & (~strided_now | last_now | transfer_end_now);
 
   // A unit store that carries nothing forward ends with a flush beat, unless it
   // ends on a beat boundary and so leaves no residue.
   assign flush_needed = issue_last & unit_q & ~carry_next & (end_q[4:0] != '0);
+
+  // A one-transfer unit store issued from the queue head has the next
+  // descriptor behind the head, out of view, so its residue is flushed.
+  assign head_flush = desc_single & desc_unit & (head_end[4:0] != '0);
 
   // Load the next descriptor after the last step
   assign finishing = ~active_q | flush_q | (issue_last & ~flush_needed);
   assign load = finishing & desc_valid;
 
   // Issue beats and pop the queues
-  assign element_beat = issue & (unit_q | strided_q);
+  assign element_beat = issue & (unit_now | strided_now);
   assign beat = element_beat | flush_q;
   assign lane_pop = take & advance;
   assign desc_pop = load & advance;
@@ -124,10 +158,12 @@ module vsc_unstripe
     if (!rst_n) begin
       active_q <= 1'b0;
       flush_q <= 1'b0;
+      behind_q <= 1'b0;
     end else if (advance) begin
       if (load) begin
-        active_q <= desc_bytes != '0;
-        flush_q <= 1'b0;
+        active_q <= desc_filled & ~(issue_head & desc_single & ~head_flush);
+        flush_q <= issue_head & desc_single & head_flush;
+        behind_q <= issue_head;
       end else if (finishing) begin
         active_q <= 1'b0;
         flush_q <= 1'b0;
@@ -138,26 +174,35 @@ module vsc_unstripe
   end
 
   // Step the address, the byte count and the element, and flag the last step one cycle ahead
+  // A descriptor issued at the edge that loads it keeps the address of that
+  // first step, so that no adder follows the queue head. Its later steps take
+  // their address from the adder behind addr_q instead.
   assign step = strided_q ? {{(ADDR_W - 32){stride_q[31]}}, stride_q} : ADDR_W'(BEAT_BYTES);
+  assign addr_step = addr_q + step;
 
   always_ff @(posedge clk) begin
     if (advance && load) begin
       unit_q <= desc_unit;
       strided_q <= desc_strided;
+      ew_q <= desc_ew;
+      end_q <= head_end;
+      stride_q <= desc_stride;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && load && !issue_head) begin
       last_q <= desc_single;
       element_q <= '0;
       transfer_end_q <= 1'b0;
-      ew_q <= desc_ew;
       addr_q <= desc_base;
-      end_q <= head_end;
-      stride_q <= desc_stride;
       remaining_q <= desc_bytes;
     end else if (advance && issue) begin
-      last_q <= strided_q ? remaining_q <= 19'(2 * element_bytes) : remaining_q <= 19'd64;
-      element_q <= take ? '0 : element_q + 5'd1;
-      transfer_end_q <= ~take & (element_q + 5'd1 == last_element);
-      addr_q <= addr_q + step;
-      remaining_q <= remaining_q - (strided_q ? 19'(element_bytes) : 19'd32);
+      last_q <= strided_now ? remaining_now <= 19'(2 * element_bytes) : remaining_now <= 19'd64;
+      element_q <= take ? '0 : element_now + 5'd1;
+      transfer_end_q <= ~take & (element_now + 5'd1 == last_element);
+      addr_q <= active_q ? addr_step : desc_base;
+      remaining_q <= remaining_now - (strided_now ? 19'(element_bytes) : 19'd32);
     end
   end
 
@@ -170,12 +215,12 @@ module vsc_unstripe
     assign pred16[p] = lane_pred[predicate_bit(1, p)];
     assign pred32[p] = lane_pred[predicate_bit(2, p)];
     assign pred64[p] = lane_pred[predicate_bit(3, p)];
-    assign within_vl[p] = remaining_q > 19'(p);
-    assign element_mask[p] = 5'(p >> ew_q) == element_q;
+    assign within_vl[p] = remaining_now > 19'(p);
+    assign element_mask[p] = 5'(p >> ew_now) == element_now;
   end
 
   always_comb begin
-    case (ew_q)
+    case (ew_now)
       2'd0: begin
         unstriped = order8;
         predicate = pred8;
@@ -196,12 +241,12 @@ module vsc_unstripe
   end
 
   // Form byte enables, address and rotation
-  assign be_next = issue ? predicate & (strided_q ? element_mask : within_vl) : '0;
-  assign addr_next = flush_q ? end_q : addr_q;
+  assign be_next = issue ? predicate & (strided_now ? element_mask : within_vl) : '0;
+  assign addr_next = flush_q ? end_q : addr_now;
 
   // A strided element stays at its place in the beat and its offset is folded
   // into the rotation, so the X2 rotator also selects the element.
-  assign rotate_next = strided_q ? addr_q[4:0] - 5'(element_q << ew_q) : addr_next[4:0];
+  assign rotate_next = strided_now ? addr_now[4:0] - 5'(element_now << ew_now) : addr_next[4:0];
 
   // X1 register
   always_ff @(posedge clk) begin
