@@ -15,7 +15,7 @@ export THREADS
 -include model/model.mk
 -include signoff/checks/checks.mk
 
-.PHONY: all help ci lock bench-top bench-bank bench-drain-order bench-bank-order close-order-proof early-bank early-top
+.PHONY: all help ci lock bench-top bench-bank bench-drain-order bench-bank-order bench-beat-latency close-order-proof early-bank early-top
 .PHONY: signoff signoff-bank signoff-top
 
 all: top-place
@@ -27,6 +27,7 @@ help:
 	@echo "make model       protocol and pipeline models"
 	@echo "make bench-drain-order  drains through one gather column, on the sources and mutated copies"
 	@echo "make bench-bank-order   close order of one bank, on the sources and a mutated copy"
+	@echo "make bench-beat-latency beat latency from an idle X1, on the sources and the RTL before its mend"
 	@echo "make close-order-proof  proof of the close order's count term at 8 and 16 entries"
 	@echo "make handoff     views of both levels for chip integration"
 	@echo "make release     release bars of both levels, after make signoff"
@@ -94,6 +95,55 @@ bench-drain-order:
 	done; \
 	if [ $$good -eq $$runs ]; then echo "PASS drain order: $$good of $$runs runs as listed"; \
 	else echo "FAIL drain order: $$good of $$runs runs as listed"; exit 1; fi
+
+# Beat latency from an idle X1, simulated in four states on a copy of the
+# sources and on a copy that the case folder's patch takes back to the RTL
+# before X1 could issue at the edge that loads its descriptor. The sources
+# must pass every test. On the old RTL the tests with the descriptor taken
+# at the transfer's edge must fail with latency faults that the bench counts,
+# so a crash or a time-out is not a catch, and desc_ahead must still pass.
+BEAT_LATENCY_WORK ?= $(BUILD)/beat_latency
+BEAT_LATENCY_PATCH := tests/cases/beat_latency/before_mend.patch
+BEAT_LATENCY_CAUGHT := same_edge residue stream
+BEAT_LATENCY_KEPT := desc_ahead
+BEAT_LATENCY_FILES := tb/fakeregfile_64x64.sv tb/ICGx2_ASAP7_75t_R.sv tb/TIEHIx1_ASAP7_75t_R.sv tb/TIELOx1_ASAP7_75t_R.sv \
+	tb/vsc_tb_pkg.sv tb/vsc_tb_stream.sv tb/vsc_tb_l2.sv tb/vsc_tb_ahb.sv tb/vsc_tb_beat_latency.sv
+
+bench-beat-latency:
+	@rm -rf $(BEAT_LATENCY_WORK) && mkdir -p $(BEAT_LATENCY_WORK)
+	@good=0; runs=0; \
+	for version in design before_mend; do \
+	  copy=$(BEAT_LATENCY_WORK)/$$version; \
+	  mkdir -p $$copy && cp -r rtl $$copy/; \
+	  if [ $$version = before_mend ] && ! patch -s -p1 -d $$copy < $(BEAT_LATENCY_PATCH); then \
+	    echo "beat latency: $(BEAT_LATENCY_PATCH) does not apply"; runs=$$((runs + 1)); continue; \
+	  fi; \
+	  { echo $$copy/rtl/vsc_pkg.sv; ls $$copy/rtl/*.sv | grep -v /vsc_pkg.sv; printf '%s\n' $(BEAT_LATENCY_FILES); } > $$copy/files.f; \
+	  for test in $(BEAT_LATENCY_CAUGHT) $(BEAT_LATENCY_KEPT); do \
+	    runs=$$((runs + 1)); label="$$version +test=$$test"; log=$$copy/$$test.log; \
+	    tools/simulate.sh --log $$log vsc_tb_beat_latency $$copy/files.f +test=$$test +period_ns=1 > /dev/null; \
+	    status=$$?; \
+	    verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	    errors=$$(grep -c ' ERROR ' $$log); \
+	    faults=$$(sed -n 's/.* cases, \([0-9]*\) latency faults$$/\1/p' $$log); \
+	    if [ $$version = design ] || echo " $(BEAT_LATENCY_KEPT) " | grep -q " $$test "; then \
+	      if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$errors -eq 0 ]; then \
+	        good=$$((good + 1)); echo "beat latency: $$label: passes, $$(sed -n 's/.*: \([0-9]* cases\), 0 latency faults$$/\1 timed/p' $$log), last: $$(grep -h 'n+[0-9]*' $$log | tail -1 | sed 's/^\[[0-9]*\] //')"; \
+	      else \
+	        echo "beat latency: $$label: expected to pass, exit $$status, $$errors errors, see $$log"; \
+	      fi; \
+	    elif [ $$status -eq 1 ] && [ "$$verdict" = "BENCH FAIL" ] && [ $${faults:-0} -gt 0 ] && grep -q "test $$test failed" $$log; then \
+	      good=$$((good + 1)); \
+	      echo "beat latency: $$label: caught, $$faults latency faults, first: $$(grep -h -m1 ' ERROR ' $$log | sed 's/^\[[0-9]*\] ERROR //')"; \
+	    elif [ "$$verdict" = "BENCH PASS" ]; then \
+	      echo "beat latency: $$label: the bench passes on the RTL before the mend"; \
+	    else \
+	      echo "beat latency: $$label: fails, but with no latency fault that the bench counts, see $$log"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$good -eq $$runs ]; then echo "PASS beat latency: $$good of $$runs runs as listed"; \
+	else echo "FAIL beat latency: $$good of $$runs runs as listed"; exit 1; fi
 
 # The bank's close order case, simulated in four states on a copy of the
 # sources and on a copy with one bit of the close order match inverted (bank
@@ -200,7 +250,7 @@ early-top: build/synth/vsc_top/synth.v
 # The steps run side by side, each into its own log under build/ci, and the
 # logs are printed in the order of CI_STEPS once every step has ended. Each
 # step is counted, so that a failed step never hides behind a later one.
-CI_STEPS ?= lock bench-top bench-bank bench-drain-order bench-bank-order bank-place bank-check floorplan-selftest bank-equiv early-bank early-top top-check-placed
+CI_STEPS ?= lock bench-top bench-bank bench-drain-order bench-bank-order bench-beat-latency bank-place bank-check floorplan-selftest bank-equiv early-bank early-top top-check-placed
 CI_JOBS ?= 4
 CI_DIR := $(BUILD)/ci
 
