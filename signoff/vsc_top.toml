@@ -157,3 +157,14 @@ plusargs = ["+test=workload", "+test=registers,short_core_reset,credit_error_sta
 top = "vsc_tb_drain_order"
 files = ["tb/vsc_tb_pkg.sv", "tb/vsc_tb_stream.sv", "tb/vsc_tb_l2.sv", "tb/vsc_tb_ahb.sv", "tb/vsc_tb_drain_order.sv"]
 plusargs = ["+test=after_power_on", "+test=steady", "+test=after_core_reset"]
+
+# Beat latency from an idle X1
+# One store on an idle collector with AGE 0x001 and THRESHOLD 0, its
+# descriptor taken with its first transfer or up to three edges ahead, timed
+# from that transfer to l2_valid of each line it writes, and a stream of four
+# transfers that must be taken on consecutive edges. Its kills count for the
+# mutants check, but not at a release.
+[[extra_bench]]
+top = "vsc_tb_beat_latency"
+files = ["tb/vsc_tb_pkg.sv", "tb/vsc_tb_stream.sv", "tb/vsc_tb_l2.sv", "tb/vsc_tb_ahb.sv", "tb/vsc_tb_beat_latency.sv"]
+plusargs = ["+test=same_edge", "+test=residue", "+test=desc_ahead", "+test=stream"]
