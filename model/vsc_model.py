@@ -212,7 +212,9 @@ def collect(descriptors, transfers, late=(), gaps=()):
 
     late holds indices of descriptors that were not yet in the descriptor
     queue when the previous descriptor's last transfer entered X1, so no
-    residue can carry into them. gaps holds indices of lane transfers that
+    residue can carry into them. A descriptor behind a one-transfer store
+    that X1 issued at the edge that loaded it is late as well, since X1 then
+    looks only at the queue head. gaps holds indices of lane transfers that
     are followed by a cycle with no beat in X2, in which X3 sends a held
     residue alone.
     """
