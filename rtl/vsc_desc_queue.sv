@@ -94,7 +94,7 @@ module vsc_desc_queue
       if (!rst_n) begin
         filled_q[i] <= 1'b0;
       end else if (push && write_ptr_q == 2'(i)) begin
-        filled_q[i] <= in_vl != '0;
+        filled_q[i] <= bytes != '0;
       end
     end
 
