@@ -20,6 +20,7 @@ module vsc_ahb_slave
   output cfg_image_t cfg_image,
   output logic cfg_write,
   input  stat_image_t stat_image,
+  input  logic stat_arrived,
   input  logic core_in_reset,
   input  logic cfg_pending
 );
@@ -46,6 +47,7 @@ module vsc_ahb_slave
   logic flush_held_q;
   logic flush_owed_q;
   logic flush_toggle_q;
+  logic [1:0] fresh_images_q;
   logic flush_done;
   logic [3:0] age_limit_q;
   logic [3:0] age_shift_q;
@@ -115,9 +117,21 @@ module vsc_ahb_slave
     end
   end
 
-  // A FLUSH is done once status taken after it shows its toggle with no flush running. The
-  // write itself changes the toggle, so an older snapshot never reads as done.
-  assign flush_done = ~flush_owed_q & ~stat_image.flushing & (stat_image.flush_toggle == flush_toggle_q);
+  // Count status images that arrive once the core has taken the latest FLUSH, as CFG_PENDING shows.
+  // The first of them can have been taken before that, but the second never, whatever the clock
+  // ratio, so FLUSH_DONE waits for it. A core reset restarts the count of a FLUSH still waiting,
+  // and an AHB reset leaves no FLUSH to wait for.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      fresh_images_q <= 2'd2;
+    end else if (flush_now || (core_in_reset && !fresh_images_q[1])) begin
+      fresh_images_q <= 2'd0;
+    end else if (stat_arrived && !cfg_pending && !fresh_images_q[1]) begin
+      fresh_images_q <= fresh_images_q + 2'd1;
+    end
+  end
+
+  assign flush_done = fresh_images_q[1] & ~flush_owed_q & ~stat_image.flushing;
 
   // write the configuration registers in the data phase
   always_ff @(posedge hclk) begin

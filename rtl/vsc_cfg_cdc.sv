@@ -14,8 +14,7 @@ module vsc_cfg_cdc
   output logic [3:0] cfg_age_limit,
   output logic [3:0] cfg_age_shift,
   output logic [5:0] cfg_free_threshold,
-  output logic cfg_flush,
-  output logic flush_toggle
+  output logic cfg_flush
 );
 
   logic request_q;
@@ -147,7 +146,5 @@ module vsc_cfg_cdc
       flush_base_q <= toggle_q;
     end
   end
-
-  assign flush_toggle = flush_base_q;
 
 endmodule

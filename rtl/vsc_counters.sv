@@ -10,7 +10,6 @@ module vsc_counters
   input  logic line_pulse,
   input  logic error_pulse,
   input  logic busy_in,
-  input  logic flush_toggle,
   input  logic flushing,
   input  logic credit_error,
   output stat_image_t stat_image
@@ -58,7 +57,6 @@ module vsc_counters
   end
 
   assign stat_image.credit_error = credit_error;
-  assign stat_image.flush_toggle = flush_toggle;
   assign stat_image.flushing = flushing;
   assign stat_image.busy = busy_q;
   assign stat_image.desc_count = desc_count_q;

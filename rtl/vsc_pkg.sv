@@ -44,7 +44,6 @@ package vsc_pkg;
   // status image, core to AHB
   typedef struct packed {
     logic credit_error;
-    logic flush_toggle;
     logic flushing;
     logic busy;
     logic [31:0] desc_count;

@@ -9,6 +9,7 @@ module vsc_stat_cdc
   input  logic hclk,
   input  logic hresetn,
   output stat_image_t image_out,
+  output logic arrived,
   output logic core_in_reset
 );
 
@@ -84,6 +85,7 @@ module vsc_stat_cdc
   end
 
   assign capture = request_sync & ~ack_q;
+  assign arrived = capture;
 
   // Clear the image with the AHB reset, so that status reads zero, not
   // unknown, until the first snapshot arrives.

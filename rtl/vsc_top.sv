@@ -46,7 +46,6 @@ module vsc_top
 
   // Flush
   logic flushing;
-  logic flush_toggle;
   logic work_left;
 
   // Input queues
@@ -136,6 +135,7 @@ module vsc_top
   logic cfg_pending;
   stat_image_t core_stat_image;
   stat_image_t ahb_stat_image;
+  logic stat_arrived;
   logic core_in_reset;
   logic pipeline_busy;
   logic drain_busy;
@@ -738,7 +738,6 @@ module vsc_top
     .line_pulse(line_pulse),
     .error_pulse(error_pulse),
     .busy_in(busy),
-    .flush_toggle(flush_toggle),
     .flushing(flushing),
     .credit_error(credit_error),
     .stat_image(core_stat_image)
@@ -752,6 +751,7 @@ module vsc_top
     .hclk(hclk),
     .hresetn(hresetn),
     .image_out(ahb_stat_image),
+    .arrived(stat_arrived),
     .core_in_reset(core_in_reset)
   );
 
@@ -774,6 +774,7 @@ module vsc_top
     .cfg_image(cfg_image),
     .cfg_write(cfg_write),
     .stat_image(ahb_stat_image),
+    .stat_arrived(stat_arrived),
     .core_in_reset(core_in_reset),
     .cfg_pending(cfg_pending)
   );
@@ -791,8 +792,7 @@ module vsc_top
     .cfg_age_limit(cfg_age_limit),
     .cfg_age_shift(cfg_age_shift),
     .cfg_free_threshold(cfg_free_threshold),
-    .cfg_flush(cfg_flush),
-    .flush_toggle(flush_toggle)
+    .cfg_flush(cfg_flush)
   );
 
 endmodule
