@@ -15,7 +15,7 @@ export THREADS
 -include model/model.mk
 -include signoff/checks/checks.mk
 
-.PHONY: all help ci lock bench-top bench-bank bench-drain-order bench-bank-order close-order-proof early-bank early-top
+.PHONY: all help ci lock bench-top bench-bank bench-drain-order bench-bank-order bench-flush-status close-order-proof early-bank early-top
 .PHONY: signoff signoff-bank signoff-top
 
 all: top-place
@@ -27,6 +27,7 @@ help:
 	@echo "make model       protocol and pipeline models"
 	@echo "make bench-drain-order  drains through one gather column, on the sources and mutated copies"
 	@echo "make bench-bank-order   close order of one bank, on the sources and a mutated copy"
+	@echo "make bench-flush-status FLUSH_DONE against stale status, on the sources and the old RTL"
 	@echo "make close-order-proof  proof of the close order's count term at 8 and 16 entries"
 	@echo "make handoff     views of both levels for chip integration"
 	@echo "make release     release bars of both levels, after make signoff"
@@ -140,6 +141,58 @@ bench-bank-order:
 	if [ $$good -eq $$runs ]; then echo "PASS bank order: $$good of $$runs runs as listed"; \
 	else echo "FAIL bank order: $$good of $$runs runs as listed"; exit 1; fi
 
+# FLUSH_DONE against stale status images, simulated in four states at three
+# clock ratios on a copy of the sources and on a copy with each patch of the
+# case folder applied. The sources must pass every run. Every patched copy
+# must fail every run with FLUSH_DONE read 1 early and the bench's own error,
+# so a crash or a time-out is not a catch.
+FLUSH_STATUS_WORK ?= $(BUILD)/flush_status
+FLUSH_STATUS_CASES := tests/cases/flush_status
+FLUSH_STATUS_TESTS := two_flush flush_after_ahb_reset
+FLUSH_STATUS_RATIOS := 4 5.5 10
+FLUSH_STATUS_FILES := tb/fakeregfile_64x64.sv tb/ICGx2_ASAP7_75t_R.sv tb/TIEHIx1_ASAP7_75t_R.sv tb/TIELOx1_ASAP7_75t_R.sv tb/vsc_tb_pkg.sv \
+	tb/vsc_tb_stream.sv tb/vsc_tb_l2.sv tb/vsc_tb_flush_status.sv
+
+bench-flush-status:
+	@rm -rf $(FLUSH_STATUS_WORK) && mkdir -p $(FLUSH_STATUS_WORK)
+	@good=0; runs=0; \
+	for change in design $(notdir $(wildcard $(FLUSH_STATUS_CASES)/*.patch)); do \
+	  copy=$(FLUSH_STATUS_WORK)/$${change%.patch}; \
+	  mkdir -p $$copy && cp -r rtl $$copy/; \
+	  if [ $$change != design ] && ! patch -p1 -d $$copy --quiet < $(FLUSH_STATUS_CASES)/$$change; then \
+	    echo "flush status: $$change does not apply to rtl"; runs=$$((runs + 1)); continue; \
+	  fi; \
+	  { echo $$copy/rtl/vsc_pkg.sv; ls $$copy/rtl/*.sv | grep -v /vsc_pkg.sv; printf '%s\n' $(FLUSH_STATUS_FILES); } > $$copy/files.f; \
+	  for test in $(FLUSH_STATUS_TESTS); do \
+	    for ratio in $(FLUSH_STATUS_RATIOS); do \
+	      runs=$$((runs + 1)); label="$${change%.patch} +test=$$test +hclk_ratio=$$ratio"; log=$$copy/$${test}_$$ratio.log; \
+	      tools/simulate.sh --log $$log vsc_tb_flush_status $$copy/files.f +test=$$test +hclk_ratio=$$ratio +period_ns=1 > /dev/null; \
+	      status=$$?; \
+	      verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	      errors=$$(grep -c ' ERROR ' $$log); \
+	      early=$$(grep -c ' ERROR .* reads FLUSH_DONE 1 ' $$log); \
+	      own=$$(grep -c "test $$test failed with [0-9]* errors" $$log); \
+	      if [ $$change = design ]; then \
+	        if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$errors -eq 0 ]; then \
+	          good=$$((good + 1)); echo "flush status: $$label: passes, $$(grep -h -m1 ' trials, ' $$log | sed 's/^.*: //')"; \
+	        else \
+	          echo "flush status: $$label: expected to pass, exit $$status, $$errors errors, see $$log"; \
+	        fi; \
+	      elif [ $$status -ne 0 ] && [ "$$verdict" = "BENCH FAIL" ] && [ $$early -gt 0 ] && [ $$own -gt 0 ]; then \
+	        good=$$((good + 1)); \
+	        echo "flush status: $$label: caught, $$(grep -h 'early in' $$log | sed 's/^.*: //')"; \
+	        echo "flush status: $$label: $$(grep -h -m1 ' ERROR .* reads FLUSH_DONE 1 ' $$log | sed 's/^.* ERROR //')"; \
+	      elif [ "$$verdict" = "BENCH PASS" ]; then \
+	        echo "flush status: $$label: the bench passes on this change"; \
+	      else \
+	        echo "flush status: $$label: fails, but without FLUSH_DONE read early and the bench's error, see $$log"; \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
+	if [ $$good -eq $$runs ]; then echo "PASS flush status: $$good of $$runs runs as listed"; \
+	else echo "FAIL flush status: $$good of $$runs runs as listed"; exit 1; fi
+
 # Proof that top mutant #109 (the count term of the close order match stuck
 # at 1) changes nothing, in the bank's CAM and close logic at 8 and 16
 # entries, by k-induction with five invariants of the order list. A cover
@@ -200,7 +253,7 @@ early-top: build/synth/vsc_top/synth.v
 # The steps run side by side, each into its own log under build/ci, and the
 # logs are printed in the order of CI_STEPS once every step has ended. Each
 # step is counted, so that a failed step never hides behind a later one.
-CI_STEPS ?= lock bench-top bench-bank bench-drain-order bench-bank-order bank-place bank-check floorplan-selftest bank-equiv early-bank early-top top-check-placed
+CI_STEPS ?= lock bench-top bench-bank bench-drain-order bench-bank-order bench-flush-status bank-place bank-check floorplan-selftest bank-equiv early-bank early-top top-check-placed
 CI_JOBS ?= 4
 CI_DIR := $(BUILD)/ci
 
