@@ -328,17 +328,23 @@ sign-off scripts.
        ``make idle-report``
    * - D5
      - After both resets, or a short ``hresetn``, a status image taken before
-       the reset can arrive after it. FLUSH_DONE then compares the image's
-       flush toggle with the one that the AHB reset cleared and reads 0,
-       where the interface said that it reads 1 after ``hresetn``.
-     - low
-     - The interface states it: FLUSH_DONE is stale like BUSY while
-       CORE_IN_RESET reads 1, and can read 0 after a short ``hresetn`` until
-       status taken after the core has taken the new configuration arrives.
-       The RTL is unchanged.
-     - the bench's order of tests in ``designs/vsc_top_1_1.json`` keeps
-       ``credit_error_core_reset`` ahead of ``core_reset_source``; no bench
-       case reads FLUSH_DONE in that window
+       the reset can arrive after it. FLUSH_DONE compared the image's flush
+       toggle with the one that the AHB reset cleared, so it read 0 where the
+       interface said that it reads 1 after ``hresetn``, and a FLUSH written
+       in the first few ``hclk`` cycles after the release read 1 before its
+       lines had left. Two FLUSH writes five to seven ``hclk`` cycles apart met an
+       image taken before the core took the first, which the two toggles
+       matched, and also read 1 early.
+     - high
+     - FLUSH_DONE no longer compares toggles. The AHB side counts status
+       images that arrive while CFG_PENDING is 0, and reads FLUSH_DONE from
+       the second one after the last FLUSH that it sent, which was taken after
+       the core took that FLUSH at any clock ratio. A core reset restarts the
+       count of a FLUSH still waiting, and ``hresetn`` leaves none waiting.
+     - ``+test=two_flush`` and ``+test=flush_after_ahb_reset`` of the flush
+       status bench at ``hclk`` periods of 4, 5.5 and 10 ``clk`` periods;
+       ``make bench-flush-status`` also sees both fail on the toggle
+       comparison
    * - D6
      - After a short core reset, a STATUS read in the first ``hclk`` cycle in
        which CORE_IN_RESET reads 1 showed CFG_PENDING 0, where the interface
