@@ -229,9 +229,10 @@ Descriptor port
      - 16
      - Number of elements.
 
-The handshake follows the lane port's rules. The collector holds up to four
-descriptors. Element ``i`` is stored at ``base + i*stride``, with the stride
-sign-extended and the sum taken modulo 2^40. A descriptor uses
+The handshake follows the lane port's rules. The collector takes up to five
+descriptors ahead of their lane transfers: four in its queue and one in the
+first pipeline stage. Element ``i`` is stored at ``base + i*stride``, with the
+stride sign-extended and the sum taken modulo 2^40. A descriptor uses
 ``ceil(vl*EW/256)`` lane transfers, and they follow the previous descriptor's
 transfers on the lane port. Descriptors and transfers may arrive in any relative
 timing. A transfer that arrives before its descriptor waits, and the lane port
@@ -275,8 +276,8 @@ With enough L2 credits (section L2 port) and no bank short of free entries:
   takes one cycle. A misaligned descriptor with ``vl`` 0 takes one cycle, as
   an empty one does.
 - No cycle is lost between two descriptors if the next one is taken at the
-  latest at the edge that takes the last transfer of the one before.
-  Otherwise at least one cycle is lost.
+  latest at the edge that takes the last transfer of the one before. A later
+  descriptor can cost a cycle.
 - A unit-stride store whose end address is not a multiple of 32, and whose
   residue does not carry into the next descriptor, takes one more cycle after
   its last transfer. A stream of one-transfer descriptors of that kind is
@@ -545,7 +546,9 @@ received it, and so of every store taken before the write.
    Transfers still waiting for their descriptor, and a descriptor still waiting
    for transfers, stay in their queues and are not part of the flush.
 5. FLUSH_DONE reads 1 once status taken after that point has reached ``hclk``
-   (section Crossings).
+   (section Crossings). Of the status images that arrive after CFG_PENDING has
+   fallen, the first is not counted, because it can have been taken before the
+   core took the FLUSH.
 
 To empty the collector, write FLUSH and read STATUS until FLUSH_DONE reads 1.
 The ports stay closed for as long as the lines take to drain, which is up to
@@ -604,11 +607,9 @@ STATUS and counters
   back behind it, has completed and status taken after it has arrived. It
   reads 1 after ``hresetn``, and 0 while status shows the core still completing
   a flush that it took before the AHB reset. It is taken from the status image
-  like BUSY, so it is stale while CORE_IN_RESET reads 1. An image taken before
-  a short ``hresetn`` can also arrive just after it. It still shows the flush
-  toggle that the AHB reset cleared on this side, so FLUSH_DONE can read 0
-  until status taken after the core has taken the configuration sent at the
-  release has arrived.
+  like BUSY, so it is stale while CORE_IN_RESET reads 1. A FLUSH still waiting
+  when the core is reset keeps FLUSH_DONE at 0 until the core has taken it
+  after the reset and it has completed.
 - CREDIT_ERROR (from release 1.1) reads 1 once status taken after a dropped L2
   credit has arrived (section Credits). Only ``rst_n`` clears it. Traffic,
   register writes, FLUSH and ``hresetn`` leave it set in the core.
@@ -639,6 +640,9 @@ Crossings
      - ``hclk`` to ``clk``
      - The core uses the new values at most 12 ``hclk`` plus 12 ``clk`` cycles
        after the data phase of the write. CFG_PENDING reads 1 until then.
+       For a write with no later write on its way, CFG_PENDING reads 0 again
+       at most 4 ``hclk`` cycles after the core takes the image, once the
+       acknowledge has returned through two ``hclk`` flops.
    * - status image
      - ``clk`` to ``hclk``
      - A read returns BUSY, CREDIT_ERROR and counters at most 16 ``hclk``

@@ -133,7 +133,10 @@ in view for the residue carry decision below.
 X1 to S1 advance together under one enable, which is low while S1 holds a beat
 whose bank has no credit. The enable is computed from registers only, because
 it reaches some 1,600 flops across the west end of the spine. The lane queue
-pops when X1 takes a new transfer.
+pops when X1 takes a new transfer. An idle X1 loads the head descriptor
+whether or not its transfer has come, and it issues the first step of the head
+at the edge that loads it, so a transfer taken with its descriptor, or after
+it, is in X1 at ``n+1``.
 
 The ninth cycle is used by one beat. When the residue of a unit-stride store
 does not carry into the next descriptor, X1 follows the last transfer with a
@@ -150,7 +153,10 @@ A unit-stride store whose base is not 32-byte aligned spills the top bytes of
 each rotated transfer into the next beat. X3 keeps them in the residue register
 and adds them to the next beat. When the last transfer of a unit-stride
 descriptor enters X1, X1 looks at the next descriptor in the descriptor queue.
-The residue carries into it when all of these hold in that cycle:
+A one-transfer store that an idle X1 issues at the edge that loads it has its
+next descriptor out of view and always flushes its residue. A descriptor can
+wait behind it then only after an empty one. The residue carries into the next
+descriptor when all of these hold in that cycle:
 
 - the next descriptor is in the queue,
 - it is unit-stride, not misaligned, and has ``vl`` > 0,
@@ -160,8 +166,8 @@ The residue carries into it when all of these hold in that cycle:
 
 A strip-mined loop of unit-stride stores whose base is not a multiple of 32
 then moves one beat a cycle. Otherwise, when the end address is not a multiple
-of 32, X1 inserts one flush pseudo beat right after the last transfer. It carries no bytes and the end address, so X3
-sends out the residue alone.
+of 32, X1 inserts one flush pseudo beat right after the last transfer. It
+carries no bytes and the end address, so X3 sends out the residue alone.
 
 A carried residue must not wait for the next store's lane data, which can be
 late for any length of time, for example when the vector processor makes it
@@ -491,12 +497,18 @@ can issue nothing from what the queues hold, X2 to S2 and the residue register
 are empty, no bank is busy, and the arbiter, the gather chain and the L2
 output register are empty. Completion is judged from registered state one
 edge after the readies have fallen, since one more transfer can be taken at
-that edge. The status image carries the core's flush toggle and the level, and
-the ``hclk`` side reads FLUSH_DONE as 1 when the toggle equals its own, no
-flush is running and none is held back. The FLUSH write changes the ``hclk``
-toggle at once, so no snapshot from before it reads as done.
+that edge. The status image carries the level. The ``hclk`` side counts the
+status images that arrive while CFG_PENDING is 0, from each FLUSH that it sends
+and again after a core reset while a FLUSH waits, and reads FLUSH_DONE as 1
+once two have arrived, the last shows no flush running and none is held back.
+The first image that arrives after CFG_PENDING falls can have been taken just
+before the core took the FLUSH. The second was requested only after the first
+was acknowledged, so at any clock ratio it was taken after the core took the
+FLUSH and its level shows that flush. ``hresetn`` leaves no FLUSH waiting, and
+the core takes no image sent after an AHB reset before that reset has reached
+it.
 
-The status image (flush toggle, flush level, busy and four 32-bit counters,
+The status image (flush level, busy and four 32-bit counters,
 and from release 1.1 the credit error flag) returns to ``hclk`` by the
 same handshake, continuously. The counters register their event pulses before
 counting, because the pulses come from both ends of the spine, so a count lags
