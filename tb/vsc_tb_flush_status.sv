@@ -50,6 +50,7 @@ module vsc_tb_flush_status;
   real period_ns = 1.0;
   real hclk_ratio = 4.0;
   real hclk_slip_ns = 0.0;
+  real slip_step = 0.25;
   string test_name = "two_flush";
   longint watchdog_cycles = 200000;
   longint hcycle = 0;
@@ -113,10 +114,19 @@ module vsc_tb_flush_status;
     $finish;
   endtask
 
-  // Lengthen the next hclk half period by a quarter of a clk period, so that each trial meets clk at the next of
-  // four phases. Edges of the two clocks still never meet.
+  // Lengthen the next hclk half period by slip_step clk periods, a quarter unless a test sets it, so that each trial
+  // meets clk at the next phase. Edges of the two clocks still never meet.
   task automatic slip_hclk();
-    hclk_slip_ns = period_ns * 0.25;
+    hclk_slip_ns = period_ns * slip_step;
+  endtask
+
+  // Slip hclk by a sixteenth of a clk period each trial from now on. Move it half a step off that grid once first,
+  // so that edges of the two clocks never meet at any ratio in use.
+  task automatic use_fine_slip();
+    hclk_slip_ns = period_ns / 32.0;
+    repeat (2)
+      @(posedge hclk);
+    slip_step = 1.0 / 16.0;
   endtask
 
   // AHB master
@@ -406,6 +416,27 @@ module vsc_tb_flush_status;
     end
   endtask
 
+  // FLUSH at each phase of the status handshake: one FLUSH write, then ID and STATUS, with hclk slipped by a
+  // sixteenth of a clk period each trial over a whole hclk period, and the write started 0 to 11 hclk cycles after the
+  // lines settle. A status snapshot started at the clk edge after the core takes the FLUSH shows no flush running
+  // and arrives after CFG_PENDING falls.
+  task automatic test_flush_phase();
+    int steps;
+    longint ended[$];
+    start_run();
+    hold_lines_open();
+
+    use_fine_slip();
+
+    steps = int'($ceil(16.0 * hclk_ratio));
+    for (int step = 0; step < steps; step++) begin
+      for (int delay = 0; delay < 12; delay++) begin
+        begin_trial($sformatf("FLUSH at phase %0d/16, delay %0d", step, delay), delay);
+        flush_and_poll(1'b0, ended);
+      end
+    end
+  endtask
+
   // main sequence
   // Assert rst_n by a falling edge just after time 0, since the reset synchronizer clears only on the edge.
   initial begin
@@ -446,6 +477,7 @@ module vsc_tb_flush_status;
     case (test_name)
       "two_flush": test_two_flush();
       "flush_after_ahb_reset": test_flush_after_ahb_reset();
+      "flush_phase": test_flush_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
