@@ -62,6 +62,18 @@ module vsc_tb_flush_status;
   bit flush_written = 1'b0;
   string trial_name = "";
 
+  // lines stored after a core reset, and the core's hold of the FLUSH
+  address_t reset_line[LINES];
+  int reset_store[LINES];
+  int reset_lines_queued = 0;
+  bit reset_trial = 1'b0;
+  logic flush_reference;
+  bit flush_taken = 1'b0;
+  bit flush_started = 1'b0;
+  longint flush_start_cycle = 0;
+  longint reset_cycle = 0;
+  longint release_cycle = 0;
+
   // check counts
   int trials = 0;
   int early_done_trials = 0;
@@ -86,6 +98,18 @@ module vsc_tb_flush_status;
 
   always @(posedge hclk)
     hcycle <= hcycle + 1;
+
+  // Watch inside the design for the core taking and starting the FLUSH of a core reset trial, because the ports show
+  // neither against the reset. The core's reference toggle changes when it takes the FLUSH, even when the reset then
+  // cancels it, and the flush request marks the edge before which stores belong to the flush.
+  always @(posedge clk) begin
+    if (reset_trial && flush_written && !flush_taken && dut.u_cfg_cdc.flush_base_q !== flush_reference)
+      flush_taken = 1'b1;
+    if (reset_trial && flush_written && !flush_started && dut.u_flush_control.request === 1'b1) begin
+      flush_started = 1'b1;
+      flush_start_cycle = cycle - 1;
+    end
+  end
 
   // Check the slave response on every hclk edge out of reset
   always @(posedge hclk) begin
@@ -210,40 +234,64 @@ module vsc_tb_flush_status;
   endtask
 
   // FLUSH_DONE check
+  function automatic bit on_l2_port(address_t line);
+    for (longint beat = trial_mark; beat < l2_beats; beat++) begin
+      if (l2_beat_addr[beat] == line)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Count the trial's lines not yet seen on the L2 port.
   function automatic int lines_missing();
     int missing;
     missing = 0;
-    foreach (trial_line[k]) begin
-      bit found;
-      found = 1'b0;
-      for (longint beat = trial_mark; beat < l2_beats && !found; beat++)
-        found = l2_beat_addr[beat] == trial_line[k];
-      missing += !found;
+    foreach (trial_line[k])
+      missing += !on_l2_port(trial_line[k]);
+    return missing;
+  endfunction
+
+  // Count the lines stored after a core reset that the FLUSH must send but that are not yet on the L2 port. Those are
+  // the lines taken before the core started the FLUSH, and none when it took the FLUSH before the reset.
+  function automatic int reset_lines_missing();
+    int missing;
+    missing = 0;
+    if (!flush_started)
+      return 0;
+    for (int k = 0; k < reset_lines_queued; k++) begin
+      if (store_done_cycle.exists(reset_store[k]) && store_done_cycle[reset_store[k]] < flush_start_cycle)
+        missing += !on_l2_port(reset_line[k]);
     end
     return missing;
   endfunction
 
   // After the FLUSH write of a trial, FLUSH_DONE must read 0 while a line of the trial is missing, and while
-  // CFG_PENDING shows that the core has not yet taken the latest FLUSH. No other register is written then.
+  // CFG_PENDING shows that the core has not yet taken the latest FLUSH. No other register is written then. After a
+  // core reset CFG_PENDING also waits for the image sent at the release, so the core's own copy of the flush toggle
+  // tells instead whether it has taken the FLUSH.
   function automatic void check_status(logic [31:0] status, string what);
     int missing;
+    bit waiting;
     status_reads++;
     if (!flush_written || !status[3])
       return;
-    missing = lines_missing();
-    if (missing == 0 && !status[2])
+    missing = reset_trial ? reset_lines_missing() : lines_missing();
+    waiting = reset_trial ? !flush_taken : status[2];
+    if (missing == 0 && !waiting)
       return;
     early_done_reads++;
     if (!early_done_seen)
       early_done_trials++;
     early_done_seen = 1'b1;
-    if (missing > 0)
+    if (missing > 0 && reset_trial)
+      fail($sformatf("%s: STATUS %h %s reads FLUSH_DONE 1 with %0d lines stored after the core reset and before the flush started not yet on the L2 port",
+                     trial_name, status, what, missing));
+    else if (missing > 0)
       fail($sformatf("%s: STATUS %h %s reads FLUSH_DONE 1 with %0d of %0d lines stored before the FLUSH write not yet on the L2 port",
                      trial_name, status, what, missing, LINES));
     else
-      fail($sformatf("%s: STATUS %h %s reads FLUSH_DONE 1 with CFG_PENDING 1, before the core has taken the FLUSH",
-                     trial_name, status, what));
+      fail($sformatf("%s: STATUS %h %s reads FLUSH_DONE 1 before the core has taken the FLUSH", trial_name, status,
+                     what));
   endfunction
 
   task automatic read_status(output logic [31:0] status, input string what);
@@ -437,6 +485,108 @@ module vsc_tb_flush_status;
     end
   endtask
 
+  // Assert rst_n just after a clk edge for four edges, release it in step with clk, and store one partial line in
+  // each of 16 new lines at once.
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+    begin_phase();
+    repeat (4)
+      @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    trial_mark = l2_beats;
+    foreach (reset_line[k]) begin
+      reset_line[k] = address_t'(40'h80_0000 + 40'(trials * 'h1000) + 40'(k * 64));
+      reset_store[k] = store_count;
+      queue_unit(40'h80_0000 + 40'(trials * 'h1000) + 40'(k * 64), EW64, 2, 100);
+    end
+    reset_lines_queued = LINES;
+  endtask
+
+  // Core reset around the FLUSH: a FLUSH write, ID and STATUS, then STATUS polls, while rst_n falls offset clk edges
+  // after the write starts. Stores taken before the reset are lost. Lines stored after it and before the core
+  // starts the FLUSH must reach the L2 before FLUSH_DONE reads 1. A second FLUSH then sends every line stored
+  // after the reset.
+  task automatic core_reset_trial(input int offset);
+    int polls;
+    logic [31:0] data[$];
+    longint ended[$];
+    flush_reference = dut.u_cfg_cdc.flush_base_q;
+    flush_taken = 1'b0;
+    flush_started = 1'b0;
+    reset_lines_queued = 0;
+    reset_trial = 1'b1;
+    add_transfer(WRITE, REG_CTRL, 32'h1);
+    add_transfer(READ, REG_ID);
+    add_transfer(READ, REG_STATUS);
+    flush_written = 1'b1;
+    fork
+      begin
+        logic [31:0] status;
+        bit done;
+        send_burst(1'b0, data, ended);
+        if (data[1] !== BLOCK_ID)
+          fail($sformatf("%s: ID reads %h", trial_name, data[1]));
+        check_status(data[2], "after the FLUSH write and ID");
+        done = data[2][3];
+        polls = 0;
+        while (polls < 200 && !done) begin
+          read_status(status, "while polling");
+          done = status[3];
+          polls++;
+        end
+        if (!done)
+          fail($sformatf("%s: FLUSH_DONE never reads 1 in 200 polls", trial_name));
+      end
+      begin
+        repeat (offset)
+          @(posedge clk);
+        pulse_core_reset();
+      end
+    join
+    if (!flush_taken)
+      $display("[%0d] %s: rst_n low from edge %0d to %0d, FLUSH not taken, FLUSH_DONE read 1 after %0d polls", cycle,
+               trial_name, reset_cycle, release_cycle, polls);
+    else if (!flush_started)
+      $display("[%0d] %s: rst_n low from edge %0d to %0d, FLUSH taken and cancelled, FLUSH_DONE read 1 after %0d polls",
+               cycle, trial_name, reset_cycle, release_cycle, polls);
+    else
+      $display("[%0d] %s: rst_n low from edge %0d to %0d, flush started at edge %0d, FLUSH_DONE read 1 after %0d polls",
+               cycle, trial_name, reset_cycle, release_cycle, flush_start_cycle, polls);
+    reset_trial = 1'b0;
+    flush_written = 1'b0;
+
+    // send the lines stored after the reset
+    wait_stream_idle();
+    wait_config_taken();
+    trial_line = reset_line;
+    trial_name = {trial_name, ", second FLUSH"};
+    early_done_seen = 1'b0;
+    flush_and_poll(1'b0, ended);
+  endtask
+
+  // Core reset at each clk edge from the start of the FLUSH write until well after the core has taken it, four
+  // times over with hclk slipped by a sixteenth of a clk period each trial.
+  task automatic test_core_reset_flush();
+    int reach;
+    start_run();
+    hold_lines_open();
+
+    use_fine_slip();
+
+    reach = int'(3.0 * hclk_ratio) + 12;
+    for (int round = 0; round < 4; round++) begin
+      for (int offset = 0; offset <= reach; offset++) begin
+        begin_trial($sformatf("core reset %0d clk edges after the FLUSH write starts, round %0d", offset, round), round);
+        core_reset_trial(offset);
+      end
+    end
+  endtask
+
   // main sequence
   // Assert rst_n by a falling edge just after time 0, since the reset synchronizer clears only on the edge.
   initial begin
@@ -478,6 +628,7 @@ module vsc_tb_flush_status;
       "two_flush": test_two_flush();
       "flush_after_ahb_reset": test_flush_after_ahb_reset();
       "flush_phase": test_flush_phase();
+      "core_reset_flush": test_core_reset_flush();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
