@@ -27,7 +27,7 @@ help:
 	@echo "make model       protocol and pipeline models"
 	@echo "make bench-drain-order  drains through one gather column, on the sources and mutated copies"
 	@echo "make bench-bank-order   close order of one bank, on the sources and a mutated copy"
-	@echo "make bench-flush-status FLUSH_DONE against stale status, on the sources and the old RTL"
+	@echo "make bench-flush-status FLUSH_DONE against stale status, on the sources and mutated copies"
 	@echo "make close-order-proof  proof of the close order's count term at 8 and 16 entries"
 	@echo "make handoff     views of both levels for chip integration"
 	@echo "make release     release bars of both levels, after make signoff"
@@ -141,57 +141,70 @@ bench-bank-order:
 	if [ $$good -eq $$runs ]; then echo "PASS bank order: $$good of $$runs runs as listed"; \
 	else echo "FAIL bank order: $$good of $$runs runs as listed"; exit 1; fi
 
-# FLUSH_DONE against stale status images, simulated in four states at three
-# clock ratios on a copy of the sources and on a copy with each patch of the
-# case folder applied. The sources must pass every run. Every patched copy
-# must fail every run with FLUSH_DONE read 1 early and the bench's own error,
-# so a crash or a time-out is not a catch.
+# FLUSH_DONE against stale status images, simulated in four states on a copy
+# of the sources and on a copy with each patch of the case folder applied.
+# Each run is a test, an hclk period in clk periods and a clk period in ns.
+# The sources must pass every run. Each patched copy must be caught by at
+# least one run, with FLUSH_DONE read 1 early and the bench's own error, so a
+# crash or a time-out is not a catch, and no run on it may fail otherwise.
+# A patch listed as a survivor changes nothing that the interface specifies,
+# so no run may catch it, and the target fails once one does.
 FLUSH_STATUS_WORK ?= $(BUILD)/flush_status
 FLUSH_STATUS_CASES := tests/cases/flush_status
-FLUSH_STATUS_TESTS := two_flush flush_after_ahb_reset
-FLUSH_STATUS_RATIOS := 4 5.5 10
+FLUSH_STATUS_RUNS := two_flush:4:1 two_flush:5.5:1 two_flush:10:1 \
+	flush_after_ahb_reset:4:1 flush_after_ahb_reset:5.5:1 flush_after_ahb_reset:10:1 \
+	flush_phase:0.4:10 flush_phase:0.8:5 \
+	core_reset_flush:0.4:10 core_reset_flush:1:4 core_reset_flush:4:1 core_reset_flush:10:1
+FLUSH_STATUS_SURVIVORS := no_core_reset_restart
 FLUSH_STATUS_FILES := tb/fakeregfile_64x64.sv tb/ICGx2_ASAP7_75t_R.sv tb/TIEHIx1_ASAP7_75t_R.sv tb/TIELOx1_ASAP7_75t_R.sv tb/vsc_tb_pkg.sv \
 	tb/vsc_tb_stream.sv tb/vsc_tb_l2.sv tb/vsc_tb_flush_status.sv
 
 bench-flush-status:
 	@rm -rf $(FLUSH_STATUS_WORK) && mkdir -p $(FLUSH_STATUS_WORK)
-	@good=0; runs=0; \
+	@good=0; checks=0; \
 	for change in design $(notdir $(wildcard $(FLUSH_STATUS_CASES)/*.patch)); do \
-	  copy=$(FLUSH_STATUS_WORK)/$${change%.patch}; \
+	  name=$${change%.patch}; copy=$(FLUSH_STATUS_WORK)/$$name; \
 	  mkdir -p $$copy && cp -r rtl $$copy/; \
 	  if [ $$change != design ] && ! patch -p1 -d $$copy --quiet < $(FLUSH_STATUS_CASES)/$$change; then \
-	    echo "flush status: $$change does not apply to rtl"; runs=$$((runs + 1)); continue; \
+	    echo "flush status: $$change does not apply to rtl"; checks=$$((checks + 1)); continue; \
 	  fi; \
 	  { echo $$copy/rtl/vsc_pkg.sv; ls $$copy/rtl/*.sv | grep -v /vsc_pkg.sv; printf '%s\n' $(FLUSH_STATUS_FILES); } > $$copy/files.f; \
-	  for test in $(FLUSH_STATUS_TESTS); do \
-	    for ratio in $(FLUSH_STATUS_RATIOS); do \
-	      runs=$$((runs + 1)); label="$${change%.patch} +test=$$test +hclk_ratio=$$ratio"; log=$$copy/$${test}_$$ratio.log; \
-	      tools/simulate.sh --log $$log vsc_tb_flush_status $$copy/files.f +test=$$test +hclk_ratio=$$ratio +period_ns=1 > /dev/null; \
-	      status=$$?; \
-	      verdict=$$(grep '^BENCH ' $$log | tail -1); \
-	      errors=$$(grep -c ' ERROR ' $$log); \
-	      early=$$(grep -c ' ERROR .* reads FLUSH_DONE 1 ' $$log); \
-	      own=$$(grep -c "test $$test failed with [0-9]* errors" $$log); \
-	      if [ $$change = design ]; then \
-	        if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$errors -eq 0 ]; then \
-	          good=$$((good + 1)); echo "flush status: $$label: passes, $$(grep -h -m1 ' trials, ' $$log | sed 's/^.*: //')"; \
-	        else \
-	          echo "flush status: $$label: expected to pass, exit $$status, $$errors errors, see $$log"; \
-	        fi; \
-	      elif [ $$status -ne 0 ] && [ "$$verdict" = "BENCH FAIL" ] && [ $$early -gt 0 ] && [ $$own -gt 0 ]; then \
-	        good=$$((good + 1)); \
-	        echo "flush status: $$label: caught, $$(grep -h 'early in' $$log | sed 's/^.*: //')"; \
-	        echo "flush status: $$label: $$(grep -h -m1 ' ERROR .* reads FLUSH_DONE 1 ' $$log | sed 's/^.* ERROR //')"; \
-	      elif [ "$$verdict" = "BENCH PASS" ]; then \
-	        echo "flush status: $$label: the bench passes on this change"; \
-	      else \
-	        echo "flush status: $$label: fails, but without FLUSH_DONE read early and the bench's error, see $$log"; \
-	      fi; \
-	    done; \
+	  caught=0; odd=0; \
+	  for run in $(FLUSH_STATUS_RUNS); do \
+	    test=$${run%%:*}; rest=$${run#*:}; ratio=$${rest%%:*}; period=$${rest#*:}; \
+	    label="$$name +test=$$test +hclk_ratio=$$ratio +period_ns=$$period"; log=$$copy/$${test}_$${ratio}_$$period.log; \
+	    tools/simulate.sh --log $$log vsc_tb_flush_status $$copy/files.f +test=$$test +hclk_ratio=$$ratio +period_ns=$$period > /dev/null; \
+	    status=$$?; \
+	    verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	    errors=$$(grep -c ' ERROR ' $$log); \
+	    early=$$(grep -c ' ERROR .* reads FLUSH_DONE 1 ' $$log); \
+	    own=$$(grep -c "test $$test failed with [0-9]* errors" $$log); \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$errors -eq 0 ]; then \
+	      echo "flush status: $$label: passes, $$(grep -h -m1 ' trials, ' $$log | sed 's/^.*: //')"; \
+	      if [ $$change = design ]; then good=$$((good + 1)); fi; \
+	    elif [ $$change != design ] && [ $$status -ne 0 ] && [ "$$verdict" = "BENCH FAIL" ] && [ $$early -gt 0 ] && [ $$own -gt 0 ]; then \
+	      caught=$$((caught + 1)); \
+	      echo "flush status: $$label: caught, $$(grep -h 'early in' $$log | sed 's/^.*: //')"; \
+	      echo "flush status: $$label: $$(grep -h -m1 ' ERROR .* reads FLUSH_DONE 1 ' $$log | sed 's/^.* ERROR //')"; \
+	    else \
+	      odd=$$((odd + 1)); \
+	      echo "flush status: $$label: fails, exit $$status, $$errors errors, $$early with FLUSH_DONE read early, see $$log"; \
+	    fi; \
+	    if [ $$change = design ]; then checks=$$((checks + 1)); fi; \
 	  done; \
+	  if [ $$change = design ]; then continue; fi; \
+	  checks=$$((checks + 1)); \
+	  if echo " $(FLUSH_STATUS_SURVIVORS) " | grep -q " $$name "; then \
+	    if [ $$caught -eq 0 ] && [ $$odd -eq 0 ]; then good=$$((good + 1)); echo "flush status: $$name survives every run, as listed"; \
+	    else echo "flush status: $$name is listed as a survivor but $$caught runs catch it and $$odd fail otherwise"; fi; \
+	  elif [ $$caught -gt 0 ] && [ $$odd -eq 0 ]; then \
+	    good=$$((good + 1)); echo "flush status: $$name caught by $$caught runs"; \
+	  else \
+	    echo "flush status: $$name caught by $$caught runs, $$odd runs fail otherwise"; \
+	  fi; \
 	done; \
-	if [ $$good -eq $$runs ]; then echo "PASS flush status: $$good of $$runs runs as listed"; \
-	else echo "FAIL flush status: $$good of $$runs runs as listed"; exit 1; fi
+	if [ $$good -eq $$checks ]; then echo "PASS flush status: $$good of $$checks checks as listed"; \
+	else echo "FAIL flush status: $$good of $$checks checks as listed"; exit 1; fi
 
 # Proof that top mutant #109 (the count term of the close order match stuck
 # at 1) changes nothing, in the bank's CAM and close logic at 8 and 16

@@ -160,11 +160,13 @@ plusargs = ["+test=after_power_on", "+test=steady", "+test=after_core_reset"]
 
 # FLUSH_DONE against stale status images
 # Two FLUSH writes five to seven hclk cycles apart, and a FLUSH soon after a
-# one-edge hresetn, at hclk periods of 4, 5.5 and 10 clk periods. Every
-# STATUS read after the write must show FLUSH_DONE 0 until the lines stored
-# before it have reached the L2 port. Its kills count for the mutants check,
-# but not at a release.
+# one-edge hresetn, at hclk periods of 4, 5.5 and 10 clk periods. One FLUSH at
+# each phase of the status handshake with hclk 250 MHz and clk 100 or
+# 200 MHz. A core reset at each clk edge around the core taking the FLUSH. Every
+# STATUS read after the write must show FLUSH_DONE 0 until the lines that the
+# FLUSH must send have reached the L2 port. Its kills count for the mutants
+# check, but not at a release.
 [[extra_bench]]
 top = "vsc_tb_flush_status"
 files = ["tb/vsc_tb_pkg.sv", "tb/vsc_tb_stream.sv", "tb/vsc_tb_l2.sv", "tb/vsc_tb_flush_status.sv"]
-plusargs = ["+test=two_flush +hclk_ratio=4", "+test=two_flush +hclk_ratio=5.5", "+test=two_flush +hclk_ratio=10", "+test=flush_after_ahb_reset +hclk_ratio=4", "+test=flush_after_ahb_reset +hclk_ratio=5.5", "+test=flush_after_ahb_reset +hclk_ratio=10"]
+plusargs = ["+test=two_flush +hclk_ratio=4", "+test=two_flush +hclk_ratio=5.5", "+test=two_flush +hclk_ratio=10", "+test=flush_after_ahb_reset +hclk_ratio=4", "+test=flush_after_ahb_reset +hclk_ratio=5.5", "+test=flush_after_ahb_reset +hclk_ratio=10", "+test=flush_phase +hclk_ratio=0.4 +period_ns=10", "+test=flush_phase +hclk_ratio=0.8 +period_ns=5", "+test=core_reset_flush +hclk_ratio=0.4 +period_ns=10", "+test=core_reset_flush +hclk_ratio=1 +period_ns=4", "+test=core_reset_flush +hclk_ratio=4", "+test=core_reset_flush +hclk_ratio=10"]
