@@ -343,9 +343,11 @@ sign-off scripts.
        the core took that FLUSH at any clock ratio. A core reset restarts the
        count of a FLUSH still waiting, and ``hresetn`` leaves none waiting.
      - ``+test=two_flush`` and ``+test=flush_after_ahb_reset`` of the flush
-       status bench at ``hclk`` periods of 4, 5.5 and 10 ``clk`` periods;
-       ``make bench-flush-status`` also sees both fail on the toggle
-       comparison
+       status bench at ``hclk`` periods of 4, 5.5 and 10 ``clk`` periods, and
+       ``+test=flush_phase`` at 0.4 and 0.8 and ``+test=core_reset_flush``;
+       ``make bench-flush-status`` sees the toggle comparison and a count of
+       one image fail. Without the count's restart by a core reset, every run
+       still passes, and that copy stays listed as a survivor.
    * - D6
      - After a short core reset, a STATUS read in the first ``hclk`` cycle in
        which CORE_IN_RESET reads 1 showed CFG_PENDING 0, where the interface
