@@ -55,3 +55,5 @@ top_28_lvt_trunk,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,
 bank_19_clean,2026-12-21,vsc_bank,final,26551,4245.1,55.8,0.011,0.000,0.009,0,0,"run clean_1_3: one make signoff from a clean checkout of f3adf53 with --record: SIGNOFF PASS (28 checks); leakage floor 10.5 ps with the open extraction; four spare clusters, chains 3,016 flops each; mutants 30 of 30 (28 by the own bench)"
 top_29_clean,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,"run clean_1_3: SIGNOFF PASS (29 checks); DEF identical to top_28_lvt_trunk; own checks 9 of 10 (hand-off Liberty gap 8.6 ps at SS on scan_in[3], 8 ps allowed, pending); idle 10.7% SS, 9.0% TT, 9.0% FF; insertion 504.9 ps, skew 54.6 ps; flat setup +5.1 ps, hold +8.9 ps"
 release_1_3,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,"run clean_1_3: make release as the last step of make signoff in the same clean build: SIGNOFF PASS vsc_bank (29 checks) and vsc_top (30 checks, record 19 items); make signoff 143 minutes, 7 of 8 steps (own checks 9 of 10)"
+top_30_graded_view,2026-12-22,vsc_top,final,31304,4684,80.4,0.011,0.000,0.012,0,0,"scratch layout on the RTL of release 1.3 with the bank's SS view written from the graded cells; bank DEF identical to bank_19_clean; sign-off without --record passed every check but the record (cell area); flat setup +8.3 ps on l2_active, hold +8.9 ps; hand-off Liberty gaps 6.3/5.9/5.2 ps at SS/TT/FF; insertion 454.7 ps, skew 62.7 ps"
+top_31_repairs,2026-12-22,vsc_top,final,36904,5072,80.8,0.011,0.000,0.011,0,0,"scratch layout with the FLUSH_DONE and X1 mends and the graded bank view; synthesis 20,135 cells; route repair 1.0 ps short of its margin at global route added 4,809 buffers; sign-off failed bench, gatesim, coverage and mutants on the locked test_age_threshold (tb/vsc_tb.sv line 1140), and levels and record on a bank sign-off taken from another build"
