@@ -309,14 +309,16 @@ close-order-proof:
 early-bank: build/vsc_bank/5_place.odb
 	signoff run signoff/vsc_bank.toml --early build/vsc_bank/5_place.def
 
+# The early top run times the banks by their views, so stop if there are none.
 early-top: build/synth/vsc_top/synth.v
+	@test -f $(ABSTRACT_DIR)/vsc_bank_SS.lib || { echo "early-top: no bank views in $(ABSTRACT_DIR); run make top-abstract or top-check-placed first"; exit 1; }
 	signoff run signoff/vsc_top.toml --early build/synth/vsc_top/synth.v
 
 # landing checks
 # The steps run side by side, each into its own log under build/ci, and the
 # logs are printed in the order of CI_STEPS once every step has ended. Each
 # step is counted, so that a failed step never hides behind a later one.
-CI_STEPS ?= lock bench-top bench-bank bench-drain-order bench-bank-order bench-beat-latency bench-flush-status bank-place bank-check floorplan-selftest bank-equiv early-bank early-top top-check-placed
+CI_STEPS ?= lock bench-top bench-bank bench-drain-order bench-bank-order bench-beat-latency bench-flush-status bank-place bank-check floorplan-selftest bank-equiv early-bank top-check-placed early-top
 CI_JOBS ?= 4
 CI_DIR := $(BUILD)/ci
 
@@ -350,6 +352,11 @@ top-check-placed:
 	$(MAKE) --no-print-directory top-check BANK_DB=build/vsc_bank/5_place.odb
 
 $(CI_PLACED:%=$(CI_DIR)/%.rc): $(CI_DIR)/bank-place.rc
+
+# The early top run reads the bank views that the placed top check writes.
+# Run side by side, it once found none, took the banks as unbuilt blocks with
+# no arcs and found the gather stages' address registers unconstrained.
+$(CI_DIR)/early-top.rc: $(CI_DIR)/top-check-placed.rc
 
 # Run one step into its log, keeping its exit status and seconds
 # The graded views are built once ahead of the steps, since most of them

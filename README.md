@@ -152,7 +152,7 @@ proved equal to the RTL (`bank-equiv`). The top is placed beside views of the
 placed bank and held to its chains, spare clusters, buffer row and revision
 ties (`top-check-placed`). The sign-off command's early run judges the placed
 bank's constraints and taps (`early-bank`) and the top's synthesized netlist
-(`early-top`). The top's mutants check is the longest step and sets CI's
+beside the placed bank's views that the top check wrote (`early-top`). The top's mutants check is the longest step and sets CI's
 time: 703 s for `make ci` on a clean clone of commit 581a0ee.
 
 Everything after the bank's placement and the top's scan stage is left to
