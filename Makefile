@@ -309,9 +309,10 @@ close-order-proof:
 early-bank: build/vsc_bank/5_place.odb
 	signoff run signoff/vsc_bank.toml --early build/vsc_bank/5_place.def
 
-# The early top run times the banks by their views, so stop if there are none.
+# The early top run times the banks by their views at every corner, so write
+# any that are missing from the placed bank first.
 early-top: build/synth/vsc_top/synth.v
-	@test -f $(ABSTRACT_DIR)/vsc_bank_SS.lib || { echo "early-top: no bank views in $(ABSTRACT_DIR); run make top-abstract or top-check-placed first"; exit 1; }
+	$(MAKE) --no-print-directory top-abstract BANK_DB=build/vsc_bank/5_place.odb
 	signoff run signoff/vsc_top.toml --early build/synth/vsc_top/synth.v
 
 # landing checks
@@ -353,9 +354,11 @@ top-check-placed:
 
 $(CI_PLACED:%=$(CI_DIR)/%.rc): $(CI_DIR)/bank-place.rc
 
-# The early top run reads the bank views that the placed top check writes.
-# Run side by side, it once found none, took the banks as unbuilt blocks with
-# no arcs and found the gather stages' address registers unconstrained.
+# The early top run writes its bank views after the placed top check has
+# written the slow one, so that the two never write one view at once. Run
+# side by side, the early run once found no view, took the banks as unbuilt
+# blocks with no arcs and found the gather stages' address registers
+# unconstrained.
 $(CI_DIR)/early-top.rc: $(CI_DIR)/top-check-placed.rc
 
 # Run one step into its log, keeping its exit status and seconds
