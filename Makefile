@@ -223,7 +223,7 @@ bench-flush-status:
 	  for run in $(FLUSH_STATUS_RUNS); do \
 	    test=$${run%%:*}; rest=$${run#*:}; ratio=$${rest%%:*}; period=$${rest#*:}; \
 	    label="$$name +test=$$test +hclk_ratio=$$ratio +period_ns=$$period"; log=$$copy/$${test}_$${ratio}_$$period.log; \
-	    tools/simulate.sh --log $$log vsc_tb_flush_status $$copy/files.f +test=$$test +hclk_ratio=$$ratio +period_ns=$$period > /dev/null; \
+	    tools/simulate.sh --log $$log vsc_tb_flush_status $$copy/files.f +test=$$test +hclk_ratio=$$ratio +need_probes +period_ns=$$period > /dev/null; \
 	    status=$$?; \
 	    verdict=$$(grep '^BENCH ' $$log | tail -1); \
 	    errors=$$(grep -c ' ERROR ' $$log); \

@@ -1,11 +1,53 @@
 // FLUSH_DONE against stale status
 
+package vsc_tb_flush_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // the core's reference flush toggle and flush request, as the probes see them
+  bit cfg_probed = 1'b0;
+  bit control_probed = 1'b0;
+  logic core_flush_base;
+  logic core_flush_request;
+endpackage
+
+
+// Core probe, bound to the configuration crossing for the reference toggle
+// and to the flush control for the flush request
+
+module vsc_tb_core_probe
+  import vsc_tb_flush_pkg::*;
+#(
+  parameter bit REQUEST = 1'b0
+) (
+  input logic value
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  initial begin
+    if (REQUEST)
+      control_probed = 1'b1;
+    else
+      cfg_probed = 1'b1;
+  end
+
+  always @(value) begin
+    if (REQUEST)
+      core_flush_request = value;
+    else
+      core_flush_base = value;
+  end
+endmodule
+
+
 module vsc_tb_flush_status;
   timeunit 1ns;
   timeprecision 1ps;
 
   import vsc_pkg::*;
   import vsc_tb_pkg::*;
+  import vsc_tb_flush_pkg::*;
 
   // ports
   logic clk;
@@ -99,13 +141,19 @@ module vsc_tb_flush_status;
   always @(posedge hclk)
     hcycle <= hcycle + 1;
 
-  // Watch inside the design for the core taking and starting the FLUSH of a core reset trial, because the ports show
-  // neither against the reset. The core's reference toggle changes when it takes the FLUSH, even when the reset then
-  // cancels it, and the flush request marks the edge before which stores belong to the flush.
+  // Watch inside the design, through the probes, for the core taking and starting the FLUSH of a core reset trial,
+  // because the ports show neither against the reset. The core's reference toggle changes when it takes the FLUSH,
+  // even when the reset then cancels it, and the flush request marks the edge before which stores belong to the
+  // flush. A flattened copy of the design has neither module, so no probe is bound there, and those trials are then
+  // judged at the ports alone: FLUSH_DONE must read 1 in the end, and the second FLUSH must send every line.
+  function automatic bit probed();
+    return cfg_probed && control_probed;
+  endfunction
+
   always @(posedge clk) begin
-    if (reset_trial && flush_written && !flush_taken && dut.u_cfg_cdc.flush_base_q !== flush_reference)
+    if (probed() && reset_trial && flush_written && !flush_taken && core_flush_base !== flush_reference)
       flush_taken = 1'b1;
-    if (reset_trial && flush_written && !flush_started && dut.u_flush_control.request === 1'b1) begin
+    if (probed() && reset_trial && flush_written && !flush_started && core_flush_request === 1'b1) begin
       flush_started = 1'b1;
       flush_start_cycle = cycle - 1;
     end
@@ -273,7 +321,7 @@ module vsc_tb_flush_status;
     int missing;
     bit waiting;
     status_reads++;
-    if (!flush_written || !status[3])
+    if (!flush_written || !status[3] || (reset_trial && !probed()))
       return;
     missing = reset_trial ? reset_lines_missing() : lines_missing();
     waiting = reset_trial ? !flush_taken : status[2];
@@ -515,7 +563,7 @@ module vsc_tb_flush_status;
     int polls;
     logic [31:0] data[$];
     longint ended[$];
-    flush_reference = dut.u_cfg_cdc.flush_base_q;
+    flush_reference = core_flush_base;
     flush_taken = 1'b0;
     flush_started = 1'b0;
     reset_lines_queued = 0;
@@ -548,7 +596,10 @@ module vsc_tb_flush_status;
         pulse_core_reset();
       end
     join
-    if (!flush_taken)
+    if (!probed())
+      $display("[%0d] %s: rst_n low from edge %0d to %0d, no probe bound, FLUSH_DONE read 1 after %0d polls", cycle,
+               trial_name, reset_cycle, release_cycle, polls);
+    else if (!flush_taken)
       $display("[%0d] %s: rst_n low from edge %0d to %0d, FLUSH not taken, FLUSH_DONE read 1 after %0d polls", cycle,
                trial_name, reset_cycle, release_cycle, polls);
     else if (!flush_started)
@@ -574,6 +625,12 @@ module vsc_tb_flush_status;
   task automatic test_core_reset_flush();
     int reach;
     start_run();
+    if (probed())
+      $display("[%0d] core reset trials: probes bound in the configuration crossing and the flush control", cycle);
+    else if ($test$plusargs("need_probes"))
+      fail("core reset trials: +need_probes given, but no probe is bound");
+    else
+      $display("[%0d] core reset trials: no probe bound, judged at the ports alone", cycle);
     hold_lines_open();
 
     use_fine_slip();
@@ -635,3 +692,14 @@ module vsc_tb_flush_status;
   end
 
 endmodule
+
+
+// Attach the probes. A bind whose module is absent attaches nothing, so a
+// flattened copy of the design still builds.
+bind vsc_cfg_cdc vsc_tb_core_probe #(.REQUEST(1'b0)) u_flush_probe (
+  .value (flush_base_q)
+);
+
+bind vsc_flush_control vsc_tb_core_probe #(.REQUEST(1'b1)) u_flush_probe (
+  .value (request)
+);
