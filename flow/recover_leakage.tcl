@@ -61,13 +61,18 @@ proc limit_violations {} {
 # batches from the most setup slack down. A batch that takes setup or hold
 # below its floor is split in halves, and the half that breaks it is taken
 # back, down to single cells. Cells under dont_touch (the root gates) and
-# the clock network's cells stay.
-proc recover_leakage {setup_floor hold_floor} {
+# the clock network's cells stay, and so do the cells named in keep.
+proc recover_leakage {setup_floor hold_floor {keep {}}} {
     set db [ord::get_db]
+    set kept_names [dict create]
+    foreach name $keep {
+        dict set kept_names $name 1
+    }
     set candidates {}
     foreach inst [get_cells -filter "ref_name =~ *_ASAP7_75t_L"] {
         set master [get_property $inst ref_name]
         if {[string match FILLER* $master] || [string match TAP* $master] || [string match DECAP* $master]} continue
+        if {[dict exists $kept_names [get_full_name $inst]]} continue
         set odb_inst [[ord::get_db_block] findInst [get_full_name $inst]]
         if {[$odb_inst isDoNotTouch] || [is_clock_cell $odb_inst]} continue
         set twin [string map {_75t_L _75t_R} $master]

@@ -29,7 +29,31 @@ report_stage leakage "routed"
 # difference rounded up. Hold may not fall below its routed figure.
 source flow/recover_leakage.tcl
 set hold_floor [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF])}]
-recover_leakage 10.5 $hold_floor
+
+# Keep the port paths on LVT
+# The constraints here count each port budget from a reference register, so
+# a port path gets the clock tree's reconvergence credit, up to 50 ps on an
+# output. The hand-off constraints give the same budgets as plain numbers,
+# without it, and the flat check times the ports by them. Swapped to RVT
+# within this stage's floor, the six cells from the core reset synchronizer
+# to l2_active read -4.8 ps there (run repairs_1_4). The cells between a port
+# and its first or last register therefore keep their masters.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk hclk}} {
+    lappend data_inputs $port
+  }
+}
+set port_cells {}
+foreach cell [concat [get_fanin -to [all_outputs] -flat -only_cells] [get_fanout -from $data_inputs -flat -only_cells]] {
+  set name [get_full_name $cell]
+  if {$name ne ""} {
+    lappend port_cells $name
+  }
+}
+set port_cells [lsort -unique $port_cells]
+puts "leakage: [llength $port_cells] cells on port paths keep their masters"
+recover_leakage 10.5 $hold_floor $port_cells
 report_stage leakage "recovered"
 
 write_db $results/7_leakage.odb
