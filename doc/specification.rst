@@ -749,7 +749,12 @@ layout tool's own extraction had read the bank up to 12 ps low and the top's
 long spine wires up to 11 ps high. Each level must keep at least +10 ps of
 setup at sign-off, so the floor is 10.5 ps in the bank and at the top. Clock
 gates and clock buffers keep the flavour that the tree stage gave them, since
-a swap there would move the leaves' arrival.
+a swap there would move the leaves' arrival. At the top, the cells between a
+port and its first or last register keep theirs too. The flow's constraints
+count each port budget from a reference register and so give a port path the
+clock tree's reconvergence credit, up to 50 ps on an output, while the
+hand-off constraints and the flat check give the same budgets as numbers
+without it (run repairs_1_4).
 
 
 Floorplan
@@ -1155,13 +1160,18 @@ the scan stage stitches every chain anew by location, with five more flops,
 the reset tails of the drain path's beat gates. Release 1.3 splices the spare
 flops into the nearest hop of a chain of their clock, six into each of a
 bank's two chains, 30 into the top's ``clk`` chains and six into its ``hclk``
-chain, and the top's chains are stitched anew by location. The release 1.0
-lengths are those of run top_17_closure, 1.1 those of run top_18_eco_1_1, 1.2
-those of run clean_1_2 and 1.3 those of run clean_1_3.
+chain, and the top's chains are stitched anew by location. Release 1.4 adds
+four flops to the top's ``clk`` chains (the ``vl`` > 0 flags of the four
+descriptor places and X1's flag for a descriptor issued at its load, less the
+flush toggle of the status image held on ``clk``) and one to its ``hclk``
+chain (the two bits of FLUSH_DONE's image count, less the toggle of the AHB
+copy). The release 1.0 lengths are those of run top_17_closure, 1.1 those of
+run top_18_eco_1_1, 1.2 those of run clean_1_2, 1.3 those of run clean_1_3
+and 1.4 those of run clean_1_4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 19 19 19 19
+   :widths: 10 10 16 16 16 16 16
 
    * - Chain
      - Clock
@@ -1169,36 +1179,42 @@ those of run clean_1_2 and 1.3 those of run clean_1_3.
      - Release 1.1
      - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - 0 to 15
      - ``clk``
      - 3,010 flops each
      - unchanged
      - unchanged
      - 3,016 flops each
+     - unchanged
    * - 16
      - ``clk``
      - 2,037 flops
      - 2,038 flops
      - 2,039 flops
      - 2,051 flops
+     - 2,053 flops
    * - 17
      - ``clk``
      - 2,037 flops
      - unchanged
      - 2,040 flops
      - 2,046 flops
+     - 2,047 flops
    * - 18
      - ``clk``
      - 2,038 flops
      - 2,039 flops
      - 2,040 flops
      - 2,052 flops
+     - 2,053 flops
    * - 19
      - ``hclk``
      - 185 flops
      - 186 flops
      - 186 flops
      - 192 flops
+     - 193 flops
 
 
 Spare cells
