@@ -127,6 +127,34 @@ failed only the bench, gate-level, coverage and mutant checks on
 ``test_age_threshold``, and the levels and record checks, because that scratch
 run took the bank's sign-off from another build.
 
-Not run here: the own checks on top_31_repairs (they run in clean_1_4), and
-the top's coverage and mutant figures, which the command does not give while
-a run fails on the sources.
+Coverage and mutants without the age test
+-----------------------------------------
+
+The command gives no coverage or mutant figure while a run fails on the
+sources. To see what the benches still catch on the mended RTL, a probe ran
+``signoff run --only coverage,mutants`` on copies of both levels'
+configurations that were not committed, in which the bench runs lost
+``test_age_threshold`` alone (the top's run kept ``credit_after_drop``, and the
+gating bench's the same). These figures are no sign-off result, since the
+locked bench's runs are part of both levels' configurations:
+
+==========================================  ==============  ==============
+figure                                      top             bank
+==========================================  ==============  ==============
+lines / branches covered                    99.7% / 99.7%   99.0% / 99.1%
+mutants with the extra benches, all         29 of 30        30 of 30
+mutants with the extra benches, control     18 of 20        17 of 20
+mutants by the own bench alone              27 of 30, 17    28 of 30, 17
+                                            of 20           of 20
+==========================================  ==============  ==============
+
+The top's survivors are #9 and #96 (a column register's load enable stuck on)
+and #109 (the close order's count term), as in release 1.3. The bank's three
+control survivors, #98, #101 and #106, are aging terms of ``vsc_bank_close``,
+which only the left-out test reaches. The first probe also found that the
+flush status bench did not build in the flattened copy that the mutants check
+simulates, since its core reset trials named ``dut.u_cfg_cdc.flush_base_q``
+and ``dut.u_flush_control.request``. Those are now read through probes bound
+to the two modules, and the second probe built and ran every bench.
+
+Not run here: the own checks on top_31_repairs (they run in clean_1_4).

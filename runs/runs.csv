@@ -57,3 +57,6 @@ top_29_clean,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,"run
 release_1_3,2026-12-21,vsc_top,final,36295,5013,80.7,0.011,0.000,0.011,0,0,"run clean_1_3: make release as the last step of make signoff in the same clean build: SIGNOFF PASS vsc_bank (29 checks) and vsc_top (30 checks, record 19 items); make signoff 143 minutes, 7 of 8 steps (own checks 9 of 10)"
 top_30_graded_view,2026-12-22,vsc_top,final,31304,4684,80.4,0.011,0.000,0.012,0,0,"scratch layout on the RTL of release 1.3 with the bank's SS view written from the graded cells; bank DEF identical to bank_19_clean; sign-off without --record passed every check but the record (cell area); flat setup +8.3 ps on l2_active, hold +8.9 ps; hand-off Liberty gaps 6.3/5.9/5.2 ps at SS/TT/FF; insertion 454.7 ps, skew 62.7 ps"
 top_31_repairs,2026-12-22,vsc_top,final,36904,5072,80.8,0.011,0.000,0.011,0,0,"scratch layout with the FLUSH_DONE and X1 mends and the graded bank view; synthesis 20,135 cells; route repair 1.0 ps short of its margin at global route added 4,809 buffers; sign-off failed bench, gatesim, coverage and mutants on the locked test_age_threshold (tb/vsc_tb.sv line 1140), and levels and record on a bank sign-off taken from another build"
+top_32_clean_a,2026-12-22,vsc_top,final,36904,5072,80.8,0.011,0.000,0.011,0,0,"run clean_1_4a: make signoff from a clean checkout of 7537a13; SIGNOFF OPEN (24 passed) on the locked test_age_threshold and the checks that stop on it; own checks 7 of 10: flat setup -4.8 ps on l2_active under the hand-off budgets after the leakage stage moved its six cells to RVT, hand-off Liberty gap 8.8 ps at SS on scan_in[3], gating check 37 of 38; stopped in its release step"
+bank_20_clean,2026-12-22,vsc_bank,final,26551,4245.1,55.8,0.011,0.000,0.009,0,0,"run clean_1_4: make signoff from a clean checkout of 763fce2 with --record; final DEF identical to bank_19_clean; SIGNOFF OPEN (24 passed; open bench, coverage, mutants, gatesim on the locked test_age_threshold, which the bank's bench runs through the top)"
+top_32_clean,2026-12-22,vsc_top,final,36904,5072,80.8,0.011,0.000,0.011,0,0,"run clean_1_4: SIGNOFF OPEN (24 passed; open bench, coverage, mutants, gatesim, levels); port-path cells kept at their masters in the leakage stage (2,627 cells to RVT); own checks 8 of 10 (hand-off Liberty gap 8.4 ps at SS on scan_in[2], gating check 37 of 38 on test_age_threshold); flat setup +11.5 ps, hold +8.9 ps; idle 11.1% SS, 9.3% TT, 9.4% FF; insertion 459.9 ps, skew 63.2 ps; chains 2,053, 2,047, 2,053 and 193"

@@ -10,7 +10,7 @@ vsc_bank,excepted_endpoints,0
 vsc_bank,exceptions,4
 vsc_bank,hold_slack_ns,0.008852
 vsc_bank,period_ns,1
-vsc_bank,power_mw,33.1187
+vsc_bank,power_mw,33.1252
 vsc_bank,setup_slack_ns,0.010761
 vsc_bank,synth_cells,21499
 vsc_bank,timed_endpoints,27062
@@ -19,16 +19,16 @@ vsc_top,bench_cycles,3988
 vsc_top,bench_in_beats_pct,100
 vsc_top,bench_out_beats_pct,100
 vsc_top,bench_strided_elements_pct,100
-vsc_top,cell_area_um2,5012.75
+vsc_top,cell_area_um2,5072.34
 vsc_top,core_area_um2,103426
 vsc_top,die_area_um2,106376
-vsc_top,excepted_endpoints,628
+vsc_top,excepted_endpoints,624
 vsc_top,exceptions,10
-vsc_top,hold_slack_ns,0.01126
+vsc_top,hold_slack_ns,0.010818
 vsc_top,max_delays_ns,1
 vsc_top,period_ns,1
-vsc_top,power_mw,282.776
-vsc_top,setup_slack_ns,0.0109
-vsc_top,synth_cells,19901
-vsc_top,timed_endpoints,32354
-vsc_top,wire_length_um,455499
+vsc_top,power_mw,283.089
+vsc_top,setup_slack_ns,0.011003
+vsc_top,synth_cells,20127
+vsc_top,timed_endpoints,32374
+vsc_top,wire_length_um,454998
