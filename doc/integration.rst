@@ -7,8 +7,8 @@ instance of the hardened top ``vsc_top``, 451.818 x 235.440 um with about
 on the west, its L2 port is on the east and its AHB-Lite port on the south.
 Inside it the bank ``vsc_bank`` (98.874 x 99.090 um) is hardened once and
 placed eight times. Both outlines were frozen with the RTL and do not move
-with a new netlist. The cell count is eight banks of 26,551 cells and 36,295
-cells of the top (run clean_1_3).
+with a new netlist. The cell count is eight banks of 26,551 cells and 36,904
+cells of the top (run clean_1_4).
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,67 @@ The ports, registers and reset behaviour are specified in the interface
 specification. The floorplan, clock tree and power grid are derived in the
 specification.
 
+
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of the RTL and one of the top's views, and lays
+both levels out again. Ports, pins and pin order, outline, register map (ID
+still reads 0x5653_0002), spare cells and throughput are those of release
+1.3. The bank's layout is that of release 1.3, but its slow view is new, and
+every view of the top is new, so take all of them from the 1.4 hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - FLUSH_DONE
+     - could read 1 before the flush had completed, after two FLUSH writes
+       five to seven ``hclk`` cycles apart or a FLUSH soon after a short
+       ``hresetn``
+     - reads 1 only once the second status image after CFG_PENDING has
+       fallen shows no flush running (interface specification, STATUS and
+       counters)
+   * - a transfer taken with its descriptor on an idle collector
+     - entered the pipeline one cycle late, so a flushed residue took 10
+       cycles to its bank
+     - enters at the next edge, as the beat pipeline gives it, and every beat
+       keeps the 9-cycle bound
+   * - descriptors taken ahead of their transfers
+     - five (the interface said four)
+     - five, as the interface now says
+   * - bank view at SS
+     - delay arcs without the long-life grade
+     - delay arcs with the grade, written from the graded cells
+   * - scan chains 16, 17, 18 and 19
+     - 2,051, 2,046, 2,052 and 192 flops
+     - 2,053, 2,047, 2,053 and 193 flops
+   * - cells placed, bank / top
+     - 26,551 / 36,295
+     - 26,551 / 36,904
+   * - idle standard-cell power, share of full load at SS, TT and FF
+     - 10.7%, 9.0%, 9.0%
+     - 11.1%, 9.3%, 9.4%
+   * - top clock insertion and skew over every register at SS
+     - 504.9 ps, 54.6 ps
+     - 459.9 ps, 63.2 ps
+
+The figures of release 1.4 are those of run clean_1_4. Software that waits for
+FLUSH_DONE sees it rise up to one status round trip later than in release 1.3,
+because the first status image that arrives after the core has taken the FLUSH
+is not counted. A test program built from the 1.3 views shifts the wrong number
+of bits on the top's chains and must be regenerated from the 1.4 netlists and
+chain lists (section Scan). The bank's chains are unchanged.
+
+The top's Liberty view at SS gives ``scan_in[2]`` 8.4 ps less setup slack in
+the functional mode than the routed top, more than the 8 ps that the hand-off
+check allows, so that arc is pessimistic by that much (Davenport-VSC releases,
+section Release 1.4). The pin drives a long wire to its first buffer, which the
+view lumps into the pin's capacitance, the likely cause. Every other arc of the
+top's views is within 8 ps of the routed top.
 
 Release 1.3
 -----------
@@ -590,29 +651,32 @@ Scan
    * - 16 to 18
      - ``clk``
      - top
-     - 2,051, 2,046 and 2,052 (release 1.2: 2,039, 2,040 and 2,040;
+     - 2,053, 2,047 and 2,053 (release 1.3: 2,051, 2,046 and 2,052;
+       release 1.2: 2,039, 2,040 and 2,040;
        release 1.1: 2,038, 2,037 and 2,039; release 1.0: 2,037, 2,037 and
        2,038)
    * - 19
      - ``hclk``
      - top, AHB side
-     - 192 (releases 1.1 and 1.2: 186; release 1.0: 185)
+     - 193 (release 1.3: 192; releases 1.1 and 1.2: 186; release 1.0: 185)
 
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, which opens all
-clock gates. Each chain stays in one clock domain, so no lock-up latch is needed
-between domains. The kit's scan flop has only an inverted output, so the chains
-invert between flops. The chain order is read from the routed netlist. The
-SRAMs are not on any chain. The 1.3 lengths are those of run clean_1_3, in
+clock gates. Each chain stays in one clock domain, so no lock-up latch is
+needed between domains. The kit's scan flop has only an inverted output, so the
+chains invert between flops. The chain order is read from the routed netlist.
+The SRAMs are not on any chain. The 1.4 lengths are those of run clean_1_4, in
 which the own scan check shifted 128 bits through every chain of the routed
-netlists in simulation. Release 1.3 splices each spare flop into the nearest
-hop of a chain of its clock, and its top is stitched anew by location. The
-bank's chain list is written by its placement stage (``5_place_chains.txt``)
-and the top's by its scan stage (``scan_chains.txt``). The 1.2 lengths are
-those of run clean_1_2, where the top was stitched anew with the five
-reset-tail flops of the drain path's beat gates. The 1.0 lengths are
-those of run top_17_closure, and the 1.1 lengths those of the ECO's chain
-list (run top_18_eco_1_1). The two flops of the core reset
-synchronizer have no scan twin and stay off the chains.
+netlists in simulation, and the 1.3 lengths those of run clean_1_3. Release 1.4
+adds four flops to the top's ``clk`` chains and one to its ``hclk`` chain
+(specification, section Chain lengths by release). Release 1.3 splices each
+spare flop into the nearest hop of a chain of its clock, and its top is
+stitched anew by location. The bank's chain list is written by its placement
+stage (``5_place_chains.txt``) and the top's by its scan stage
+(``scan_chains.txt``). The 1.2 lengths are those of run clean_1_2, where the
+top was stitched anew with the five reset-tail flops of the drain path's beat
+gates. The 1.0 lengths are those of run top_17_closure, and the 1.1 lengths
+those of the ECO's chain list (run top_18_eco_1_1). The two flops of the core
+reset synchronizer have no scan twin and stay off the chains.
 
 
 Long-life grade

@@ -2,8 +2,116 @@ Davenport-VSC releases
 ======================
 
 A release is named by its commit alone. Release 1.1 is an ECO on the routed
-top of release 1.0, and the bank is the same in both. Releases 1.2 and 1.3
-lay out both levels again.
+top of release 1.0, and the bank is the same in both. Releases 1.2, 1.3 and
+1.4 lay out both levels again.
+
+Release 1.4
+-----------
+
+Release 1.4 is the design of commit 763fce2
+(``763fce237bd4e1deae1d095b9e476a6338426516``), a respin of release 1.3 that
+mends two faults of the RTL and the top's view of the bank. Ports, pins and pin
+order, outline, partitions, power grid, register map (ID reads 0x5653_0002),
+spare cells and throughput are those of release 1.3 (runs repairs_1_4 and
+clean_1_4).
+
+- FLUSH_DONE counts only status images that arrive once CFG_PENDING has
+  fallen, and reads 1 from the second of them, which was taken after the core
+  took the FLUSH at any clock ratio. In release 1.3 it compared a flush toggle
+  in a status image of unknown age and could read 1 before the flush had
+  completed (interface specification, STATUS and counters).
+- An idle X1 issues the first step of the queue head at the edge that loads
+  it, so a transfer taken with its descriptor is in X1 at ``n+1`` and every
+  beat keeps the 9-cycle bound (specification, section Beat pipeline).
+- The bank's SS view, which the top's stages, its sign-off and the hand-off
+  read, is written from the graded cells and so carries the long-life grade
+  in its arcs. The top's leakage stage leaves the cells of its port paths at
+  their masters (specification, section Threshold flavours).
+
+The bank's logic and layout are those of release 1.3, and its final DEF is
+the same file (``fe703fa3...``). The top's final DEF is ``42ee83f2...``.
+
+One ``make signoff`` from a clean checkout of that commit built both levels,
+signed them off with ``--record``, ran the own checks and then ran ``make
+release`` in the same build (run clean_1_4)::
+
+    SIGNOFF OPEN vsc_bank (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN vsc_top (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    own checks: 8 passed, 2 failed
+    SIGNOFF FAIL vsc_bank (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: 6 passed, 2 failed
+
+Neither level is signed off. The locked bench's ``test_age_threshold``
+(``tb/vsc_tb.sv`` line 1140) wants every line after the first of a stream of
+one-transfer stores to drain one common time after its lane transfer. With
+X1's first step at the edge that loads it, the second store waits one cycle
+less in the lane queue than the later ones, and the check fails at both
+levels, since the bank's bench runs the whole top. It stands in
+``signoff/pending`` with the gate-level runs of that test, and with the
+coverage and mutant checks of both levels, which the command runs only when
+every run passes on the sources. The own gating check fails on the same run.
+``make release``, which allows nothing open, therefore fails: the bank's bars
+failed and stopped it, and the top's, run afterwards in the same build, failed
+on the same checks and on the bank's verdict (``SIGNOFF FAIL vsc_top``, 25
+passed).
+In a probe outside the sign-off configuration, with that one test left out,
+the top's coverage was 99.7% of lines and branches and its mutants 29 of 30
+and 18 of 20 (27 of 30 and 17 of 20 by the own bench alone), and the bank's
+30 of 30 and 17 of 20, three aging mutants surviving without the left-out
+test (run repairs_1_4).
+
+Eight of the ten own checks passed. Besides the gating check, the hand-off
+check failed on the top's Liberty view at SS, which reads the setup slack of
+``scan_in[2]`` 8.4 ps below the routed top, past the 8 ps allowed (5.6 ps at
+TT and 4.6 ps at FF). As in release 1.3, the pin drives a long wire to its
+first buffer, which the view lumps into the pin's capacitance, the likely
+cause. The row ``handoff_liberty_ss`` in ``signoff/pending`` holds it, and the
+view at SS is pessimistic by up to 8.4 ps on that port. The flat check, which
+failed in the first clean run of the repaired RTL, passes with the top's port
+paths kept at their masters (run clean_1_4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (clean_1_3)
+     - Release 1.4 (clean_1_4)
+   * - setup slack, graded SS, bank / top
+     - +10.8 / +10.9 ps, the top with an ungraded bank view
+     - +10.8 / +11.0 ps
+   * - hold slack, FF, bank / top
+     - +8.9 / +11.3 ps
+     - +8.9 / +10.8 ps
+   * - clock insertion and skew over every register
+     - 504.9 ps, 54.6 ps
+     - 459.9 ps, 63.2 ps
+   * - flat setup, func SS / hold, FF
+     - +5.1 / +8.9 ps
+     - +11.5 / +8.9 ps
+   * - idle share of full load at SS, TT, FF
+     - 10.7%, 9.0%, 9.0%
+     - 11.1%, 9.3%, 9.4%
+   * - static IR drop, bank / top (VDD)
+     - 0.56% / 1.07%
+     - 0.56% / 1.07%
+   * - trunk layers, bank / top
+     - 98.97% / 98.61%
+     - 98.97% / 98.63%
+   * - cells placed, bank / top
+     - 26,551 / 36,295
+     - 26,551 / 36,904
+   * - chains 0 to 15, 16 to 18, 19
+     - 3,016; 2,051, 2,046, 2,052; 192
+     - 3,016; 2,053, 2,047, 2,053; 193
+
+The top has 609 more cells than in release 1.3, 226 of them from the
+synthesis of the mended RTL. As in release 1.3, the route stage's setup
+repair sized the whole top and added 4,809 buffers when the global routes
+read 1.0 ps below its 10 ps margin (run repairs_1_4).
+``make handoff`` writes the 1.4 views of both levels into ``build/handoff``,
+and the integration notes, section Release 1.4, say what an integrator sees
+change.
 
 Release 1.3
 -----------

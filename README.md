@@ -13,35 +13,46 @@ one hardened partition (`vsc_bank`) placed eight times.
 
 ![Routed top: spine cells by unit, bank outlines and pin rows, main buses](runs/vsc_top_route.png)
 
-The picture shows the routed top of release 1.3 (run clean_1_3), with the
+The picture shows the routed top of release 1.4 (run clean_1_4), with the
 spine's cells coloured by unit from the lane and descriptor queues on the
 west edge, through the crossbar, distributor and column registers, to the
 gather chain and the L2 port on the east edge.
 
-**Status: release 1.3 is not yet signed off.** One `make signoff` from a
-clean checkout of commit f3adf53 rebuilt both levels and gave SIGNOFF PASS for
-the bank (28 checks) and the top (29 checks) with `--record`, and `make release` then passed on both levels in the same build, with 29 and 30 checks
-(run clean_1_3, 143 minutes). Of the own checks, 9 of 10 passed. The
-hand-off check failed on one figure: the top's Liberty view at SS reads the
-setup slack of `scan_in[3]` 8.6 ps below the routed top, where 8 ps is
-allowed, most likely because the pin drives about 100 um of wire with no
-buffer beside it, and that row stands in `signoff/pending` until it is
-mended. Every other 1.2 limit holds, idle power is within 15% of full load at SS, TT
-and FF (10.7%, 9.0%, 9.0%), and the spare cells and revision ties stand in
-the routed databases as the spare-cell report lists them.
+**Status: release 1.4 is not signed off.** One `make signoff` from a clean
+checkout of commit 763fce2 rebuilt both levels and gave SIGNOFF OPEN for the
+bank (24 checks passed) and the top (24 checks passed), with `--record` (run
+clean_1_4, 71 minutes). What stays open at both levels is one check of the
+locked bench, `test_age_threshold` (`tb/vsc_tb.sv` line 1140), which rests on
+the timing of the first pipeline stage (X1) before its mend: with X1 taking a
+descriptor's first step at the edge that loads it, as the specification
+requires, the second store of that test's stream waits one cycle less in the
+lane queue than the later ones. The bench, the gate-level runs of that test,
+and the coverage and mutant checks, which the command runs only when every run
+passes, stand in `signoff/pending`, and `make release` fails on them. Setup is
++10.8 ps (bank) and +11.0 ps (top) and every other check of the command
+passes. Of the own checks, 8 of 10 passed. The gating check fails on the same
+run of the locked bench, and the hand-off check on one figure: the top's
+Liberty view at SS reads the setup slack of `scan_in[2]` 8.4 ps below the
+routed top, where 8 ps is allowed, most likely because the pin drives a long
+wire with no buffer beside it. Both stand in `signoff/pending`. Every other
+limit holds, idle power is within 15% of full load at SS, TT and FF (11.1%,
+9.3%, 9.4%), and the spare cells and revision ties stand in the routed
+databases as the spare-cell report lists them.
 
-**Release 1.3** is commit f3adf53, a base-layer respin of 1.2 with the same
-function, ports, pins, outline and register map. Each bank holds four
-clusters of spare cells and the top twelve, with a row of spare buffers
-along the spine, so that a later fix can be made in metal alone, and ID[3:0]
-comes from four tie pairs that a metal fix can change. **Release 1.2** is
-commit bbcc8b1 (clock-gated gather stages and L2 output register, lower
-leakage), **release 1.1** is commit 091cfba (an L2 credit that would wrap
-the count is dropped and reported in STATUS[4]; ID 0x5653_0002), and
-**release 1.0** is commit 4174ded. Each release is rebuilt from its own
-commit (Davenport-VSC releases, section Rebuilding releases 1.0 to 1.2). The
-tree holds the 1.1 design with the 1.2 and 1.3 changes; the 1.1 patches are
-folded into `rtl/`, `tb/` and `model/`.
+**Release 1.4** is commit 763fce2. It mends FLUSH_DONE, which could read 1
+from a stale status image before a flush had completed, and the first step
+of an idle X1, which took a transfer one cycle late when its descriptor came
+with it, and it writes the bank's slow view from the graded cells, so that
+the top is timed with the long-life grade in the bank's arcs (run
+repairs_1_4). **Release 1.3** is commit f3adf53 (spare cells and a revision
+field set in metal), **release 1.2** is commit bbcc8b1 (clock-gated gather
+stages and L2 output register, lower leakage), **release 1.1** is commit
+091cfba (an L2 credit that would wrap the count is dropped and reported in
+STATUS[4]; ID 0x5653_0002), and **release 1.0** is commit 4174ded. Each
+release is rebuilt from its own commit (Davenport-VSC releases, section
+Rebuilding releases 1.0 to 1.2). The tree holds the 1.1 design with the 1.2,
+1.3 and 1.4 changes; the 1.1 patches are folded into `rtl/`, `tb/` and
+`model/`.
 
 The outline was frozen at RTL freeze: a bank of 98.874 x 99.090 um (core
 96.714 x 96.930 um) and a top of 451.818 x 235.440 um (core 447.498 x
@@ -49,16 +60,16 @@ The outline was frozen at RTL freeze: a bank of 98.874 x 99.090 um (core
 
 ## Targets and results
 
-Every figure is of release 1.3 and comes from run clean_1_3, one `make
-signoff` from a clean checkout of commit f3adf53, unless it names another
+Every figure is of release 1.4 and comes from run clean_1_4, one `make
+signoff` from a clean checkout of commit 763fce2, unless it names another
 run. The sign-off figures are recorded in `runs/signoff.csv`. Runs are
 recorded in `runs/runs.csv` and `runs/NAME.rst`. The SRAM has only a typical
 timing view, so every figure on an SRAM path is an estimate.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, graded SS | 1.0 GHz, setup slack at least +10 ps at each level | bank +10.8 ps, top +10.9 ps (sign-off, both modes; 1.2: +19.7 and +19.5 ps) | sign-off | met |
-| hold, FF | slack >= 0 | bank +8.9 ps, top +11.3 ps | sign-off | met |
+| core clock, graded SS | 1.0 GHz, setup slack at least +10 ps at each level | bank +10.8 ps, top +11.0 ps (sign-off, both modes, the bank's view graded; 1.3: +10.8 and +10.9 ps with an ungraded bank view) | sign-off | met |
+| hold, FF | slack >= 0 | bank +8.9 ps, top +10.8 ps | sign-off | met |
 | AHB-Lite clock | 250 MHz, asynchronous | timed in the top's slack above; crossings pass | sign-off | met |
 | modes | `func`, `shift` at 100 MHz | slack passes in both | sign-off | met |
 | port budgets | lane, descriptor 400 ps, L2 500 ps, AHB 1.8 ns | sign-off `sdc` and `constrained` pass at both levels | sign-off | met |
@@ -67,26 +78,29 @@ timing view, so every figure on an SRAM path is an estimate.
 | channels | at most 12 um | 6.534 um | floorplan | met |
 | layers | M1-M6 bank, M1-M7 top, M8/M9 power | sign-off `routing` passes | sign-off | met |
 | SLVT | at most 28% of cells | 0.00% over the top and eight banks | own-slvt | met |
-| clock skew | at most 100 ps | 54.6 ps over every register from `clk`, banks' included (1.2: 54.7 ps) | own-clock | met |
-| insertion | at most 595 ps from `clk` | 504.9 ps (1.2: 539.8 ps) | own-clock | met |
-| trunk layers | at least 95% | 98.97% bank (M5/M6), 98.61% top (M6/M7) | own-trunk, `make trunk-report` | met |
-| idle power | at most 15% of full load at SS, TT and FF | SS 10.7% (4.327 of 40.260 mW, standard cells), TT 9.0% (4.501 of 50.045 mW), FF 9.0% (5.823 of 64.687 mW); 1.2: 10.8%, 9.1%, 9.1% (run clean_1_2) | own-idle, `make idle-report` | met |
+| clock skew | at most 100 ps | 63.2 ps over every register from `clk`, banks' included (1.3: 54.6 ps) | own-clock | met |
+| insertion | at most 595 ps from `clk` | 459.9 ps (1.3: 504.9 ps) | own-clock | met |
+| trunk layers | at least 95% | 98.97% bank (M5/M6), 98.63% top (M6/M7) | own-trunk, `make trunk-report` | met |
+| idle power | at most 15% of full load at SS, TT and FF | SS 11.1% (4.487 of 40.469 mW, standard cells), TT 9.3% (4.697 of 50.296 mW), FF 9.4% (6.096 of 65.038 mW); 1.3: 10.7%, 9.0%, 9.0% (run clean_1_3) | own-idle, `make idle-report` | met |
 | static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56% VDD, 0.55% VSS; top 1.07% VDD, 1.09% VSS; 1.64% VDD and 1.65% VSS together | sign-off `ir`, own-ir | met |
-| flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +5.1 ps (func, SS), hold +8.9 ps (FF), in all four sessions (1.2: +20.7 and +9.0 ps) | own-flat | met |
-| hand-off views | stand-alone SDC and top Liberty match the routed top | port slacks under the stand-alone SDC within 0.07 ps of the project's constraints at both levels; the top's Liberty views within 5.7 ps of the routed top at TT and 4.7 ps at FF, but 8.6 ps at SS on `scan_in[3]` (8 ps allowed) | handoff-check | open, in `signoff/pending` |
-| scan | every chain shifts | the bank's 2 chains alone, and all 20 chains of the top (16 through the banks with 3,016 flops each, 3 of 2,046 to 2,052, and 192 on `hclk`), shift 128 bits | own-scan | met |
+| flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +11.5 ps (func, SS), hold +8.9 ps (FF), in all four sessions (1.3: +5.1 and +8.9 ps) | own-flat | met |
+| hand-off views | stand-alone SDC and top Liberty match the routed top | port slacks under the stand-alone SDC within 0.08 ps of the project's constraints at both levels; the top's Liberty views within 5.6 ps of the routed top at TT and 4.6 ps at FF, but 8.4 ps at SS on `scan_in[2]` (8 ps allowed) | handoff-check | open, in `signoff/pending` |
+| scan | every chain shifts | the bank's 2 chains alone, and all 20 chains of the top (16 through the banks with 3,016 flops each, 3 of 2,047 to 2,053, and 193 on `hclk`), shift 128 bits | own-scan | met |
 | spare cells | clusters by unit, buffer row and revision ties, fixed and on their chains | four clusters of 28 cells in each bank (112), twelve at the top with 18 spine buffers and eight revision ties (371) | floorplan check (`bank-check`, `top-check`), `make spare-report` | met |
 | throughput | 100% in, out and strided | 100.00, 100.00, 100.00 | bench `+test=workload` | met |
-| gate-level simulation | every run from random starts | 24 of 24 at each level | sign-off `gatesim` | met |
-| bench quality | coverage 90%, mutants 26 of 30 | coverage 99.7% of lines and branches at the top, 99.0% and 99.1% at the bank; mutants by the own bench 28 of 30 and 17 of 20 (top), 28 of 30 and 20 of 20 (bank); with the extra benches 29 of 30 and 17 of 20 (top), 30 of 30 and 20 of 20 (bank) | sign-off | met |
-| size | bank 24,000 planned (48,000 limit), top 18,000 (36,000) | bank 21,499 synthesized, 26,551 placed; top 19,901 synthesized, 36,295 placed | sign-off `size` | met |
+| beat latency | at most 9 cycles from the lane port to the bank write | a transfer taken with its descriptor on an idle collector reaches `l2_valid` at n+22 (aligned) and its flushed residue at n+23, as the pipeline table gives; 1.3: n+23 and n+24 | `make bench-beat-latency` | met |
+| FLUSH_DONE | 0 until the flush and every one behind it have completed | no early 1 in two FLUSH writes 5 to 7 `hclk` cycles apart, a FLUSH after a short `hresetn`, a FLUSH in every phase of the status handshake, or a core reset around it, at `hclk` periods of 0.4 to 10 `clk` periods; 1.3 read 1 early in 7 to 14 of 24 trials | `make bench-flush-status` | met |
+| gate-level simulation | every run from random starts | 22 of 24 at each level; the run with `test_age_threshold` fails on the synthesized and final netlists as on the RTL | sign-off `gatesim` | open, in `signoff/pending` |
+| bench quality | coverage 90%, mutants 26 of 30 | no figure: the command measures neither while the run with `test_age_threshold` fails on the sources. A probe with that test left out gave coverage 99.7% of lines and branches at the top and 99.0% and 99.1% at the bank, and mutants 29 of 30 and 18 of 20 (top) and 30 of 30 and 17 of 20 (bank) with the extra benches (run repairs_1_4) | sign-off | open, in `signoff/pending` |
+| size | bank 24,000 planned (48,000 limit), top 18,000 (36,000) | bank 21,499 synthesized, 26,551 placed; top 20,127 synthesized, 36,904 placed | sign-off `size` | met |
 
-Both bars of the mutants check pass at both levels. The design's own bench
-alone, which is what binds at a release, catches 28 of 30 and 17 of 20 at the
-top and 28 of 30 and 20 of 20 at the bank. With the extra benches (the gating
-checks, the directed drain case and the bank's close order case) the top
-catches 29 of 30 and 17 of 20 and the bank 30 of 30 and 20 of 20. The
-survivors, and what is known of each:
+The mutants check gives no figure in release 1.4, because a run of the
+locked bench fails on the sources. In the probe of run repairs_1_4, with
+that one test left out, the own bench alone caught 27 of 30 and 17 of 20 at
+the top and 28 of 30 and 17 of 20 at the bank. The bank's three control
+survivors there are aging terms that only the left-out test reaches. The
+top's survivors are those of release 1.3, and what is known of each (the
+numbers are those of the 1.3 draw; the probe drew the column entry as #9):
 
 - #10 and #96 at the top (a column register's load enable stuck on, for its
   byte enables and for its tag): the bank reads the register only with its
@@ -105,10 +119,13 @@ survivors, and what is known of each:
   stay undecided (runs mutant_proofs_g1 and mutants_1_3).
 
 Bank #20 (one bit of the close order match inverted) changes an output, and
-the bank's close order case, now an extra bench of the bank's sign-off
+the bank's close order case, an extra bench of the bank's sign-off
 configuration and a CI step, catches it (run mutants_1_3). `make
 mutant-proofs` as a whole fails, on the column entry (#10) and on #109, both
-undecided.
+undecided. The flush status bench keeps one copy of the RTL that no run
+catches: without the restart of FLUSH_DONE's image count by a core reset,
+every run still passes, and it stays listed as a survivor of `make
+bench-flush-status`.
 
 ## Using the repository
 
@@ -116,12 +133,14 @@ undecided.
 |---|---|
 | `make ci` | the landing checks (the test command that CI runs), described below |
 | `make bank-final`, `make top-final` | each level from the RTL to its routed database and GDS |
-| `make signoff` | both levels rebuilt to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the hand-off views with the spare-cell report, every own check, the two reports, the placed top's spare-cell check and `make release` in the same build (143 minutes from a clean checkout, run clean_1_3) |
+| `make signoff` | both levels rebuilt to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the hand-off views with the spare-cell report, every own check, the two reports, the placed top's spare-cell check and `make release` in the same build (71 minutes from a clean checkout in run clean_1_4, where the bank's release bars failed and so stopped `make release` before the top's) |
 | `make release` | `signoff run --release` on both levels, after the recorded sign-off runs, each into `build/release/LEVEL`; the last step of `make signoff` |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (database, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, stand-alone SDC for each mode and corner), from the routed databases and the last sign-off runs |
 | `make trunk-report`, `make idle-report` | the trunk-layer report and the idle-power figure in `build/reports` |
 | `make gating-check` | the bench's twelve runs on the RTL with the idle gating checks of the root gates, the column registers and the drain path's beat gates, then each listed mutation of `tests/cases/gating`, which the checks must catch (one of the own checks) |
 | `make bench-drain-order` | directed drains from banks 0, 4 and 1 through one gather column, on the sources and on two mutated copies that it must catch |
+| `make bench-beat-latency` | beat latency from an idle X1 at the ports, on the sources and on the RTL before its mend, which it must catch |
+| `make bench-flush-status` | FLUSH_DONE against stale status images at `hclk` periods of 0.4 to 10 `clk` periods, on the sources and on three patched copies: two it must catch, one listed as a survivor |
 | `make bench-bank-order` | the bank's close order case on the sources and on a copy with one bit of the close order match inverted, which it must catch |
 | `make bank-check`, `make top-check` | the placed bank held to its floorplan, scan and spare-cell targets, and the placed top to its chains and spare cells; `make floorplan-selftest` shows the check failing on three faulty placed banks |
 | `make spare-report` | every spare cell and revision tie of both routed levels, with place, clock, chain position and the control registers within 20 um, into `build/handoff/spare_cells.rst` (also written by `make handoff`) |
@@ -136,14 +155,16 @@ versions and which step each runs are listed in `tools/README.rst`.
 ### Continuous integration
 
 CI runs `.ci/run` on every landing. The script installs the packages that the
-checks use, empties `build/` and runs `make ci`, which runs twelve steps four
+checks use, empties `build/` and runs `make ci`, which runs fourteen steps four
 at a time and fails when any of them fails. Each step writes its own log in
 `build/ci`, and at the end the logs are printed in order, each with its time,
 followed by the count of passed and failed steps. The sign-off command checks
 the locked files (`lock`) and the design and testbench of both levels, with
 coverage and mutants on the top (`bench-top`, `bench-bank`), and the
-directed drain case and the bank's close order case run on the sources and
-their mutated copies (`bench-drain-order`, `bench-bank-order`). The bank is
+directed drain case, the bank's close order case, the beat latency bench
+and the flush status bench run on the sources and their mutated copies
+(`bench-drain-order`, `bench-bank-order`, `bench-beat-latency`,
+`bench-flush-status`). The bank is
 synthesized and taken through floorplan, scan insertion, power grid and
 placement (`bank-place`), held to its floorplan, scan and spare-cell targets
 (`bank-check`, with the check's self-test on faulty copies in
@@ -152,8 +173,9 @@ proved equal to the RTL (`bank-equiv`). The top is placed beside views of the
 placed bank and held to its chains, spare clusters, buffer row and revision
 ties (`top-check-placed`). The sign-off command's early run judges the placed
 bank's constraints and taps (`early-bank`) and the top's synthesized netlist
-beside the placed bank's views that the top check wrote (`early-top`). The top's mutants check is the longest step and sets CI's
-time: 703 s for `make ci` on a clean clone of commit 581a0ee.
+beside the placed bank's views that the top check wrote (`early-top`). The
+top's bench is the longest step and sets CI's time: `.ci/run` took 243 s on a
+clean clone of commit 763fce2, with its steps ending after 241 s.
 
 Everything after the bank's placement and the top's scan stage is left to
 `make signoff`, which rebuilds both levels from a clean checkout outside CI:
@@ -184,7 +206,7 @@ stages and writes the bank's views, as `tools/README.rst` says.
   and the runs that cover them.
 - Davenport-VSC integration notes (`doc/integration.rst`): notes for chip
   integration and the hand-off views.
-- Davenport-VSC releases (`doc/release.rst`): releases 1.3, 1.2, 1.1 and
+- Davenport-VSC releases (`doc/release.rst`): releases 1.4, 1.3, 1.2, 1.1 and
   1.0, their commits, views and open items, and how each is rebuilt.
 - `runs/`: the table of layout runs (`runs/runs.csv`), a record of each run
   that decided something, and the layout pictures.
