@@ -1126,14 +1126,15 @@ module vsc_tb;
       wait_beats(mark + 8 * ENTRIES, 600);
       if (l2_beats != mark + 8 * ENTRIES)
         fail($sformatf("%0d of %0d aged lines drained", l2_beats - mark, 8 * ENTRIES));
+      // The first two stores enter the lane queue before it fills, so they wait less and take no part in the common time.
       for (longint k = 0; k < 8 * ENTRIES && mark + k < l2_beats; k++) begin
         longint latency;
         latency = l2_beat_cycle[mark + k] - lane_accept_cycle[accept_mark + k];
         if (l2_beat_addr[mark + k] != line_address(40'h24_0000, int'(k % 8), int'(k / 8)))
           fail($sformatf("aged line %h drained in place %0d", l2_beat_addr[mark + k], k));
-        if (k > 0 && latency < shortest)
+        if (k > 1 && latency < shortest)
           shortest = latency;
-        if (k > 0 && latency > longest)
+        if (k > 1 && latency > longest)
           longest = latency;
       end
       $display("[%0d] aged %0d lines after %0d to %0d cycles", cycle, l2_beats - mark, shortest, longest);
