@@ -60,3 +60,5 @@ top_31_repairs,2026-12-22,vsc_top,final,36904,5072,80.8,0.011,0.000,0.011,0,0,"s
 top_32_clean_a,2026-12-22,vsc_top,final,36904,5072,80.8,0.011,0.000,0.011,0,0,"run clean_1_4a: make signoff from a clean checkout of 7537a13; SIGNOFF OPEN (24 passed) on the locked test_age_threshold and the checks that stop on it; own checks 7 of 10: flat setup -4.8 ps on l2_active under the hand-off budgets after the leakage stage moved its six cells to RVT, hand-off Liberty gap 8.8 ps at SS on scan_in[3], gating check 37 of 38; stopped in its release step"
 bank_20_clean,2026-12-22,vsc_bank,final,26551,4245.1,55.8,0.011,0.000,0.009,0,0,"run clean_1_4: make signoff from a clean checkout of 763fce2 with --record; final DEF identical to bank_19_clean; SIGNOFF OPEN (24 passed; open bench, coverage, mutants, gatesim on the locked test_age_threshold, which the bank's bench runs through the top)"
 top_32_clean,2026-12-22,vsc_top,final,36904,5072,80.8,0.011,0.000,0.011,0,0,"run clean_1_4: SIGNOFF OPEN (24 passed; open bench, coverage, mutants, gatesim, levels); port-path cells kept at their masters in the leakage stage (2,627 cells to RVT); own checks 8 of 10 (hand-off Liberty gap 8.4 ps at SS on scan_in[2], gating check 37 of 38 on test_age_threshold); flat setup +11.5 ps, hold +8.9 ps; idle 11.1% SS, 9.3% TT, 9.4% FF; insertion 459.9 ps, skew 63.2 ps; chains 2,053, 2,047, 2,053 and 193"
+bank_21_clean,2026-12-22,vsc_bank,final,26551,4245.1,55.8,0.011,0.000,0.009,0,0,"run clean_1_4b: make signoff from a clean checkout of ca18da3 (the locked bench's corrected aging check) with --record; final DEF identical to bank_20_clean; SIGNOFF PASS (28 passed); release bars SIGNOFF PASS (29 passed); coverage 99.0%/99.1%, mutants 30/30 and 20/20 (release draw 28/30 and 20/20)"
+top_33_clean,2026-12-22,vsc_top,final,36904,5072,80.8,0.011,0.000,0.011,0,0,"run clean_1_4b: final DEF identical to top_32_clean; SIGNOFF PASS (29 passed); release bars SIGNOFF PASS (30 passed); coverage 99.7%/99.7%, mutants 29/30 and 17/20 (release draw 27/30 and 17/20); own checks 9 of 10 (hand-off Liberty gap 8.4 ps at SS on scan_in[2]); gating check 38 of 38"
