@@ -8,7 +8,7 @@ on the west, its L2 port is on the east and its AHB-Lite port on the south.
 Inside it the bank ``vsc_bank`` (98.874 x 99.090 um) is hardened once and
 placed eight times. Both outlines were frozen with the RTL and do not move
 with a new netlist. The cell count is eight banks of 26,551 cells and 36,904
-cells of the top (run clean_1_4).
+cells of the top (run clean_1_4b).
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +82,13 @@ every view of the top is new, so take all of them from the 1.4 hand-off.
      - 504.9 ps, 54.6 ps
      - 459.9 ps, 63.2 ps
 
-The figures of release 1.4 are those of run clean_1_4. Software that waits for
-FLUSH_DONE sees it rise up to one status round trip later than in release 1.3,
-because the first status image that arrives after the core has taken the FLUSH
-is not counted. A test program built from the 1.3 views shifts the wrong number
-of bits on the top's chains and must be regenerated from the 1.4 netlists and
-chain lists (section Scan). The bank's chains are unchanged.
+The figures of release 1.4 are those of run clean_1_4b, which signed off both
+levels from commit ca18da3. Software that waits for FLUSH_DONE sees it rise up
+to one status round trip later than in release 1.3, because the first status
+image that arrives after the core has taken the FLUSH is not counted. A test
+program built from the 1.3 views shifts the wrong number of bits on the top's
+chains and must be regenerated from the 1.4 netlists and chain lists (section
+Scan). The bank's chains are unchanged.
 
 The top's Liberty view at SS gives ``scan_in[2]`` 8.4 ps less setup slack in
 the functional mode than the routed top, more than the 8 ps that the hand-off
@@ -664,7 +665,7 @@ Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1, which opens all
 clock gates. Each chain stays in one clock domain, so no lock-up latch is
 needed between domains. The kit's scan flop has only an inverted output, so the
 chains invert between flops. The chain order is read from the routed netlist.
-The SRAMs are not on any chain. The 1.4 lengths are those of run clean_1_4, in
+The SRAMs are not on any chain. The 1.4 lengths are those of run clean_1_4b, in
 which the own scan check shifted 128 bits through every chain of the routed
 netlists in simulation, and the 1.3 lengths those of run clean_1_3. Release 1.4
 adds four flops to the top's ``clk`` chains and one to its ``hclk`` chain

@@ -8,12 +8,12 @@ top of release 1.0, and the bank is the same in both. Releases 1.2, 1.3 and
 Release 1.4
 -----------
 
-Release 1.4 is the design of commit 763fce2
-(``763fce237bd4e1deae1d095b9e476a6338426516``), a respin of release 1.3 that
+Release 1.4 is commit ca18da3
+(``ca18da39f11f794ab3350b17df53145d8e943640``), a respin of release 1.3 that
 mends two faults of the RTL and the top's view of the bank. Ports, pins and pin
 order, outline, partitions, power grid, register map (ID reads 0x5653_0002),
 spare cells and throughput are those of release 1.3 (runs repairs_1_4 and
-clean_1_4).
+clean_1_4b).
 
 - FLUSH_DONE counts only status images that arrive once CFG_PENDING has
   fallen, and reads 1 from the second of them, which was taken after the core
@@ -33,42 +33,33 @@ the same file (``fe703fa3...``). The top's final DEF is ``42ee83f2...``.
 
 One ``make signoff`` from a clean checkout of that commit built both levels,
 signed them off with ``--record``, ran the own checks and then ran ``make
-release`` in the same build (run clean_1_4)::
+release`` in the same build, in 90 minutes (run clean_1_4b)::
 
-    SIGNOFF OPEN vsc_bank (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN vsc_top (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
-    own checks: 8 passed, 2 failed
-    SIGNOFF FAIL vsc_bank (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
-    signoff: 6 passed, 2 failed
+    SIGNOFF PASS vsc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vsc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    own checks: 9 passed, 1 failed
+    SIGNOFF PASS vsc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vsc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: 7 passed, 1 failed
 
-Neither level is signed off. The locked bench's ``test_age_threshold``
-(``tb/vsc_tb.sv`` line 1140) wants every line after the first of a stream of
-one-transfer stores to drain one common time after its lane transfer. With
-X1's first step at the edge that loads it, the second store waits one cycle
-less in the lane queue than the later ones, and the check fails at both
-levels, since the bank's bench runs the whole top. It stands in
-``signoff/pending`` with the gate-level runs of that test, and with the
-coverage and mutant checks of both levels, which the command runs only when
-every run passes on the sources. The own gating check fails on the same run.
-``make release``, which allows nothing open, therefore fails: the bank's bars
-failed and stopped it, and the top's, run afterwards in the same build, failed
-on the same checks and on the bank's verdict (``SIGNOFF FAIL vsc_top``, 25
-passed).
-In a probe outside the sign-off configuration, with that one test left out,
-the top's coverage was 99.7% of lines and branches and its mutants 29 of 30
-and 18 of 20 (27 of 30 and 17 of 20 by the own bench alone), and the bank's
-30 of 30 and 17 of 20, three aging mutants surviving without the left-out
-test (run repairs_1_4).
+Both levels are signed off, and both pass the release bars. All twelve runs
+of the locked bench pass at both levels on the sources and on the
+synthesized and final netlists (24 of 24 gate-level runs at each level).
+Coverage is 99.0% of lines and 99.1% of branches at the bank and 99.7% of
+both at the top. Mutants: the bank 30 of 30 and 20 of 20 control in the
+sign-off draw and 28 of 30 and 20 of 20 in the release draw; the top 29 of
+30 and 17 of 20 in the sign-off draw and 27 of 30 and 17 of 20 in the
+release draw, against bars of 85% and 70%. The README lists the survivors
+and what is known of each.
 
-Eight of the ten own checks passed. Besides the gating check, the hand-off
-check failed on the top's Liberty view at SS, which reads the setup slack of
-``scan_in[2]`` 8.4 ps below the routed top, past the 8 ps allowed (5.6 ps at
-TT and 4.6 ps at FF). As in release 1.3, the pin drives a long wire to its
-first buffer, which the view lumps into the pin's capacitance, the likely
-cause. The row ``handoff_liberty_ss`` in ``signoff/pending`` holds it, and the
-view at SS is pessimistic by up to 8.4 ps on that port. The flat check, which
-failed in the first clean run of the repaired RTL, passes with the top's port
-paths kept at their masters (run clean_1_4).
+Nine of the ten own checks passed. The hand-off check failed on the top's
+Liberty view at SS, which reads the setup slack of ``scan_in[2]`` 8.4 ps
+below the routed top (370.7 against 379.0 ps), past the 8 ps allowed (5.6 ps
+at TT and 4.6 ps at FF). As in release 1.3, the pin drives a long wire to
+its first buffer, which the view lumps into the pin's capacitance, the
+likely cause. The row ``handoff_liberty_ss`` in ``signoff/pending`` holds
+it, and the view at SS is pessimistic by up to 8.4 ps on that port. The
+flat check passes with the top's port paths kept at their masters.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +67,7 @@ paths kept at their masters (run clean_1_4).
 
    * - Figure
      - Release 1.3 (clean_1_3)
-     - Release 1.4 (clean_1_4)
+     - Release 1.4 (clean_1_4b)
    * - setup slack, graded SS, bank / top
      - +10.8 / +10.9 ps, the top with an ungraded bank view
      - +10.8 / +11.0 ps

@@ -1167,7 +1167,7 @@ flush toggle of the status image held on ``clk``) and one to its ``hclk``
 chain (the two bits of FLUSH_DONE's image count, less the toggle of the AHB
 copy). The release 1.0 lengths are those of run top_17_closure, 1.1 those of
 run top_18_eco_1_1, 1.2 those of run clean_1_2, 1.3 those of run clean_1_3
-and 1.4 those of run clean_1_4.
+and 1.4 those of run clean_1_4b.
 
 .. list-table::
    :header-rows: 1
