@@ -174,8 +174,8 @@ ties (`top-check-placed`). The sign-off command's early run judges the placed
 bank's constraints and taps (`early-bank`) and the top's synthesized netlist
 beside the placed bank's views that the top check wrote (`early-top`). The
 top's bench, with its coverage and mutants, is the longest step and sets
-CI's time: on a clean clone of commit ca18da3, the steps of `.ci/run` ended
-after 643 s.
+CI's time: `.ci/run` took 858 s on a clean clone of commit 3c145f4 with an
+empty HOME, with its steps ending after 853 s.
 
 Everything after the bank's placement and the top's scan stage is left to
 `make signoff`, which rebuilds both levels from a clean checkout outside CI:
