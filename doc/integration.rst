@@ -82,20 +82,22 @@ every view of the top is new, so take all of them from the 1.4 hand-off.
      - 504.9 ps, 54.6 ps
      - 459.9 ps, 63.2 ps
 
-The figures of release 1.4 are those of run clean_1_4b, which signed off both
-levels from commit ca18da3. Software that waits for FLUSH_DONE sees it rise up
-to one status round trip later than in release 1.3, because the first status
-image that arrives after the core has taken the FLUSH is not counted. A test
-program built from the 1.3 views shifts the wrong number of bits on the top's
-chains and must be regenerated from the 1.4 netlists and chain lists (section
-Scan). The bank's chains are unchanged.
+The figures of release 1.4 are those of run clean_1_4b, which built both levels
+from commit ca18da3 and gave SIGNOFF PASS at both and passed the release bars.
+Release 1.4 is not signed off while the hand-off check fails on the arc below
+(Davenport-VSC releases, section Release 1.4). Software that waits for
+FLUSH_DONE sees it rise up to one status round trip later than in release 1.3,
+because the first status image that arrives after the core has taken the FLUSH
+is not counted. A test program built from the 1.3 views shifts the wrong number
+of bits on the top's chains and must be regenerated from the 1.4 netlists and
+chain lists (section Scan). The bank's chains are unchanged.
 
-The top's Liberty view at SS gives ``scan_in[2]`` 8.4 ps less setup slack in
+The top's Liberty view at SS gives ``scan_in[2]`` 8.39 ps less setup slack in
 the functional mode than the routed top, more than the 8 ps that the hand-off
-check allows, so that arc is pessimistic by that much (Davenport-VSC releases,
-section Release 1.4). The pin drives a long wire to its first buffer, which the
-view lumps into the pin's capacitance, the likely cause. Every other arc of the
-top's views is within 8 ps of the routed top.
+check allows, so that arc is pessimistic by that much. The pin drives a long
+wire to its first buffer, which the view lumps into the pin's capacitance, the
+likely cause, not yet shown by a run. Every other arc of the top's views is
+within 8 ps of the routed top.
 
 Release 1.3
 -----------

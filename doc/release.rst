@@ -32,8 +32,9 @@ The bank's logic and layout are those of release 1.3, and its final DEF is
 the same file (``fe703fa3...``). The top's final DEF is ``42ee83f2...``.
 
 One ``make signoff`` from a clean checkout of that commit built both levels,
-signed them off with ``--record``, ran the own checks and then ran ``make
-release`` in the same build, in 90 minutes (run clean_1_4b)::
+ran the sign-off command on both with ``--record``, ran the own checks and
+then ran ``make release`` in the same build, in 90 minutes (run
+clean_1_4b)::
 
     SIGNOFF PASS vsc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vsc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -42,7 +43,8 @@ release`` in the same build, in 90 minutes (run clean_1_4b)::
     SIGNOFF PASS vsc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     signoff: 7 passed, 1 failed
 
-Both levels are signed off, and both pass the release bars. All twelve runs
+Both levels give SIGNOFF PASS and pass the release bars, but release 1.4 is
+not signed off, since the hand-off check below fails. All twelve runs
 of the locked bench pass at both levels on the sources and on the
 synthesized and final netlists (24 of 24 gate-level runs at each level).
 Coverage is 99.0% of lines and 99.1% of branches at the bank and 99.7% of
@@ -53,13 +55,14 @@ release draw, against bars of 85% and 70%. The README lists the survivors
 and what is known of each.
 
 Nine of the ten own checks passed. The hand-off check failed on the top's
-Liberty view at SS, which reads the setup slack of ``scan_in[2]`` 8.4 ps
+Liberty view at SS, which reads the setup slack of ``scan_in[2]`` 8.39 ps
 below the routed top (370.7 against 379.0 ps), past the 8 ps allowed (5.6 ps
-at TT and 4.6 ps at FF). As in release 1.3, the pin drives a long wire to
-its first buffer, which the view lumps into the pin's capacitance, the
-likely cause. The row ``handoff_liberty_ss`` in ``signoff/pending`` holds
-it, and the view at SS is pessimistic by up to 8.4 ps on that port. The
-flat check passes with the top's port paths kept at their masters.
+at TT and 4.6 ps at FF), so the view at SS is pessimistic by that much on
+that port. As in release 1.3, the pin drives a long wire to its first
+buffer, which the view lumps into the pin's capacitance, the likely cause,
+not yet shown by a run. The row ``handoff_liberty_ss`` in
+``signoff/pending`` holds it. The flat check passes with the top's port
+paths kept at their masters.
 
 .. list-table::
    :header-rows: 1

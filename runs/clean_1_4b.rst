@@ -1,5 +1,5 @@
-Release 1.4 signed off against the corrected aging check
-=========================================================
+Release 1.4 against the corrected aging check: not signed off
+==============================================================
 
 Run clean_1_4b is one ``make signoff`` from a clean clone of commit ca18da3,
 with ``build/`` empty, ending with ``make release`` in the same build. That
@@ -31,6 +31,11 @@ failed step is the own checks, on the hand-off check alone::
 
 That is the gap of run clean_1_4, and it stays in ``signoff/pending`` as
 ``handoff_liberty_ss``. At TT and FF the largest gaps are 5.62 and 4.64 ps.
+Its likely cause, as that row gives and not yet shown by a run, is the long
+wire from the pin to its first buffer in the spine, with no buffer beside
+the pin, which the view lumps into the pin's capacitance. While that check
+fails, release 1.4 is not signed off, although both levels gave SIGNOFF PASS
+and passed the release bars in this run.
 
 Layouts
 -------

@@ -18,20 +18,24 @@ spine's cells coloured by unit from the lane and descriptor queues on the
 west edge, through the crossbar, distributor and column registers, to the
 gather chain and the L2 port on the east edge.
 
-**Status: release 1.4 is signed off.** One `make signoff` from a clean
+**Status: release 1.4 is not signed off.** One `make signoff` from a clean
 checkout of commit ca18da3 rebuilt both levels and gave SIGNOFF PASS for the
 bank (28 checks passed) and the top (29 checks passed), with `--record`, and
 `make release` in the same build gave SIGNOFF PASS for both levels (29 and 30
-checks passed), in run clean_1_4b (90 minutes). Setup is +10.8 ps (bank) and
-+11.0 ps (top) at graded SS, and all twelve runs of the locked bench pass at
-both levels on the sources and on the synthesized and final netlists. Of the
-own checks, 9 of 10 passed. The hand-off check fails on one figure: the top's
-Liberty view at SS reads the setup slack of `scan_in[2]` 8.4 ps below the
-routed top, where 8 ps is allowed, most likely because the pin drives a long
-wire with no buffer beside it. It stands in `signoff/pending`. Every other
-limit holds, idle power is within 15% of full load at SS, TT and FF (11.1%,
-9.3%, 9.4%), and the spare cells and revision ties stand in the routed
-databases as the spare-cell report lists them.
+checks passed), in run clean_1_4b (90 minutes). One of the project's own
+checks fails in that run: the hand-off
+check reads the setup slack of `scan_in[2]` in the top's Liberty view at SS
+8.39 ps below the routed top (370.7 against 379.0 ps), where 8 ps is
+allowed. The likely cause, not yet shown by a run, is that each bank chain's
+`scan_in` pin drives a long wire to its first buffer in the spine with no
+buffer beside the pin, which the view lumps into the pin's capacitance. It
+stands in `signoff/pending` as `handoff_liberty_ss`; the other 9 of the 10
+own checks pass. Setup is +10.8 ps (bank) and +11.0 ps (top) at graded SS,
+and all twelve runs of the locked bench pass at both levels on the sources
+and on the synthesized and final netlists. Every other limit holds, idle
+power is within 15% of full load at SS, TT and FF (11.1%, 9.3%, 9.4%), and
+the spare cells and revision ties stand in the routed databases as the
+spare-cell report lists them.
 
 **Release 1.4** is commit ca18da3, the design of commit 763fce2 with the
 locked bench's corrected aging check. It mends FLUSH_DONE, which could read 1
@@ -79,7 +83,7 @@ timing view, so every figure on an SRAM path is an estimate.
 | idle power | at most 15% of full load at SS, TT and FF | SS 11.1% (4.487 of 40.469 mW, standard cells), TT 9.3% (4.697 of 50.296 mW), FF 9.4% (6.096 of 65.038 mW); 1.3: 10.7%, 9.0%, 9.0% (run clean_1_3) | own-idle, `make idle-report` | met |
 | static IR drop | 3% a rail: 1.0% bank, 2.0% top | bank 0.56% VDD, 0.55% VSS; top 1.07% VDD, 1.09% VSS; 1.64% VDD and 1.65% VSS together | sign-off `ir`, own-ir | met |
 | flat timing | slack >= 0 across the hierarchy, ports on the hand-off budgets | setup +11.5 ps (func, SS), hold +8.9 ps (FF), in all four sessions (1.3: +5.1 and +8.9 ps) | own-flat | met |
-| hand-off views | stand-alone SDC and top Liberty match the routed top | port slacks under the stand-alone SDC within 0.08 ps of the project's constraints at both levels; the top's Liberty views within 5.6 ps of the routed top at TT and 4.6 ps at FF, but 8.4 ps at SS on `scan_in[2]` (8 ps allowed) | handoff-check | open, in `signoff/pending` |
+| hand-off views | stand-alone SDC and top Liberty match the routed top | port slacks under the stand-alone SDC within 0.08 ps of the project's constraints at both levels; the top's Liberty views within 5.6 ps of the routed top at TT and 4.6 ps at FF, but 8.39 ps at SS on `scan_in[2]` (8 ps allowed) | handoff-check | open, in `signoff/pending` |
 | scan | every chain shifts | the bank's 2 chains alone, and all 20 chains of the top (16 through the banks with 3,016 flops each, 3 of 2,047 to 2,053, and 193 on `hclk`), shift 128 bits | own-scan | met |
 | spare cells | clusters by unit, buffer row and revision ties, fixed and on their chains | four clusters of 28 cells in each bank (112), twelve at the top with 18 spine buffers and eight revision ties (371) | floorplan check (`bank-check`, `top-check`), `make spare-report` | met |
 | throughput | 100% in, out and strided | 100.00, 100.00, 100.00 | bench `+test=workload` | met |
